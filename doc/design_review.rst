@@ -1,0 +1,145 @@
+.. ===========================================================================
+.. design_review.rst : findings of the design reviews and their cover
+.. ===========================================================================
+
+##################################
+ESKER-TRF Design Review
+##################################
+
+====================
+1  Plan review
+====================
+
+The implementation plan was reviewed before design work against the
+specification's limits. Concrete cases were worked through the plan, and
+only faults that could be shown were reported. Each finding below gives
+the failing case, its severity, the fix now in the specification, and the
+test or run that would fail if the fault came back. The last row is a
+finding that was not taken, with the reason.
+
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+| ID   | Failing case                             | Severity | Fix, or reason for none                  | Covered by                   |
++======+==========================================+==========+==========================================+==============================+
+| R1   | With dispatch tied to a two-cycle slot   | high     | The dispatcher gives each track to the   | model/test_model.py          |
+|      | owner, a tile can use only loop phases   |          | next ready tile in rotation. A tile is   | (schedule at 3, 4, 5 and 9), |
+|      | 2m and 2m + 1 at its grid point m. At 3  |          | ready on its look-ahead promise and the  | workload (rate and latency   |
+|      | passes per update a freed slot idles     |          | dispatcher's 16-cycle record. The        | figures), dispatch           |
+|      | until its phase pair returns, and the    |          | latency is 11 + 98 x NP at every sizing. |                              |
+|      | block takes one track per 3.0 cycles     |          |                                          |                              |
+|      | instead of 2.6.                          |          |                                          |                              |
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+| R2   | A table read-back is accepted, a core    | high     | The control clock runs through a core    | core_reset, ctrl_reset,      |
+|      | reset clears the pending request and     |          | reset, and the divider is held by the    | both_resets, reset_transfer, |
+|      | stops the control clock, and RVALID      |          | control reset alone. The control domain  | four-state reset simulation  |
+|      | never rises. With both resets from a     |          | leaves reset two control clock edges     |                              |
+|      | random start, BVALID stays high for a    |          | after the divider restarts, with its     |                              |
+|      | write that never happened.               |          | ready and valid outputs low during its   |                              |
+|      |                                          |          | reset. Core-side accesses during a core  |                              |
+|      |                                          |          | reset end with SLVERR. Both resets last  |                              |
+|      |                                          |          | at least 16 clk cycles.                  |                              |
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+| R3   | HP and 1/S travel with the track but are | high     | HP, the reciprocals and MS are held in a | workload and gaps (bit-exact |
+|      | gated on passes that do not load them,   |          | 14-entry register file indexed by loop   | against the model),          |
+|      | so track A's second pass uses track C's  |          | slot and written on first passes. Stage  | gate-level runs from random  |
+|      | gains. A gated valid bit copies the      |          | data is gated only on the incoming       | starts, mutants              |
+|      | track ahead into an empty slot, which    |          | valid. Valid bits and counters are never |                              |
+|      | emits a second result, and a synchronous |          | gated and have a synchronous reset.      |                              |
+|      | reset misses a valid bit whose gate      |          |                                          |                              |
+|      | stays closed.                            |          |                                          |                              |
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+| R4   | The nine INIT_COV writes span at least   | medium   | Configuration and tables change only     | config, registers            |
+|      | 18 core cycles, so about nine tracks     |          | while the block is paused and empty.     |                              |
+|      | start from a mix of old and new terms.   |          | Writes at other times complete with      |                              |
+|      | Which tracks see a write depends on      |          | SLVERR and change nothing. The core      |                              |
+|      | hidden loop waits, so the testbench      |          | refits from its own copy, loaded only    |                              |
+|      | cannot predict it.                       |          | while empty.                             |                              |
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+| R5   | About 7,200 stage flops (2,630 um2 as    | high     | The tile is sized at 58% from its first  | first synthesis record in    |
+|      | SDFHx1) and about 40 multipliers (2,500  |          | synthesis mapped to scan flops, and the  | runs/, utilization script    |
+|      | to 3,300 um2) against 5,786 um2 of cells |          | top outline follows at RTL freeze. The   |                              |
+|      | in a 105 x 95 um tile at 58%. A          |          | estimate is derived in the               |                              |
+|      | footprint sized before the scan swap     |          | specification.                           |                              |
+|      | loses another 530 um2.                   |          |                                          |                              |
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+| R6   | With SDFHx1 at the slow corner, 27 ps    | high     | The stage allocation uses 620 ps.        | placed timing of the tile at |
+|      | uncertainty, up to 80 ps skew and 5%     |          | Rounding and saturation may follow a     | the slow corner (run record  |
+|      | OCV, a stage has about 620 ps of logic,  |          | multiply in the next stage, and SLVT     | in runs/), sign-off timing   |
+|      | not 720 ps. An 18 x 18 bit multiply with |          | goes first to the reciprocal fan-out and | in func                      |
+|      | rounding and saturation takes 600 to 650 |          | the multiply paths.                      |                              |
+|      | ps.                                      |          |                                          |                              |
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+| R7   | The divider clocked at about 450 ps on   | high     | The divider takes an early tap of the    | insertion and skew script,   |
+|      | the balanced trunk puts the control      |          | trunk, and the divided tree is balanced  | sign-off timing in func      |
+|      | registers near 600 ps, about 150 ps of   |          | to the core clock's mean. ctrl_clk_o is  |                              |
+|      | skew on every path between the domains   |          | driven at the AXI4-Lite registers'       |                              |
+|      | against the 100 ps limit.                |          | insertion, and the AXI4-Lite delays      |                              |
+|      |                                          |          | refer to it.                             |                              |
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+| R8   | Results released at the collector 208    | medium   | The latency is stated at m_axis, 207     | workload (latency figure,    |
+|      | cycles after the last beat reach m_axis  |          | cycles. Each tile pads its loop wait so  | every beat checked at T +    |
+|      | at 210.                                  |          | that its result leaves at a fixed cycle, | 207), gaps                   |
+|      |                                          |          | and the collector only merges.           |                              |
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+| R9   | Both macros have their signal pins on    | medium   | The spine is 60 um tall. The macros      | global-route overflow of the |
+|      | one side edge on M4 and stand 42 um tall |          | stand R0 or MY with their pin edge       | top in the first full pass   |
+|      | in a 50 um spine. Results, broadcast and |          | facing a gap under their tile's memory   | (run record in runs/),       |
+|      | configuration need about 1,090 of the    |          | pin segment. The tiles share one result  | floorplan check script       |
+|      | 1,169 tracks past the third column's     |          | bus, and the broadcast beat is packed to |                              |
+|      | banks.                                   |          | 180 bits.                                |                              |
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+| R10  | One slice column for the whole 515-bit   | medium   | One column per 18-bit state word, with   | slice check on the routed    |
+|      | state word is 139 um tall in a tile      |          | its 14 stages stacked in data-flow order | tile                         |
+|      | about 95 um tall.                        |          | (about 68 um) and the ring folded.       |                              |
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+| N1   | Stream port budgets counted from the     | none     | Not taken. Port budgets count from the   | sign-off timing (sdc, slack, |
+|      | clock pin's edge would miss by 154 ps    |          | mean clock arrival at the registers, so  | clocks) in func              |
+|      | (s_axis_tready) and 64 ps (m_axis) with  |          | a common insertion cancels, and the port |                              |
+|      | every register at 450 ps insertion.      |          | registers sit at that mean.              |                              |
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+
+
+=====================
+2  Second review
+=====================
+
+The changes made when the ports and cycle timing were fixed were reviewed in
+the same way. The five cases of that review are given below.
+
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+| ID   | Failing case                             | Severity | Fix, or reason for none                  | Covered by                   |
++======+==========================================+==========+==========================================+==============================+
+| S1   | A dispatcher that reads the tile's ring  | high     | trk_ready is the tile's look-ahead       | dispatch, gaps, the tile's   |
+|      | as it stands sends a track to a tile     |          | promise for a track arriving 5 cycles    | slot entry assertion,        |
+|      | whose arrival phase and the next are     |          | later, computed from its own ring. The   | model/test_model.py          |
+|      | taken by the time beat 1 reaches it, and |          | dispatcher adds its own 16-cycle record  | (schedule)                   |
+|      | two tracks meet in one loop slot.        |          | of each tile.                            |                              |
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+| S2   | A control reset in mid-traffic returns   | high     | The core refits from its own             | ctrl_reset, config           |
+|      | the configuration to its reset values    |          | configuration copy, loaded only while it |                              |
+|      | under tracks in flight, and tracks       |          | is empty. Acceptance stops from the      |                              |
+|      | accepted right after it are refit with a |          | control reset's assertion until software |                              |
+|      | configuration that software has not      |          | clears PAUSE, which resets to 1.         |                              |
+|      | written.                                 |          |                                          |                              |
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+| S3   | A tile chosen when beat 0 is accepted    | high     | The tile is chosen when the last beat is | gaps, dispatch               |
+|      | waits for beat 1 across an input gap,    |          | accepted. Beat 0 waits in the parser.    |                              |
+|      | its promise expires, and the two beats   |          |                                          |                              |
+|      | no longer reach the tile in consecutive  |          |                                          |                              |
+|      | cycles.                                  |          |                                          |                              |
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+| S4   | A divider bypass selected by scan_en     | medium   | The bypass is selected by test_mode      | capture timing analysis,     |
+|      | switches the control clock back to the   |          | alone. Capture (test_mode = 1, scan_en = | scan shift simulation        |
+|      | divider at capture, so the control       |          | 0, 10 ns) is timed by its own analysis.  |                              |
+|      | registers capture on a clock that no     |          |                                          |                              |
+|      | analysis timed.                          |          |                                          |                              |
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+| S5   | A write that clears PAUSE and a          | medium   | Acceptance stays stopped after PAUSE is  | pause_table                  |
+|      | TABLE_DATA read are accepted in the same |          | cleared until every accepted table       |                              |
+|      | cycle. The read is judged paused and     |          | access has completed                     |                              |
+|      | proceeds, while tracks accepted at once  |          | (STATUS.TABLE_BUSY).                     |                              |
+|      | need the table port that the read still  |          |                                          |                              |
+|      | holds.                                   |          |                                          |                              |
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+
+Test and run names are those of the Verification plan. Testbench runs are
+named by their ``+test`` argument.

@@ -1,0 +1,702 @@
+.. ===========================================================================
+.. specification.rst : ESKER-TRF block specification
+.. ===========================================================================
+
+#################################
+ESKER-TRF Track Refitter
+#################################
+
+===========
+1  Design
+===========
+
+ESKER-TRF refits Level-1 tracks with a Kalman filter and a beamline
+constraint. The scouting processor carries two blocks, one for each half of
+the tracker's phi sectors. A block receives every track of its half on a
+256-bit stream, refits it with up to six stub updates and a seventh update
+that constrains d0 to the beamspot, and sends the refit track in input order
+on a 128-bit stream to the scouting packer, at a fixed latency.
+
+The top level parses the input, hands each track to one of eight identical
+refit tiles, and merges and repacks their results. Each tile interleaves 14
+tracks in a 14-stage covariance loop. The block is implemented on ASAP7 at
+1.125 GHz at the slow corner (SS, 0.63 V, 100 C) as two hardened levels.
+
+The levels and their fixed names are listed below. Sign-off configurations,
+design files, modes and clocks use exactly these names.
+
+==========  ===============  =============================  ==========  ===========
+Level       Module           Instances                      Planned     Ceiling
+                                                            own cells   own cells
+==========  ===============  =============================  ==========  ===========
+tile        ``refit_tile``   ``u_tile_0`` to ``u_tile_7``   30,000      60,000
+top         ``esker_trf``    1                              16,000      32,000
+==========  ===============  =============================  ==========  ===========
+
+The main figures of the block are given in the following table.
+
+=====================================  ============================================
+Quantity                               Value
+=====================================  ============================================
+Core clock ``clk``                     1.125 GHz (888.8 ps)
+Control clock ``ctrl_clk``             562.5 MHz, ``clk`` divided by 2, synchronous
+Scan shift clock                       100 MHz (10 ns), on ``clk``
+Sustained rate                         one track every 2 cycles of ``clk``
+Latency, last input beat to output     207 cycles (limit 209)
+Covariance loop                        14 cycles, 14 tracks per tile
+Memories                               8 x ``fakeram_256x64``, 8 x ``fakeram7_64x28``
+Sizing parameter                       ``COV_TERMS_PER_PASS`` = 5 (3 to 9 accepted)
+=====================================  ============================================
+
+``COV_TERMS_PER_PASS`` (N below) is the number of covariance terms that a
+tile updates in one pass. It is set in ``esker_pkg`` and never overridden at
+an instance. The RTL, the reference model and the testbench take any value
+from 3 to 9. The passes per update are NP = ceil(9 / N), which is 2 at the
+planned value.
+
+The ports, stream formats, arithmetic and register map are specified in the
+Interface specification. Pins, views and the software sequence are given in
+the Integration notes.
+
+=============================
+2  Data flow and pipeline
+=============================
+
+2.1  Path of a track
+====================
+
+A track arrives as two beats. The stream parser checks the framing and holds
+beat 0. When beat 1 is accepted, the track dispatcher chooses the tile, and
+the spine feeder broadcasts both beats along the spine to the tiles in two
+consecutive cycles, with a valid for the chosen tile only.
+
+The top packs each beat into 180 bits before the spine, keeping the header
+and bits [41:0] of each stub and dropping the reserved bits. This is a design
+decision against a full 256-bit broadcast. It takes 76 wires off a bus that
+runs the length of the spine, which is the top's only east-west route below
+M7.
+
+The tile writes stubs 1 to 5 into its stub bank and passes the header and
+stub 0 straight into the loop. The seed track word rides the ring with the
+track. Parking it in the stub bank would save about 1,300 flops, but it would
+add two writes per track and reads at the constraint and result passes on
+the bank's single port, so the seed is kept in the state word.
+
+After the last pass the tile forms its result word (refit track word,
+chi-square sums, hit pattern and flags). The results of all tiles share one
+result bus along the spine, onto which each tile column merges its result in
+its own cycle. The output repacker bins the two chi-square sums against the
+thresholds, forms the total chi-square and registers the output beat.
+Binning is placed in the repacker rather than in the tiles, so that the
+fourteen bin thresholds are held once in the top and do not run to every
+tile. The four counters are kept in the top as well, at the parser and the
+repacker, where every event that they count is seen, so the tiles have no
+counter ports.
+
+The units of the top are listed below. Each is one module in one file.
+
+=======================  ==================================================================
+Unit                     Function
+=======================  ==================================================================
+``stream_parser``        framing, beat 0 hold, dropping of malformed packets
+``track_dispatcher``     tile choice in rotation, ``s_axis_tready``
+``spine_feeder``         broadcast of the packed beats, valid for each tile
+``result_collector``     merge of the tiles' results along the spine, one per cycle
+``output_repacker``      chi-square bins, total chi-square, output register
+``register_block``       AXI4-Lite slave and control registers, on ``ctrl_clk``
+``core_bridge``          transfers between the control and core clocks: table access
+                         engine, counters, status, core copy of the configuration
+``stub_bank``            wrapper of ``fakeram_256x64``, eight instances
+``material_table``       wrapper of ``fakeram7_64x28``, eight instances
+``clock_divider``        divider register and clock select cell
+``reset_sync``           two-flop reset synchronizer
+``clock_gate``           wrapper of the ICG cell
+=======================  ==================================================================
+
+2.2  Latency
+============
+
+The fixed latency at the planned sizing is made up as follows. Cycle T is
+the cycle in which the last beat of a track is accepted at ``s_axis``.
+
+=================================================  ========  =====================================
+Step                                               Cycles    Boundary
+=================================================  ========  =====================================
+Input register, parser, dispatcher, spine feeder   3         beat 1 at the tile port in A = T + 3
+Tile input register, loop entry                    2
+Loop: 7 updates x NP passes x 14 cycles            196
+Result format, tile output register                2         ``res_valid`` in X = A + 200
+Result bus merge, repacker, output register        4         ``m_axis_tvalid`` in X + 4
+Total                                              207       T + 207
+=================================================  ========  =====================================
+
+In general the latency is 11 + 98 x NP cycles (``TRACK_LATENCY``), of which
+the tile takes 4 + 98 x NP (``TILE_LATENCY``). A track finds its loop slot at
+its arrival phase or one cycle later, and the tile pads a wait of zero by one
+cycle, so that every result leaves its tile exactly ``TILE_LATENCY`` cycles
+after beat 1. Every track therefore has the same latency at ``m_axis``, and
+the output is in input order.
+
+This is a design decision against a release queue in the collector. With
+each tile's result at a fixed cycle, the collector holds no list of due
+times and only merges the result bus. Two results are never due in the same
+cycle, because beat 1 of two tracks is accepted at least two cycles apart.
+
+2.3  Dispatch
+=============
+
+The dispatcher serves the tiles in rotation, starting from the tile after
+the last one served, and gives the track to the first tile that is ready. A
+tile is ready when both of the following hold:
+
+* its registered ``trk_ready`` is high, and
+* it received no track in the last 16 cycles (``DISPATCH_SPACING``).
+
+``trk_ready`` is the tile's look-ahead promise. High in cycle t, it promises
+that a track whose beat 1 reaches the tile port in cycle t + 5 (``TRK_LEAD``)
+finds a free loop slot at its arrival phase or the next. The tile computes it
+from the valid and last-pass bits of its own ring for that arrival cycle.
+A ready computed from the ring as it stands would be stale by the time the
+track arrives, and could send a track to a tile whose two slots are taken.
+
+The tile is chosen only when beat 1 is accepted. Beat 0 waits in the parser,
+so a gap between the two beats at ``s_axis`` delays the choice instead of
+breaking the promise. ``s_axis_tready`` for the second beat of a track is high
+when some tile is ready and the core is out of reset. For a first beat it
+is high when the parser can hold the beat and acceptance is enabled
+(section 5.2).
+
+2.4  Rate
+=========
+
+The stream carries two beats per track, so the input alone limits the block
+to one track every two cycles. A tile takes at most one track in 16 cycles,
+so eight tiles keep up with that rate only if every tile is ready in its
+turn. On this schedule tile k receives a track every 16 cycles on a fixed
+grid.
+
+At NP = 2 a track holds its loop slot for 196 cycles, so a tile holds at
+most ceil(196 / 16) = 13 tracks in its 14 slots. Because 16 = 14 + 2, a track
+that arrives at grid point m meets the loop at phase 2m (mod 14) and enters
+at that phase or the next. The track from grid point m - j entered at phase
+2(m - j) or 2(m - j) + 1, and it is still in the loop for j up to 12. It can
+hold the arrival phase or the next only if 2j is 0, 1 or -1 (mod 14), which
+within that range holds for j = 7 alone. That track holds one of the two
+phases, so the new track waits at most one cycle and every tile is ready in
+its turn.
+
+At NP = 3 (N = 3 or 4) a track holds its slot for 294 cycles, and both
+phases can be taken (j = 7 and j = 14). The slots then set the rate: 14
+slots held for 294 cycles give at most one track per 21 cycles per tile, or
+one every 294 / 14 / 8 = 2.625 cycles for the block.
+
+The dispatch figures for each sizing are given below. The 209-cycle latency
+limit applies at the planned sizing.
+
+=====  ====  ===========  ==============  =============  ========================
+N      NP    Latency      Slot held for   Tracks held    Cycles per track
+             (cycles)     (cycles)        per tile       (block)
+=====  ====  ===========  ==============  =============  ========================
+3, 4   3     305          294             14             2.625 (slot bound)
+5-8    2     207          196             13             2.0
+9      1     109          98              7              2.0
+=====  ====  ===========  ==============  =============  ========================
+
+Values 3 and 4 miss the rate and the latency limit, and values above 5 add
+lanes without raising the rate, so 5 is the planned value. The model's
+schedule check measures the rate and the loop wait at 3, 4, 5 and 9.
+
+=================
+3  Refit tile
+=================
+
+3.1  Barrel and passes
+======================
+
+The tile is a barrel of 14 stages. Each stage holds the state of one track,
+and a track returns to stage 0 exactly 14 cycles after it left it. A loop
+slot is the position of a track in this rotation, numbered 0 to 13. One pass
+is done per visit to stage 0, and an update takes NP passes, so a track takes
+7 x NP passes.
+
+Every track runs the six stub updates and then the beamline constraint. A
+stub update whose index is at or above the stub count is a null update. It
+takes its passes, reads no memory and changes nothing.
+
+The first pass of an update reads the whole covariance block and computes
+the residuals, HP, S, the reciprocal of S, the state correction and the
+chi-square increment. It stores HP, the reciprocals and the multiple
+scattering term in a 14-entry register file indexed by loop slot. Pass p
+updates the covariance terms t = p x N + l for lanes l = 0 to N - 1 (t below
+9). The later passes read their values from the register file, so every term
+of an update is computed from the covariance before that update. At N = 5
+the first pass updates P00 to P12 and the second P22 to P44.
+
+The beamline constraint measures d0 against the beamspot projected on the
+seed's sector, with the constraint variance in place of the material
+variance. It touches only the r-phi block.
+
+3.2  Units
+==========
+
+The units of the tile are listed below. Each is one module in one file.
+
+=========================  ===========================================================
+Unit                       Function
+=========================  ===========================================================
+``update_sequencer``       slot allocation, update and pass counters, stub bank and
+                           material table schedule, stub write arbitration,
+                           ``trk_ready``, result emission
+``gain_stage``             residuals, HP, S, reciprocal (``recip_unit``), products
+                           formed beside the reciprocal
+``cov_update_engine``      N lanes (``cov_lane``), each P minus (HP HP)(1/S) plus the
+                           multiple scattering term, rounded and saturated
+``state_pipeline``         14 stages of the state word, and the slot-indexed register
+                           file of HP, the reciprocals and the multiple scattering term
+``chi2_accumulator``       r-phi and r-z chi-square sums
+=========================  ===========================================================
+
+3.3  Stage allocation
+=====================
+
+A stage has about 620 ps of logic at the slow corner (section 10.1), which
+holds one 18 x 18 bit multiply but not always its rounding and saturation as
+well. The 14 segments of logic between the stage registers are allocated as
+follows.
+
+=========  ==============================================================
+Segment    Logic
+=========  ==============================================================
+0          coefficient products on P and on the corrections
+1          HP sums, residuals
+2          coefficient products on HP
+3          S sums
+4          normalization of S
+5          reciprocal seed lookup
+6, 7       m x y0, then 2 - t
+8, 9       y0 x e
+10         denormalization of the reciprocal
+11         products with the reciprocal
+12         rounding and saturation
+13         saturating subtract or add, write-back
+=========  ==============================================================
+
+The products q, g and c of HP and the residuals are formed in parallel with
+the reciprocal, so that only one multiply follows it. The reciprocal fans out
+to every lane of the pass, so the lanes and their state columns are placed
+around it (section 7.2). The registers of the covariance engine and the state
+pipeline keep stable, regular names (for example
+``u_state.stage_q[k].cov[t]``), which the slice placement script finds by
+query.
+
+3.4  Clock gating in the tile
+=============================
+
+The data registers of a stage are gated by the valid bit of the slot that
+enters the stage. The register file is gated except on its writes. The valid
+bits and the update and pass counters are never gated and have a synchronous
+reset, so a reset reaches every one of them at the same edge. Data registers
+have no reset.
+
+A register file indexed by slot replaces HP and 1/S travelling with the
+track. Gated on the passes that do not load them, travelling values would
+hand one track's gains to a later track in the same stage.
+
+================
+4  Memories
+================
+
+The memories are top-level macros in the spine, one of each kind per tile.
+Only their own tile drives them, each through a wrapper module. The
+following table describes them.
+
+==================  =====================  ==============  ====================  ==============================
+Memory              Macro                  Size (um)       Wrapper, instances    Contents
+==================  =====================  ==============  ====================  ==============================
+stub bank           ``fakeram_256x64``     16.72 x 42.00   ``stub_bank``,        stubs 1 to 5 of the tracks
+                                                           ``u_bank_0..7``       in flight, 42 bits each
+material table      ``fakeram7_64x28``     14.63 x 6.00    ``material_table``,   variances by layer and eta bin
+                                                           ``u_mtab_0..7``
+==================  =====================  ==============  ====================  ==============================
+
+Both macros have every signal pin on one side edge, on M4. Read data
+appears in the cycle after the cycle in which ``ce`` is presented. Only
+typical views of the macros exist, so every timing figure at their pins is
+an estimate.
+
+4.1  Stub bank
+==============
+
+The stub bank is addressed by loop slot and stub index,
+``{1'b0, slot[3:0], index[2:0]}`` with index 1 to 5. A slot is reused only
+after its previous track has left the loop, so the stubs need no second
+buffer, and the upper half of the bank is unused.
+
+The loop reads the bank at most once per cycle, at a fixed stage, in the
+first pass of each non-null stub update from 1 to 5. These reads have
+priority. The five writes of a new track take cycles with no loop read. The
+tracks of a tile pass the read stage at different revolutions, because they
+enter at least 16 cycles apart, so at most five reads fall in any 14
+consecutive cycles. The five writes therefore complete before the next track
+arrives and before the track's own first stub read, one revolution after
+entry at the earliest. An assertion in the tile checks both.
+
+4.2  Material table
+===================
+
+The material table is addressed by ``{layer, eta}``. Each entry holds the
+r-phi and r-z resolution variances and the multiple scattering variance of a
+layer and eta bin (Interface specification, section 4.4). The loop reads the
+table once per non-null stub update, in its first pass, at a fixed stage. For
+stub 0 the address is taken from the input beat. The beamline constraint
+reads no table.
+
+4.3  Pause rule
+===============
+
+Configuration registers and tables change only while the block is paused
+and empty. A pause bit (``CTRL.PAUSE``) stops the acceptance of new tracks,
+and ``STATUS.EMPTY`` shows when the last track has left the block.
+Configuration and table writes at any other time complete with SLVERR and
+change nothing, so every track is refit with one consistent set of values.
+
+The core keeps its own copy of the configuration, which it loads from the
+control registers only while it is empty. The tiles and the repacker see only
+this copy.
+
+Table loads and read-back reach a tile only while the block is paused and
+empty. The tile then gives them the table port, and an assertion checks that
+it holds no track. Loop reads and table loads therefore never meet on the
+port.
+
+=================================
+5  Clocks, resets and modes
+=================================
+
+5.1  Clocks
+===========
+
+The clocks of the block are listed below. There are no asynchronous clocks.
+
+================  ===========================================  ==============  ==========================
+Clock             Source                                       Period          Insertion limit
+================  ===========================================  ==============  ==========================
+``clk``           port ``clk``                                 0.8888 ns       595 ps to any flop or SRAM
+``ctrl_clk``      select cell of ``clock_divider``             1.7776 ns       714 ps
+``ctrl_clk_o``    output port, ``ctrl_clk`` forwarded          1.7776 ns
+``clk`` (shift)   port ``clk``                                 10 ns
+================  ===========================================  ==============  ==========================
+
+The divider is a register on ``clk`` that toggles in every cycle. The select
+cell gives ``ctrl_clk = test_mode ? clk : divider``, so rising edges of
+``ctrl_clk`` coincide with rising edges of ``clk``. The bypass is selected by
+``test_mode`` alone, so that the control clock does not change source between
+shift and capture. ``ctrl_clk`` is a generated clock of ``clk``, and the
+control and core domains form one synchronous domain for crossing checks.
+
+5.2  Resets
+===========
+
+``rst_n`` resets the core and ``ctrl_rst_n`` the control domain. Both are
+asynchronous, active-low inputs into two-flop reset synchronizers
+(``reset_sync``). The logic behind them uses synchronous resets, because no
+ASAP7 scan flop has an asynchronous reset. The minimum length and the effect
+of each reset are given below.
+
+=================  =============  ================================================================
+Reset              Minimum low    Effect of this reset alone
+=================  =============  ================================================================
+``rst_n``          16 ``clk``     Tiles, parser, dispatcher, collector, repacker, counters and the
+                   cycles         core side of table accesses are cleared. Tracks in flight are
+                                  lost without output. ``s_axis_tready`` and ``m_axis_tvalid`` are
+                                  low from the 3rd ``clk`` edge after ``rst_n`` falls at the latest.
+                                  A table access or counter read in progress, and any access to
+                                  TABLE_DATA or a counter during the reset, completes with SLVERR.
+                                  Control registers are not touched, and ``ctrl_clk`` keeps running.
+``ctrl_rst_n``     16 ``clk``     The divider is held, so ``ctrl_clk`` and ``ctrl_clk_o`` stop low.
+                   cycles         The AXI4-Lite ready and valid outputs are low within 3 ``clk``
+                                  cycles of ``ctrl_rst_n`` falling, until the control domain leaves
+                                  reset. Control registers take their reset values (PAUSE = 1).
+                                  Transactions in progress are abandoned without a response. The
+                                  core accepts no new packet from the cycle in which it sees the
+                                  reset, and a packet already started completes. Tracks in flight
+                                  finish with the core copy of the configuration.
+=================  =============  ================================================================
+
+The core reset must cover its synchronizer (2 cycles), the synchronous reset
+of every valid bit and counter at one edge (1 cycle), and the report of an
+interrupted table access across to the control domain (two ``ctrl_clk``
+edges, 4 cycles). The control reset must cover its synchronizer and the
+forced-low outputs (3 cycles) and let the core see the reset. Both chains
+take at most 7 cycles, so 16 leaves more than twice that margin.
+
+The core leaves reset at the 3rd ``clk`` edge after ``rst_n`` rises at the
+latest. When ``ctrl_rst_n`` rises, the divider restarts once the ``clk``
+synchronizer releases it. A second synchronizer on ``ctrl_clk`` then holds
+the control domain in reset for at least two ``ctrl_clk`` edges, so every
+control register has seen its reset on a running clock. The control clock
+runs through a core reset, so a control domain that is out of reset always
+completes its transactions.
+
+When both resets are asserted together, both sets of effects apply. After
+both are released the control registers hold their reset values, the core
+is empty, and acceptance stays stopped until software clears PAUSE. No port
+accepts a transfer while the logic behind it is in reset. Track acceptance
+(first beats) is enabled only when the core sees PAUSE = 0, the control
+domain is out of reset, no table access is pending and the core is out of
+reset.
+
+5.3  Modes
+==========
+
+The two modes are listed below. The functional SDC and the shift SDC are
+kept apart, one per mode.
+
+=========  ===========  =============  =============================================
+Mode       ``scan_en``  ``test_mode``  Clocks
+=========  ===========  =============  =============================================
+``func``   0            0              ``clk`` at 1.125 GHz, ``ctrl_clk`` = ``clk``/2
+``shift``  1            1              ``clk`` at 100 MHz, ``ctrl_clk`` = ``clk``
+=========  ===========  =============  =============================================
+
+Capture (``test_mode`` = 1, ``scan_en`` = 0, ``clk`` at 10 ns) is not a
+sign-off mode. It is timed by the project's capture timing analysis.
+
+============================
+6  Scan and clock gating
+============================
+
+The block has full scan. ASAP7 SDFH flops are swapped in after the floorplan
+and stitched by location after the first global placement. Each tile has 4
+chains and the top 4 of its own, and the top brings out all 36. Chains 4k to
+4k + 3 belong to tile k and chains 32 to 35 to the top. In the RTL every
+``scan_out`` is tied low.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``clock_gate``
+wrapper, with their test enable on ``scan_en``, so every gated register
+shifts in ``shift``. The gating rules of the tile are given in section 3.4.
+
+=================
+7  Floorplan
+=================
+
+7.1  Top
+========
+
+The top is a rectangle about 500 um wide and 270 um tall. Its final outline
+is fixed at RTL freeze from the tile size (section 10.3). A head column about
+20 um wide runs the height of the west edge. It holds the input register,
+parser and dispatcher at the spine's height, and the register block, clock
+divider and reset synchronizers at the southwest corner.
+
+Two rows of four tiles fill the rest. The upper row is placed R0 and the
+lower row MX, so that the pins of every tile face a central spine about
+60 um tall. In each tile column the spine holds both tiles' stub banks and
+material tables, the broadcast feeders and the result bus. The collector,
+repacker and output register sit at its east end. The macros are placed R0
+or MY, the stub bank 42 um tall, with their pin edge facing a gap under
+their own tile's memory pin segment. Plain channels between the tiles of a
+row are at most 12 um wide.
+
+The spine is the top's only east-west route below M7. For this reason the
+tiles' results share one result bus, onto which each column merges in its
+due cycle, instead of eight buses running to the east end.
+
+7.2  Tile
+=========
+
+A tile is planned at about 110 um wide and 100 um tall. Its datapath is a
+bit-sliced array. The registers of the covariance engine and the state
+pipeline are placed by the slice placement script in columns, one column per
+18-bit state word, bits in order and stages in data-flow order. The 14 stages
+of a word stack to 252 rows of 0.27 um, about 68 um, and the ring is folded
+so that the last stage sits next to the first. The logic is placed around
+the columns. At least 98% of the scripted registers must lie within 1 um of
+their slot after detailed placement, measured by the slice check on the
+routed tile.
+
+The gain stage and its reciprocal sit in the middle of the array, and the
+sequencer and the input register near the pin edge.
+
+7.3  Pins and layers
+====================
+
+The pins follow the data flow. The pin sides of both levels are listed
+below.
+
+===============  =================================================================
+Level, edge      Pins
+===============  =================================================================
+top, west        ``s_axis_*``, at the spine's height
+top, east        ``m_axis_*``, at the spine's height
+top, south       ``clk``, ``rst_n``, ``ctrl_rst_n``, ``s_axil_*``, ``ctrl_clk_o`` at
+                 the southwest corner in the head column, then ``scan_en``,
+                 ``test_mode``, ``scan_in``, ``scan_out`` east of them
+tile, south      all signal pins, west to east: ``cfg_*`` and ``tload_*``, ``trk_*``,
+                 ``clk`` near the middle with ``rst_n``, ``scan_en``, ``test_mode``,
+                 ``res_*``, then ``bank_*`` and ``mtab_*`` over the east third.
+                 ``scan_in`` and ``scan_out`` sit at the ends of the edge.
+===============  =================================================================
+
+The tile has 772 signal pins on its 110 um edge, an average pitch of about
+0.14 um. Its power pins are on M6. Tiles route on M1 to M6 and the top on M1
+to M7. M8 and M9 carry the top's power mesh.
+
+===========================
+8  Clock distribution
+===========================
+
+The ``clk`` trunk runs from the southwest pin up the head column to the
+spine, east along the spine, and then as a balanced tree to the eight tile
+clock pins, each in the middle of its tile's pin edge. The top's own flops
+and the SRAM clock pins are balanced to the tiles' internal insertion.
+
+The targets and limits are given below.
+
+===============================================  ==========  =========
+Quantity                                         Target      Limit
+===============================================  ==========  =========
+Insertion of ``clk`` to any core flop or SRAM    450 ps      595 ps
+Insertion of ``ctrl_clk`` to any control flop    at the      714 ps
+                                                 ``clk``
+                                                 mean
+Skew across the hierarchy                                    100 ps
+Skew inside a tile                                           80 ps
+===============================================  ==========  =========
+
+The divider is the one exception to the balanced tree. It takes its clock
+from an early tap of the trunk, and the divided tree is balanced so that the
+control registers land at the core clock's mean arrival. Clocked from the
+balanced trunk at about 450 ps, the control registers would land near
+600 ps, about 150 ps apart from the core registers on every path between the
+domains. ``ctrl_clk_o`` is driven from the control tree at the insertion of
+the AXI4-Lite registers, and the AXI4-Lite port delays refer to it at its
+port.
+
+Port budgets count from the mean clock arrival at the registers, so the port
+registers sit at that mean like every other register.
+
+=============
+9  Power
+=============
+
+The static IR-drop limit of 3% per rail is split between the levels,
+because their drops add. The top gets 2%, from its feed points to the tile
+power pins, and the tile 1%, from its pins to its cells. The tile's power
+pins are on M6. The top joins them from M8 through M7 and is fed at a 40 um
+grid of feed points on M9, which stand for the chip's bumps.
+
+The macros are counted at fixed power, as the following table gives.
+
+======================  ==========  ===========  ==========
+Macro                   Per macro   Instances    Total
+======================  ==========  ===========  ==========
+``fakeram_256x64``      2.5 mW      8            20.0 mW
+``fakeram7_64x28``      0.6 mW      8            4.8 mW
+======================  ==========  ===========  ==========
+
+The power of the logic is taken from the activity of the workload run.
+
+=============================
+10  Derived budgets
+=============================
+
+10.1  Logic time per stage
+==========================
+
+A stage is bounded by SDFHx1 flops at the slow corner, with 84 ps from clock
+to output and 38 ps of setup. The clock has 27 ps of setup uncertainty, up to
+80 ps of skew inside the tile, and 5% OCV, which is applied late to the
+launching flop and the logic. The logic time L follows from::
+
+    1.05 x (84 + L) + 38 + 27 + 80 <= 888.8
+                   1.05 x (84 + L) <= 743.8
+                            84 + L <= 708.4
+                                 L <= 624.4 ps
+
+A stage therefore has about 620 ps of logic. The OCV on the branches of the
+clock tree that launch and capture a path is counted in the 80 ps of skew.
+Rounding and saturation may follow a multiply in the next stage, and SLVT
+cells go first to the fan-out of the reciprocal and to the multiply paths.
+SLVT cells stay at or below 32% of the cells at each level.
+
+10.2  Tile area
+===============
+
+The state word of one stage holds the fields listed below.
+
+=============================================  =========
+Field                                          Bits
+=============================================  =========
+seed track word                                96
+corrections dx0 to dx4, 5 x 18                 90
+covariance terms t0 to t8, 9 x 18              162
+chi-square sums, 2 x 16                        32
+hit pattern                                    8
+flags                                          2
+update counter, pass counter, valid            6
+Total                                          396
+=============================================  =========
+
+With the first-pass values in flight (stub, material entry, HP, residuals,
+S and the terms of the reciprocal), a stage holds about 515 bits. The area
+estimate of the tile is built up as follows. Every flop is counted as an
+SDFHx1 (0.3645 um2). An 18 x 18 bit product is counted at 62 to 82 um2, and
+a 14 x 18 bit product at 0.78 of that.
+
+===================================================  ============  ===============
+Item                                                 Count         Area (um2)
+===================================================  ============  ===============
+stage registers, 14 x 515 bits                       7,200         2,630
+slot register file, 14 x 140 bits                    1,960         710
+multipliers (14 of 14 x 18 bits, 30 of 18 x 18)      44            2,500 to 3,350
+adders, saturation, muxes, sequencer, clock gates    estimate      1,000
+Total                                                              6,840 to 7,690
+Footprint at 58% utilization                                       11,800 to 13,300
+===================================================  ============  ===============
+
+A 110 x 100 um tile holds 6,380 um2 of cells at 58%, which is below this
+estimate, so the tile is likely to grow to about 117 x 107 um. A footprint
+sized from a netlist without scan flops would grow by about 530 um2 at the
+swap, so the tile is sized at 58% from its first synthesis mapped to scan
+flops. The size follows from that run as given below.
+
+=====================================  ==============================================
+Quantity                               Value
+=====================================  ==============================================
+Tile cell area, scan flops mapped      to be filled from the first synthesis
+Tile outline (area / 0.58, width to    to be filled from the first synthesis
+height about 1.1)
+=====================================  ==============================================
+
+10.3  Top size
+==============
+
+The top's outline follows from the tile size W x H, the head column, the
+channels, the spine and an edge margin of about 5 um on each side::
+
+    width  = 20 + 4 x W + 3 x 12 + 2 x 5
+    height = 2 x H + 60 + 2 x 5
+
+For the planned 110 x 100 um tile this gives 506 x 270 um. For the estimate
+of section 10.2 (117 x 107 um) it gives 534 x 284 um. The outline is fixed
+at RTL freeze.
+
+10.4  Cell counts and sizing
+============================
+
+Cell counts and the built sizing come from the runs. The planned top count
+includes about 1,800 hold buffers on the SRAM inputs at the fast corner,
+which rests on the typical-only SRAM views and is an estimate. The figures
+are recorded in the following table.
+
+=========================================  ==========  ==============================
+Quantity                                   Planned     Measured
+=========================================  ==========  ==============================
+Tile own cells                             30,000      to be filled from the first
+                                                       synthesis
+Top own cells                              16,000      to be filled from the first
+                                                       synthesis
+``COV_TERMS_PER_PASS`` as built            5           to be filled from the first
+                                                       synthesis
+=========================================  ==========  ==============================

@@ -1,0 +1,221 @@
+.. ===========================================================================
+.. verification.rst : verification plan of the block
+.. ===========================================================================
+
+##################################
+ESKER-TRF Verification Plan
+##################################
+
+===================
+1  Approach
+===================
+
+The block is verified against the Specification and the Interface
+specification, and every result is compared bit for bit with a reference
+model written in Python. The model and the test cases come before the RTL.
+A self-checking top-level testbench, written from the specification by an
+engineer other than the RTL's author, drives the ports of ``esker_trf`` and
+reads the cases. The tile has no testbench of its own. It is tested where it
+stands, every copy by the same runs, and the power of ``dut.u_tile_0`` is
+taken from the workload run.
+
+The testbench reaches nothing inside the design. Internal rules (slot entry,
+stub writes before their reads, table access only in an empty tile, one
+result per cycle on the result bus) are checked by assertions in the RTL,
+which fail the run that breaks them.
+
+=======================
+2  Reference model
+=======================
+
+``model/esker_model.py`` implements the arithmetic of the Interface
+specification, section 4, with the constants read from ``rtl/esker_pkg.sv``.
+``refit()`` returns the output word of a track, or nothing for a dropped
+packet, and can record every intermediate value of each update for
+debugging. ``register_writes()`` turns a configuration into the register
+writes that load it.
+
+``model/test_model.py`` holds the model's own checks, in two groups:
+
+* Arithmetic. The primitives round half up and saturate at the stated
+  bounds, ``recip()`` meets its flag rule and error bound (Interface
+  specification, section 4.6) for every 18-bit S, and hand-worked tracks
+  give their stated words.
+* Schedule. A cycle model of the dispatcher and the eight rings, under
+  back-to-back input, checks at N = 3, 4, 5 and 9 that no track waits more
+  than one cycle for a slot and that no two tracks share a slot. It checks
+  a rate of 2.0 cycles per track at 5 and 9, and at most 2.65 at 3 and 4,
+  against the slot bound of 2.625.
+
+=================
+3  Test cases
+=================
+
+``model/write_cases.py`` writes the cases into ``tests/cases/``, where they
+are committed beside their generator. Each case has three files, given
+below.
+
+=====================  ======================================================================
+File                   Content
+=====================  ======================================================================
+``NAME.cfg.hex``       one register write per line, 12 hex digits ``{addr[15:0], data[31:0]}``,
+                       applied in order while PAUSE = 1. It loads all 64 table entries by
+                       broadcast and every configuration register, and does not clear PAUSE.
+``NAME.trk.hex``       one track per line, 162 hex digits: [255:0] beat 0, [511:256] beat 1,
+                       [639:512] expected output word, [640] dropped, [647:641] zero
+``NAME.len.hex``       the number of configuration lines and of tracks, 8 hex digits each
+=====================  ======================================================================
+
+The cases are listed below. The expected word does not depend on timing or
+on the tile that takes the track, because every tile holds the same table.
+
+================  ===========  ==============================================================
+Case              Tracks       Content
+================  ===========  ==============================================================
+``nominal``       1024 or      physical tracks with configuration A
+                  more
+``alternate``     256 or more  physical tracks with configuration B, which differs from A in
+                               every register and table entry
+``saturation``    256 or more  extreme tracks that reach every clamp point and both flags
+================  ===========  ==============================================================
+
+======================
+4  Testbench runs
+======================
+
+The testbench has the twelve runs listed below, selected by ``+test``. Each
+ends with ``BENCH PASS`` as its last line, or fails, and a watchdog ends a
+run that hangs. All twelve together take less than 40 s. In every run each
+output beat is compared with the model's word and must leave at exactly
+T + ``TRACK_LATENCY``, ``m_axis_tdata`` must be zero between beats, and the
+counters are read and checked at the end.
+
++------------------+----------------------------------------------------------------------------------------+
+| Run              | Stimulus and checks                                                                    |
++==================+========================================================================================+
+| workload         | The nominal case back to back, one track every two cycles with no gaps. Every output   |
+|                  | beat is compared with the expected word, and every track must leave at exactly T +     |
+|                  | TRACK_LATENCY. Prints FIGURE cycles_per_track (at most 2.0) and FIGURE latency_cycles  |
+|                  | (207 at the planned sizing, at most 209). Gives the activity for power.                |
++------------------+----------------------------------------------------------------------------------------+
+| gaps             | The alternate case with random idle cycles before, between and after the two beats of  |
+|                  | each track (+seed=1). Checks every beat, its fixed latency and the input order.        |
++------------------+----------------------------------------------------------------------------------------+
+| malformed        | One-beat packets, second beats with tlast = 0 followed by discarded beats, and         |
+|                  | stub_count 7, mixed with good tracks. Checks that no malformed packet gives output,    |
+|                  | that DROPPED counts each once, and that the good tracks are unchanged.                 |
++------------------+----------------------------------------------------------------------------------------+
+| saturation       | The saturation case, which reaches every clamp point. Checks every beat, both flags    |
+|                  | and FLAGGED.                                                                           |
++------------------+----------------------------------------------------------------------------------------+
+| config           | Configuration and table writes in traffic, which must complete with SLVERR and leave   |
+|                  | the results unchanged. Then a pause, drain and rewrite with the alternate              |
+|                  | configuration, after which the results must follow the new values.                     |
++------------------+----------------------------------------------------------------------------------------+
+| registers        | Reset values, read-back masks, BUILD, RO writes, unmapped addresses, guards, table     |
+|                  | read-back with and without BROADCAST, and a read and a write accepted in one cycle,    |
+|                  | including TABLE_DATA with itself and with TABLE_ADDR.                                  |
++------------------+----------------------------------------------------------------------------------------+
+| core_reset       | A core reset alone, at 16 cycles, in mid-traffic. Checks that s_axis_tready and        |
+|                  | m_axis_tvalid fall by the 3rd edge, that no track in flight gives output, that the     |
+|                  | counters clear and the control registers keep their values, that a counter read during |
+|                  | the reset ends with SLVERR, and that an access and a track in the first cycle after    |
+|                  | the reset complete.                                                                    |
++------------------+----------------------------------------------------------------------------------------+
+| ctrl_reset       | A control reset alone, at 16 cycles, in mid-traffic. Checks that the AXI4-Lite ready   |
+|                  | and valid outputs fall within 3 cycles, that the tracks in flight finish with the old  |
+|                  | configuration, that acceptance stays stopped until PAUSE is cleared, that the          |
+|                  | registers return to their reset values, and that an access in the first cycle after    |
+|                  | the reset completes.                                                                   |
++------------------+----------------------------------------------------------------------------------------+
+| both_resets      | Both resets together at 16 cycles, asserted at a random cycle of traffic and table     |
+|                  | accesses. Checks the combined effects, the release in either order, and the first      |
+|                  | access and track after it.                                                             |
++------------------+----------------------------------------------------------------------------------------+
+| reset_transfer   | Each reset alone and both together, at 16 cycles, asserted in each cycle of a table    |
+|                  | read, a table write and a counter read. Checks SLVERR or the abandoned response,       |
+|                  | TABLE_BUSY, and that the next access completes.                                        |
++------------------+----------------------------------------------------------------------------------------+
+| pause_table      | Pause and drain with a packet partly received, EMPTY, table loads and read-back while  |
+|                  | paused, and a write that clears PAUSE in the same cycle as a table access. Checks that |
+|                  | acceptance waits for TABLE_BUSY and that the new table is used.                        |
++------------------+----------------------------------------------------------------------------------------+
+| dispatch         | Arrival patterns that stress the tiles' promises: bursts after idle periods, tracks    |
+|                  | back to back and with one idle cycle between them, and patterns that put tracks on     |
+|                  | both loop phases of a tile. Checks every beat at its fixed cycle, with the tile        |
+|                  | assertions on slot entry and stub writes active.                                       |
++------------------+----------------------------------------------------------------------------------------+
+
+
+The reset runs apply each reset at its minimum length of 16 ``clk`` cycles,
+alone and together, in mid-traffic, from a random start, and in each cycle
+of a transfer between the control and core clocks. Each is followed by an
+access in the first cycle after the reset ends. Wherever the Interface
+specification leaves the order free, the testbench accepts each outcome it
+lists, and no other.
+
+=============================
+5  Coverage and mutants
+=============================
+
+All runs together must reach 90% of the RTL's lines and 90% of its
+branches. Code that a parameter switches off is not counted, and every
+exclusion carries a written reason.
+
+Mutants are drawn from the RTL as single changes of an operator, a
+condition, a constant or a register, or a lost reset. The runs must catch 26
+of 30 mutants drawn over all modules, and 14 of 20 more drawn in the control
+logic (state machines, counters, enables, resets and one-bit outputs). A
+surviving mutant is answered with a better test.
+
+=======================
+6  Gate-level runs
+=======================
+
+Every testbench run passes on the synthesized netlist and on the final
+routed netlist of each level, from three random start states and from all
+ones, with the scan inputs held inactive. The
+last netlist of the flow in CI is also proven equivalent to the RTL, with
+``scan_en`` held at 0.
+
+===================================
+7  The project's own checks
+===================================
+
+The sign-off command does not measure the targets below, so the project
+checks them with its own scripts. Each script fails when it cannot run, and
+each must be seen to fail once on a bad input before its result is used.
+
+========================================  ==========================================================
+Check                                     Pass condition
+========================================  ==========================================================
+scan shift simulation                     A pattern shifted into each of the 36 chains on the final
+                                          netlist in ``shift`` appears at its ``scan_out`` after
+                                          exactly the chain's length.
+four-state reset simulation               Started with every register unknown, after both resets at
+                                          minimum length no control output of the top
+                                          (``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``,
+                                          the AXI4-Lite ready and valid outputs,
+                                          ``ctrl_clk_o``) or of a tile (``trk_ready``, ``res_valid``,
+                                          ``bank_ce``, ``bank_we``, ``mtab_ce``, ``mtab_we``) is
+                                          unknown.
+flat timing across the hierarchy          Setup and hold slack of the routed top with the routed
+                                          tiles and their parasitics, in ``func`` and ``shift``, at
+                                          the slow and fast corners, is not negative.
+insertion and skew                        ``clk`` insertion at most 595 ps to every core flop and
+                                          SRAM, ``ctrl_clk`` at most 714 ps, skew at most 100 ps
+                                          across the hierarchy and 80 ps inside a tile.
+utilization                               The placed tile is at most 58% utilized.
+SLVT share                                SLVT cells are at most 32% of the cells at each level.
+slice check                               At least 98% of the scripted registers lie within 1 um of
+                                          their slot on the routed tile.
+capture timing analysis                   Setup and hold slack with ``test_mode`` = 1,
+                                          ``scan_en`` = 0 and ``clk`` at 10 ns is not negative.
+floorplan check (in CI)                   The placed design keeps the utilization, keep-outs, pin
+                                          sides, macro orientations, scan chains and routing layers
+                                          that the Specification gives.
+========================================  ==========================================================
+
+Until the design is signed off, each miss stands in ``signoff/pending`` with
+its figure. Figures that rest on the typical-only SRAM views are marked as
+estimates wherever they are reported.
