@@ -1,0 +1,280 @@
+#!/usr/bin/env python3
+# =============================================================================
+# scan_chains.py : trace scan chains and write the shift testbench
+# =============================================================================
+
+import argparse
+import os
+import re
+from collections import Counter
+
+from figures import CheckError, Figures, run
+from verilog_netlist import flatten, read_cell_directions, read_netlists
+
+FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
+
+# Cells that a chain may pass: (input pin, output pin, inverts, is a stage)
+SCAN_FLOP = ("SI", "QN", True, True)
+PASSING = [
+    (re.compile(r"^SDFH"), SCAN_FLOP),
+    (re.compile(r"^(BUF|HB)"), ("A", "Y", False, False)),
+    (re.compile(r"^(INV|CKINV)"), ("A", "Y", True, False)),
+    (re.compile(r"^(DLL|DHL)"), ("D", "Q", False, False)),
+]
+
+
+def base_name(cell):
+    return FLAVOUR.sub("", cell)
+
+
+def rvt_name(cell):
+    return FLAVOUR.sub("_ASAP7_75t_R", cell)
+
+
+def passing(cell):
+    for pattern, behaviour in PASSING:
+        if pattern.match(base_name(cell)):
+            return behaviour
+    return None
+
+
+def pin_direction(directions, cell, pin):
+    pins = directions.get(cell) or directions.get(rvt_name(cell))
+    if pins is None:
+        return None
+    return pins.get(pin.split("[")[0])
+
+
+# -----------------------------------------------------------------------------
+# Tracing
+# -----------------------------------------------------------------------------
+def drivers_of(flat, directions):
+    drivers = {}
+    unknown = set()
+    for index, (path, cell, pins) in enumerate(flat.cells):
+        for pin, net in pins.items():
+            direction = pin_direction(directions, cell, pin)
+            if direction is None:
+                unknown.add(cell)
+            elif direction == "output":
+                if net in drivers:
+                    raise CheckError(f"net of {path}/{pin} has two drivers")
+                drivers[net] = (index, pin)
+    for bit, net in flat.ports.items():
+        if flat.directions[bit] == "input":
+            drivers[net] = ("port", bit)
+    return drivers, unknown
+
+
+def trace(flat, drivers, scan_out, scan_in):
+    """Stages from scan_in to scan_out, and the inversions on the way."""
+    stages = []
+    inversions = 0
+    net = flat.ports[scan_out]
+    seen = set()
+    while True:
+        if net in seen:
+            raise CheckError(f"{scan_out} runs into a loop")
+        seen.add(net)
+        if net in flat.constants:
+            raise CheckError(f"{scan_out} is driven by the constant {flat.constants[net]}")
+        driver = drivers.get(net)
+        if driver is None:
+            raise CheckError(f"{scan_out}: a net on the chain has no driver "
+                             f"after {stages[-1] if stages else scan_out}")
+        if driver[0] == "port":
+            if driver[1] != scan_in:
+                raise CheckError(f"{scan_out} starts at the port {driver[1]}, not {scan_in}")
+            return list(reversed(stages)), inversions
+        path, cell, pins = flat.cells[driver[0]]
+        behaviour = passing(cell)
+        if behaviour is None:
+            raise CheckError(f"{scan_out} passes {path} ({cell}), which is no scan flop, buffer, "
+                             f"inverter or lockup latch")
+        source, output, inverts, stage = behaviour
+        if driver[1] != output:
+            raise CheckError(f"{scan_out} leaves {path} ({cell}) by {driver[1]}, not {output}")
+        if source not in pins:
+            raise CheckError(f"{path} ({cell}) has no {source} connection")
+        inversions += inverts
+        if stage:
+            stages.append(path)
+        net = pins[source]
+
+
+# -----------------------------------------------------------------------------
+# Testbench
+# -----------------------------------------------------------------------------
+def testbench(module, top, chains, arguments):
+    count = len(chains)
+    longest = max(length for length, _ in chains)
+    cycles = 2 * longest + 64
+    lengths = ", ".join(str(length) for length, _ in chains)
+    inverts = ", ".join(str(inversions % 2) for _, inversions in chains)
+    holds = dict(item.split("=", 1) for item in arguments.hold)
+    fixed = {arguments.scan_enable: "1'b1", arguments.clock: "clk",
+             arguments.scan_in: "scan_in", arguments.scan_out: "scan_out"}
+    if arguments.test_mode:
+        fixed[arguments.test_mode] = "1'b1"
+    for name in list(holds) + list(fixed):
+        if name not in module.directions:
+            raise CheckError(f"{top} has no port {name}")
+
+    connections = []
+    for port in module.ports:
+        direction = module.directions[port]
+        if port in fixed:
+            value = fixed[port]
+        elif direction == "input":
+            value = holds.get(port, "'0")
+        else:
+            value = ""
+        connections.append(f"    .{port}({value})")
+
+    return f"""// Generated by flow/checks/scan_chains.py from the {top} netlist.
+`timescale 1ns/1ps
+
+module scan_shift_tb;
+  localparam int CHAINS = {count};
+  localparam int CYCLES = {cycles};
+  localparam int LENGTH [CHAINS] = '{{{lengths}}};
+  localparam bit INVERTS [CHAINS] = '{{{inverts}}};
+  localparam real PERIOD = {arguments.period_ns};
+
+  logic clk = 1'b0;
+  logic [CHAINS-1:0] scan_in = '0;
+  wire  [CHAINS-1:0] scan_out;
+  logic [CHAINS-1:0] sent [CYCLES];
+  logic [63:0] state = 64'd{arguments.seed};
+  int mismatches = 0;
+  int compared [CHAINS];
+
+  {top} dut (
+{(","+chr(10)).join(connections)}
+  );
+
+  always #(PERIOD / 2) clk = ~clk;
+
+  initial begin
+    foreach (compared[chain]) compared[chain] = 0;
+    for (int cycle = 0; cycle <= CYCLES; cycle++) begin
+      @(negedge clk);
+
+      // outputs after the edge of cycle - 1
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        automatic int first = cycle - LENGTH[chain];
+        if (first >= 0) begin
+          automatic logic expected = sent[first][chain] ^ INVERTS[chain];
+          compared[chain]++;
+          if (scan_out[chain] !== expected) begin
+            mismatches++;
+            if (mismatches <= 20)
+              $display("chain %0d cycle %0d: scan_out %b, expected %b", chain, cycle, scan_out[chain], expected);
+          end
+        end
+      end
+
+      if (cycle < CYCLES) begin
+        state ^= state << 13;
+        state ^= state >> 7;
+        state ^= state << 17;
+        scan_in = state[CHAINS-1:0];
+        sent[cycle] = scan_in;
+      end
+    end
+
+    for (int chain = 0; chain < CHAINS; chain++)
+      if (compared[chain] < LENGTH[chain]) begin
+        $display("chain %0d: only %0d bits compared", chain, compared[chain]);
+        mismatches++;
+      end
+    if (mismatches) begin
+      $display("scan_shift_mismatches_{top} %0d limit 0 FAIL", mismatches);
+      $error("scan shift failed");
+    end else
+      $display("scan_shift_mismatches_{top} 0 limit 0 PASS");
+    $finish;
+  end
+endmodule
+"""
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Scan chains of a netlist and their shift testbench.")
+    parser.add_argument("--netlist", nargs="+", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--models", nargs="+", required=True, help="cell and macro models, for pin directions")
+    parser.add_argument("--chains", type=int, required=True, help="chains expected")
+    parser.add_argument("--clock", default="clk")
+    parser.add_argument("--scan-in", default="scan_in")
+    parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--test-mode", default="test_mode", help="empty where the level has none")
+    parser.add_argument("--hold", nargs="*", default=[], help="PORT=VALUE for other inputs, 0 otherwise")
+    parser.add_argument("--period-ns", type=float, default=10.0)
+    parser.add_argument("--seed", type=int, default=20261)
+    parser.add_argument("--out", required=True, help="folder for the chain table and testbench")
+    arguments = parser.parse_args()
+    if arguments.seed <= 0:
+        parser.error("--seed must be positive")
+
+    modules = read_netlists(arguments.netlist)
+    directions = read_cell_directions(arguments.models)
+    flat = flatten(modules, arguments.top)
+    drivers, unknown = drivers_of(flat, directions)
+
+    module = modules[arguments.top]
+    if arguments.scan_out not in module.directions or arguments.scan_in not in module.directions:
+        raise CheckError(f"{arguments.top} has no {arguments.scan_in} and {arguments.scan_out} ports")
+    outputs = module.port_bits(arguments.scan_out)
+    inputs = module.port_bits(arguments.scan_in)
+    if len(outputs) != arguments.chains or len(inputs) != arguments.chains:
+        raise CheckError(f"{arguments.top} has {len(inputs)} scan inputs and {len(outputs)} scan outputs, "
+                         f"not {arguments.chains}")
+
+    figures = Figures()
+    chains = []
+    chained = set()
+    table = ["chain\tlength\tinversions\tfirst\tlast"]
+    for index in range(arguments.chains):
+        scan_out = f"{arguments.scan_out}[{index}]" if len(outputs) > 1 or "[" in outputs[0] else outputs[0]
+        scan_in = f"{arguments.scan_in}[{index}]" if len(inputs) > 1 or "[" in inputs[0] else inputs[0]
+        stages, inversions = trace(flat, drivers, scan_out, scan_in)
+        if not stages:
+            raise CheckError(f"chain {index} holds no scan flop")
+        chained.update(stages)
+        chains.append((len(stages), inversions))
+        table.append(f"{index}\t{len(stages)}\t{inversions}\t{stages[0]}\t{stages[-1]}")
+
+    kinds = Counter()
+    unchained = []
+    for path, cell, _ in flat.cells:
+        behaviour = passing(cell)
+        if behaviour == SCAN_FLOP:
+            kinds["scan flops"] += 1
+            if path not in chained:
+                unchained.append(path)
+        elif re.match(r"^(DFF|SDF)", base_name(cell)):
+            kinds["other flops"] += 1
+
+    lengths = [length for length, _ in chains]
+    figures.note(f"{len(flat.cells)} cells, " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
+    figures.note(f"chain lengths {min(lengths)} to {max(lengths)}, {sum(lengths)} flops, "
+                 f"{sum(inversions % 2 for _, inversions in chains)} chains inverting")
+    if unknown:
+        figures.note("no model for " + ", ".join(sorted(unknown)[:8]))
+    for path in unchained[:10]:
+        figures.note(f"not on a chain: {path}")
+
+    os.makedirs(arguments.out, exist_ok=True)
+    with open(os.path.join(arguments.out, "chains.tsv"), "w") as handle:
+        handle.write("\n".join(table) + "\n")
+    with open(os.path.join(arguments.out, "scan_shift_tb.sv"), "w") as handle:
+        handle.write(testbench(module, arguments.top, chains, arguments))
+
+    figures.limit(f"scan_unchained_flops_{arguments.top}", len(unchained), 0, digits=0)
+    figures.finish()
+
+
+if __name__ == "__main__":
+    run(main)
