@@ -1,0 +1,185 @@
+# =============================================================================
+# Makefile : ESKER-TRF build, layout and check targets
+# =============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+PYTHON      ?= python3
+
+.DEFAULT_GOAL := place
+.PHONY: FORCE
+
+include tools/tools.mk
+
+# -----------------------------------------------------------------------------
+# Process kit
+# -----------------------------------------------------------------------------
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+VT_TAGS      := R L SL
+
+lib_group = $(LIB_DIR)/asap7sc7p5t_$(1)_$(2)VT_SS_nldm_$(3)
+vt_libs   = $(call lib_group,INVBUF,$(1),220122.lib.gz) $(call lib_group,AO,$(1),211120.lib.gz) \
+            $(call lib_group,OA,$(1),211120.lib.gz) $(call lib_group,SIMPLE,$(1),211120.lib.gz) \
+            $(call lib_group,SEQ,$(1),220123.lib)
+
+# RVT first: the first library sets the units and the registers' threshold.
+SLOW_LIBS := $(foreach vt,$(VT_TAGS),$(call vt_libs,$(vt)))
+TECH_LEF   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS  := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# The fractional drives are left out as in the platform, for pin access.
+# DFFHQx4 has no scan twin, and scan flops come in by the swap after the floorplan.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN*
+
+# Repairs in layout keep to the same cells, and never bring back a plain flop.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDFL*
+
+SIGNOFF_SDC_DIR := /opt/signoff
+
+export PLATFORM_DIR SLOW_LIBS TECH_LEF CELL_LEFS SYNTH_DONT_USE LAYOUT_DONT_USE
+export SIGNOFF_SDC_DIR TOOL_THREADS PYTHON
+
+# -----------------------------------------------------------------------------
+# Stamps
+# -----------------------------------------------------------------------------
+# A stage reruns when the content of its inputs changes, whatever their dates.
+# Its stamp holds the hashes of the inputs and is rewritten only when they
+# differ, so that make sees a new date only then.
+# $(call hash_inputs,FILES,WORDS): stamp $@ with the files' hashes and the words
+define hash_inputs
+@mkdir -p $(@D)
+@{ echo '$(TOOL_VERSIONS)'; echo '$(2)'; sha256sum $(1); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# -----------------------------------------------------------------------------
+# Refit tile
+# -----------------------------------------------------------------------------
+TILE_DESIGN       := refit_tile
+TILE_JSON         := designs/$(TILE_DESIGN).json
+TILE_RTL_FILES     = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TILE_JSON)"))["files"]))')
+TILE_FUNC_SDC     := constraints/$(TILE_DESIGN).func.sdc
+TILE_SHIFT_SDC    := constraints/$(TILE_DESIGN).shift.sdc
+TILE_CONFIG       := signoff/$(TILE_DESIGN).toml
+
+TILE_BUILD        := build/tile
+TILE_STAMPS       := $(TILE_BUILD)/stamps
+TILE_SYNTH_DIR    := $(TILE_BUILD)/synth
+TILE_NETLIST      := $(TILE_SYNTH_DIR)/$(TILE_DESIGN).v
+TILE_PLACED       := $(TILE_BUILD)/$(TILE_DESIGN).placed.def
+TILE_SYNTH_EFFORT ?= high
+
+TILE_FLOW_COMMON := $(wildcard flow/common/*.tcl) flow/tile/settings.tcl $(TILE_FUNC_SDC)
+
+export TILE_DESIGN TILE_BUILD TILE_SYNTH_DIR TILE_NETLIST TILE_SYNTH_EFFORT
+export TILE_SDC := $(TILE_FUNC_SDC)
+
+.PHONY: tile-synth tile-floorplan tile-place tile-check tile-early tile-eqcheck tile-clean
+
+# Synthesis
+$(TILE_STAMPS)/synth.hash: FORCE
+	@test -f $(TILE_JSON) || { echo "$(TILE_JSON) is missing"; exit 1; }
+	$(call hash_inputs,$(TILE_RTL_FILES) $(TILE_SYNTH_SCRIPT) $(TILE_FUNC_SDC) \
+	    tools/tools.mk flow/cell_mix.py,$(SYNTH_DONT_USE) $(TILE_SYNTH_EFFORT))
+
+$(TILE_NETLIST): $(TILE_STAMPS)/synth.hash
+	@mkdir -p $(TILE_SYNTH_DIR)/stages
+	TILE_RTL_FILES="$(TILE_RTL_FILES)" $(call run_synthesis,$(TILE_SYNTH_SCRIPT),$(TILE_SYNTH_DIR)/synth)
+	$(PYTHON) flow/cell_mix.py --max-slvt 32 $@ | tee $(TILE_SYNTH_DIR)/cell_mix.rpt
+
+tile-synth: $(TILE_NETLIST)
+
+# Layout stages: $(call tile_stage,STAGE,INPUTS)
+define tile_stage
+$(TILE_STAMPS)/$(1).hash: FORCE $(firstword $(2))
+	$$(call hash_inputs,$(2) flow/tile/$(1).tcl $(wildcard $(LAYOUT_HOOKS)/$(1).tcl) $(TILE_FLOW_COMMON))
+
+$(TILE_BUILD)/$(1).odb: $(TILE_STAMPS)/$(1).hash
+	@mkdir -p $(TILE_BUILD)/logs $(TILE_BUILD)/reports
+	$$(call run_layout,flow/tile/$(1).tcl,$(TILE_BUILD)/logs/$(1))
+
+tile-$(subst _,-,$(1)): $(TILE_BUILD)/$(1).odb
+.PHONY: tile-$(subst _,-,$(1))
+endef
+
+$(eval $(call tile_stage,floorplan,$(TILE_NETLIST)))
+$(eval $(call tile_stage,pins,$(TILE_BUILD)/floorplan.odb))
+$(eval $(call tile_stage,power_grid,$(TILE_BUILD)/pins.odb))
+$(eval $(call tile_stage,scan_swap,$(TILE_BUILD)/power_grid.odb))
+$(eval $(call tile_stage,slice_place,$(TILE_BUILD)/scan_swap.odb flow/slice_place.py))
+$(eval $(call tile_stage,global_place,$(TILE_BUILD)/slice_place.odb))
+$(eval $(call tile_stage,scan_stitch,$(TILE_BUILD)/global_place.odb))
+
+tile-floorplan: $(TILE_BUILD)/scan_swap.odb
+tile-place: $(TILE_BUILD)/scan_stitch.odb
+
+# Checks on the placed tile
+tile-check: tile-place
+	$(PYTHON) flow/check_floorplan.py --settings flow/tile/settings.tcl --def $(TILE_PLACED) \
+	    --lef $(TECH_LEF) $(CELL_LEFS) | tee $(TILE_BUILD)/reports/check_floorplan.rpt
+
+tile-early: tile-place
+	signoff run $(TILE_CONFIG) --early $(TILE_PLACED)
+
+# Equivalence with the RTL: $(call tile_equivalence,KIND,NETLIST,MORE INPUTS)
+# The placed netlist carries the scan chains, which are compared with scan
+# shift held off and without the scan outputs.
+define tile_equivalence
+$(TILE_STAMPS)/eqcheck_$(1).hash: FORCE $(2)
+	$$(call hash_inputs,$(2) $(TILE_RTL_FILES) $(EQUIV_TILE_JOB) tools/tools.mk $(3),)
+
+$(TILE_BUILD)/eqcheck_$(1)/pass: $(TILE_STAMPS)/eqcheck_$(1).hash
+	@rm -rf $(TILE_BUILD)/eqcheck_$(1) && mkdir -p $(TILE_BUILD)/eqcheck_$(1)/inputs
+	$$(call run_reference_$(1),$(TILE_DESIGN),$(TILE_RTL_FILES),$(TILE_BUILD)/eqcheck_$(1)/inputs/reference.v)
+	$$(call prepare_netlist_$(1),$(2),$(TILE_BUILD)/eqcheck_$(1)/inputs/netlist.v)
+	cp -r $(TILE_SYNTH_DIR)/stages $(TILE_BUILD)/eqcheck_$(1)/inputs/stages
+	$$(call write_job_$(1),$(TILE_DESIGN),$(TILE_BUILD)/eqcheck_$(1)/job.yaml)
+	$$(call run_equivalence,$(realpath build)/tile/eqcheck_$(1),eqcheck.log)
+	touch $$@
+
+tile-eqcheck-$(1): $(TILE_BUILD)/eqcheck_$(1)/pass
+.PHONY: tile-eqcheck-$(1)
+endef
+
+$(eval $(call tile_equivalence,synth,$(TILE_NETLIST),))
+$(eval $(call tile_equivalence,placed,$(TILE_BUILD)/$(TILE_DESIGN).placed.v,$(TILE_NETLIST)))
+
+tile-eqcheck: tile-eqcheck-synth tile-eqcheck-placed
+
+$(TILE_BUILD)/$(TILE_DESIGN).placed.v: $(TILE_BUILD)/scan_stitch.odb
+
+tile-clean:
+	rm -rf $(TILE_BUILD)
+
+# -----------------------------------------------------------------------------
+# Top level and own checks
+# -----------------------------------------------------------------------------
+# The fragments add their own targets and their prerequisites of the shared
+# targets below, and may extend CI_TARGETS.
+CI_TARGETS := model-test bench tile-place tile-check tile-early tile-eqcheck-placed
+
+-include flow/top/top.mk
+-include flow/checks/checks.mk
+
+# -----------------------------------------------------------------------------
+# Shared targets
+# -----------------------------------------------------------------------------
+.PHONY: synth floorplan place check early eqcheck bench model-test ci
+
+synth: tile-synth
+floorplan: tile-floorplan
+place: tile-place
+check: tile-check
+early: tile-early
+eqcheck: tile-eqcheck
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+bench:
+	signoff run $(TILE_CONFIG) --only lock,design,bench
+
+# Stages one after the other, so that the first failure ends the run.
+ci:
+	@for target in $(CI_TARGETS); do $(MAKE) --no-print-directory $$target || exit 1; done
