@@ -1,0 +1,232 @@
+# =============================================================================
+# scan_stitch.tcl : scan chains by location, repair and placed checks
+# =============================================================================
+
+source flow/top/setup.tcl
+source flow/top/settings.tcl
+
+top_stage_open global_place
+
+set_routing_layers -signal $min_layer-$max_layer
+set_dont_use $::env(LAYOUT_DONT_USE)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# -----------------------------------------------------------------------------
+# Nets at the ports
+# -----------------------------------------------------------------------------
+proc port_net {name} {
+    set port [$::block findBTerm $name]
+    if {$port eq "NULL"} {
+        error "no port $name"
+    }
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        $port connect $net
+    }
+    return $net
+}
+
+# A scan output that the RTL ties low leaves its constant for the chain's
+# last net, and a tie cell left without loads goes.
+proc drive_port {name net} {
+    set port [$::block findBTerm $name]
+    set old  [$port getNet]
+    if {$old eq $net} return
+    $port disconnect
+    if {$old ne "NULL" && ![llength [$old getBTerms]]} {
+        foreach iterm [$old getITerms] {
+            set tie [$iterm getInst]
+            if {![string match {TIE*} [[$tie getMaster] getName]]} continue
+            $iterm disconnect
+            set loaded 0
+            foreach other [$tie getITerms] {
+                if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set loaded 1 }
+            }
+            if {!$loaded} {
+                odb::dbInst_destroy $tie
+            }
+        }
+        if {![llength [$old getITerms]]} {
+            odb::dbNet_destroy $old
+        }
+    }
+    $port connect $net
+}
+
+# -----------------------------------------------------------------------------
+# Chains of the top
+# -----------------------------------------------------------------------------
+# The top's scan flops are cut by x into as many groups as chains, and the
+# groups go to the chains in the order of their ports along the south edge.
+# Each chain climbs the west half of its group in bands of one row and comes
+# back down the east half, so that it begins and ends near the south edge.
+# SDFH has only an inverted output, so every link inverts.
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc serpentine {flops rising} {
+    set banded {}
+    foreach flop $flops {
+        lassign [centre $flop] x y
+        lappend banded [list $y $x $flop]
+    }
+    set banded [lsort -integer -index 0 [lsort -integer -index 1 $banded]]
+    if {!$rising} {
+        set banded [lreverse $banded]
+    }
+    set order {}
+    set band {}
+    set band_y ""
+    set flip 0
+    foreach entry [concat $banded [list {{} {} {}}]] {
+        lassign $entry y x flop
+        if {$y ne $band_y && [llength $band]} {
+            lappend order {*}[expr {$flip ? [lreverse $band] : $band}]
+            set flip [expr {!$flip}]
+            set band {}
+        }
+        set band_y $y
+        if {$flop ne ""} {
+            lappend band $flop
+        }
+    }
+    return $order
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+        lappend flops [list [lindex [centre $inst] 0] $inst]
+    }
+}
+set flops [lmap entry [lsort -integer -index 0 $flops] { lindex $entry 1 }]
+if {[llength $flops] < $scan_chains} {
+    error "[llength $flops] scan flops for $scan_chains chains"
+}
+
+set chain_ports {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set port [expr {$scan_first_chain + $chain}]
+    set box  [[lindex [[$block findBTerm "scan_in\[$port\]"] getBPins] 0] getBBox]
+    lappend chain_ports [list [$box xMin] $port]
+}
+set chain_ports [lmap entry [lsort -integer -index 0 $chain_ports] { lindex $entry 1 }]
+
+set lengths {}
+for {set group 0} {$group < $scan_chains} {incr group} {
+    set first [expr {$group * [llength $flops] / $scan_chains}]
+    set last  [expr {($group + 1) * [llength $flops] / $scan_chains - 1}]
+    set strip [lrange $flops $first $last]
+    set half  [expr {[llength $strip] / 2}]
+    set order [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] 1] \
+                      [serpentine [lrange $strip $half end] 0]]
+
+    set port [lindex $chain_ports $group]
+    set previous [port_net "scan_in\[$port\]"]
+    foreach flop $order {
+        set input [$flop findITerm SI]
+        $input disconnect
+        $input connect $previous
+        set previous [[$flop findITerm QN] getNet]
+    }
+    drive_port "scan_out\[$port\]" $previous
+    lappend lengths "$port:[llength $order]"
+}
+puts "top chains (port:flops): $lengths"
+
+# -----------------------------------------------------------------------------
+# Chains through the tiles
+# -----------------------------------------------------------------------------
+# Chain k*4+j enters at port scan_in[k*4+j], runs through scan_in[j] of
+# u_tile_k and leaves at port scan_out[k*4+j].
+for {set tile 0} {$tile < $tile_count} {incr tile} {
+    set inst [$block findInst "u_tile_$tile"]
+    for {set bit 0} {$bit < $tile_chains} {incr bit} {
+        set chain [expr {$tile * $tile_chains + $bit}]
+        set input [$inst findITerm "scan_in\[$bit\]"]
+        set net   [port_net "scan_in\[$chain\]"]
+        if {[$input getNet] ne $net} {
+            $input disconnect
+            $input connect $net
+        }
+        set output [$inst findITerm "scan_out\[$bit\]"]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "u_tile_${tile}.scan_out_$bit"]
+            $output connect $net
+        }
+        drive_port "scan_out\[$chain\]" $net
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Repair and legalization
+# -----------------------------------------------------------------------------
+# The scan enable and test mode ports are held by case analysis, which keeps
+# them from the repair unless it is asked to take them, and scan_en reaches
+# every flop of the top and the tiles. Setup is repaired here once, because
+# the spine's long wires leave the placed timing meaningless without it.
+global_placement -timing_driven -incremental -density $place_density
+estimate_parasitics -placement
+buffer_ports
+repair_design -case_ports
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+global_connect
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+check_placement -verbose -report_file_name $report_dir/check_placement.rpt
+check_macros
+check_supplies
+check_power_grid -net VDD -error_file $report_dir/power_grid_VDD.rpt
+check_power_grid -net VSS -error_file $report_dir/power_grid_VSS.rpt
+check_top_constraints $report_dir/check_setup.rpt
+
+# -----------------------------------------------------------------------------
+# Placed timing
+# -----------------------------------------------------------------------------
+# Ideal clocks at the slow corner, with the derates and uncertainty of the
+# functional constraints.
+estimate_parasitics -placement
+
+set timing $report_dir/placed_timing.rpt
+report_wns -digits 1                                  > $timing
+report_tns -digits 1                                 >> $timing
+report_worst_slack -min -digits 1                    >> $timing
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -fields {fanout capacitance slew} -digits 1      >> $timing
+report_checks -path_delay max -group_path_count 200 -format end -digits 1 \
+    > $report_dir/placed_endpoints.rpt
+report_design_area                                   >> $timing
+
+set own_cells 0
+set taps 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[$master getName] eq $tap_cell} {
+        incr taps
+    } else {
+        incr own_cells
+    }
+}
+set counts [open $report_dir/placed_cells.rpt w]
+puts $counts "own cells $own_cells"
+puts $counts "taps $taps"
+close $counts
+puts "top own cells: $own_cells, taps and end caps: $taps"
+
+run_hook scan_stitch
+
+stage_close scan_stitch
+write_def $build_dir/$design.placed.def
+write_verilog $build_dir/$design.placed.v

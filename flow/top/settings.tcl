@@ -1,0 +1,72 @@
+# =============================================================================
+# settings.tcl : top level layout settings by stage
+# =============================================================================
+
+set design           esker_trf
+set build_dir        $::env(TOP_BUILD)
+set netlist          $::env(TOP_NETLIST)
+set sdc_file         $::env(TOP_SDC)
+set report_dir       $build_dir/reports
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+set site_name        asap7sc7p5t
+set tile_master      refit_tile
+set tile_count       8
+set tile_columns     4
+set bank_master      fakeram_256x64
+set table_master     fakeram7_64x28
+set edge_margin      5.0
+set head_width       20.0
+set channel_width    12.0
+set spine_height     60.0
+set memory_gap       16.2
+set macro_clearance  2.16
+set macro_stack_gap  1.08
+set macro_halo       1.0
+set row_min_width    14.0
+set min_layer        M2
+set max_layer        M7
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+set pin_layer_h      M4
+set pin_layer_v      M5
+set pin_min_tracks   2
+set pin_clearance    1.0
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+set tap_cell         TAPCELL_ASAP7_75t_R
+set tap_distance     25
+set rail_width       0.018
+set strap_m5_width   0.12
+set strap_m5_pitch   5.4
+set strap_m5_offset  0.3
+set strap_m6_width   0.288
+set strap_m6_pitch   5.4
+set strap_m6_offset  0.513
+set strap_m7_width   0.544
+set strap_m7_pitch   10.8
+set strap_m7_offset  2.0
+set mesh_width       1.6
+set feed_pitch       40.0
+set tile_supply_layer M6
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+set scan_chains      4
+set scan_first_chain 32
+set tile_chains      4
+set scan_enable      scan_en
+set async_inputs     {rst_n ctrl_rst_n}
+set scan_flop_map    {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+set place_density    0.60

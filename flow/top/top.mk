@@ -1,0 +1,105 @@
+# =============================================================================
+# top.mk : esker_trf synthesis and layout through global placement
+# =============================================================================
+# Included by the root Makefile after the tile's rules and variables.
+
+TOP_DESIGN       := esker_trf
+TOP_JSON         := designs/$(TOP_DESIGN).json
+TOP_RTL_FILES     = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TOP_JSON)"))["files"]))')
+TOP_FUNC_SDC     := constraints/$(TOP_DESIGN).func.sdc
+TOP_SHIFT_SDC    := constraints/$(TOP_DESIGN).shift.sdc
+TOP_CONFIG       := signoff/$(TOP_DESIGN).toml
+TOP_SYNTH_SCRIPT ?= tools/top_synth.tcl
+
+TOP_BUILD        := build/top
+TOP_STAMPS       := $(TOP_BUILD)/stamps
+TOP_SYNTH_DIR    := $(TOP_BUILD)/synth
+TOP_NETLIST      := $(TOP_SYNTH_DIR)/$(TOP_DESIGN).v
+TOP_PLACED       := $(TOP_BUILD)/$(TOP_DESIGN).placed.def
+
+# -----------------------------------------------------------------------------
+# Blocks of the top
+# -----------------------------------------------------------------------------
+# The tile comes in as the abstract and slow-corner timing view that the tile
+# flow writes.
+TOP_MACRO_LEFS   := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+TOP_MACRO_LIBS   := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_64x28.lib
+TILE_ABSTRACT    ?= $(TILE_BUILD)/$(TILE_DESIGN).lef
+TILE_SLOW_LIB    ?= $(TILE_BUILD)/$(TILE_DESIGN).slow.lib
+TOP_BLOCK_LEFS   := $(TOP_MACRO_LEFS) $(TILE_ABSTRACT)
+TOP_BLOCK_LIBS   := $(TOP_MACRO_LIBS) $(TILE_SLOW_LIB)
+
+TOP_FLOW_COMMON  := $(wildcard flow/common/*.tcl) flow/top/setup.tcl flow/top/settings.tcl $(TOP_FUNC_SDC)
+
+export TOP_BUILD TOP_SYNTH_DIR TOP_NETLIST TOP_MACRO_LEFS TOP_MACRO_LIBS TOP_BLOCK_LEFS TOP_BLOCK_LIBS
+export TOP_SDC := $(TOP_FUNC_SDC)
+
+.PHONY: top-synth top-floorplan top-place top-check top-early top-clean
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+$(TOP_STAMPS)/synth.hash: FORCE
+	@test -f $(TOP_JSON) || { echo "$(TOP_JSON) is missing"; exit 1; }
+	$(call hash_inputs,$(TOP_JSON) $(TOP_RTL_FILES) $(TOP_SYNTH_SCRIPT) $(TOP_FUNC_SDC) \
+	    tools/tools.mk flow/cell_mix.py,$(SYNTH_DONT_USE) $(TOP_MACRO_LIBS))
+
+$(TOP_NETLIST): $(TOP_STAMPS)/synth.hash
+	@mkdir -p $(TOP_SYNTH_DIR)/stages
+	TOP_RTL_FILES="$(TOP_RTL_FILES)" $(call run_synthesis,$(TOP_SYNTH_SCRIPT),$(TOP_SYNTH_DIR)/synth)
+	$(PYTHON) flow/cell_mix.py --max-slvt 32 $@ | tee $(TOP_SYNTH_DIR)/cell_mix.rpt
+
+top-synth: $(TOP_NETLIST)
+
+# -----------------------------------------------------------------------------
+# Layout stages
+# -----------------------------------------------------------------------------
+# $(call top_stage,STAGE,INPUTS)
+define top_stage
+$(TOP_STAMPS)/$(1).hash: FORCE $(2)
+	$$(call hash_inputs,$(2) flow/top/$(1).tcl $(TOP_FLOW_COMMON) $(TOP_BLOCK_LEFS) $(TOP_BLOCK_LIBS))
+
+$(TOP_BUILD)/$(1).odb: $(TOP_STAMPS)/$(1).hash
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	$$(call run_layout,flow/top/$(1).tcl,$(TOP_BUILD)/logs/$(1))
+
+top-$(subst _,-,$(1)): $(TOP_BUILD)/$(1).odb
+.PHONY: top-$(subst _,-,$(1))
+endef
+
+$(eval $(call top_stage,floorplan,$(TOP_NETLIST) $(TILE_ABSTRACT) $(TILE_SLOW_LIB)))
+$(eval $(call top_stage,pins,$(TOP_BUILD)/floorplan.odb))
+$(eval $(call top_stage,power_grid,$(TOP_BUILD)/pins.odb))
+$(eval $(call top_stage,scan_swap,$(TOP_BUILD)/power_grid.odb))
+$(eval $(call top_stage,global_place,$(TOP_BUILD)/scan_swap.odb))
+$(eval $(call top_stage,scan_stitch,$(TOP_BUILD)/global_place.odb))
+
+top-floorplan: $(TOP_BUILD)/scan_swap.odb
+top-place: $(TOP_BUILD)/scan_stitch.odb
+
+# -----------------------------------------------------------------------------
+# Checks on the placed top
+# -----------------------------------------------------------------------------
+top-check: top-place
+	$(PYTHON) flow/cell_mix.py --max-slvt 32 $(TOP_BUILD)/$(TOP_DESIGN).placed.v \
+	    | tee $(TOP_BUILD)/reports/cell_mix.rpt
+	$(PYTHON) flow/top/check_floorplan.py --settings flow/top/settings.tcl --def $(TOP_PLACED) \
+	    --lef $(TECH_LEF) $(firstword $(CELL_LEFS)) $(TOP_BLOCK_LEFS) --config $(TOP_CONFIG) \
+	    | tee $(TOP_BUILD)/reports/check_floorplan.rpt
+
+top-early: top-place
+	signoff run $(TOP_CONFIG) --early $(TOP_PLACED)
+
+top-clean:
+	rm -rf $(TOP_BUILD)
+
+# -----------------------------------------------------------------------------
+# Shared targets
+# -----------------------------------------------------------------------------
+synth: top-synth
+floorplan: top-floorplan
+place: top-place
+check: top-check
+early: top-early
+
+CI_TARGETS += top-check top-early
