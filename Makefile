@@ -18,13 +18,16 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 VT_TAGS      := R L SL
 
-lib_group = $(LIB_DIR)/asap7sc7p5t_$(1)_$(2)VT_SS_nldm_$(3)
-vt_libs   = $(call lib_group,INVBUF,$(1),220122.lib.gz) $(call lib_group,AO,$(1),211120.lib.gz) \
-            $(call lib_group,OA,$(1),211120.lib.gz) $(call lib_group,SIMPLE,$(1),211120.lib.gz) \
-            $(call lib_group,SEQ,$(1),220123.lib)
+lib_group   = $(LIB_DIR)/asap7sc7p5t_$(1)_$(2)VT_$(4)_nldm_$(3)
+vt_libs     = $(call lib_group,INVBUF,$(1),220122.lib.gz,$(2)) $(call lib_group,AO,$(1),211120.lib.gz,$(2)) \
+              $(call lib_group,OA,$(1),211120.lib.gz,$(2)) $(call lib_group,SIMPLE,$(1),211120.lib.gz,$(2)) \
+              $(call lib_group,SEQ,$(1),220123.lib,$(2))
+corner_libs = $(foreach vt,$(VT_TAGS),$(call vt_libs,$(vt),$(1)))
 
 # RVT first: the first library sets the units and the registers' threshold.
-SLOW_LIBS := $(foreach vt,$(VT_TAGS),$(call vt_libs,$(vt)))
+SLOW_LIBS    := $(call corner_libs,SS)
+TYPICAL_LIBS := $(call corner_libs,TT)
+FAST_LIBS    := $(call corner_libs,FF)
 TECH_LEF   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS  := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
@@ -37,7 +40,7 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDFL*
 
 SIGNOFF_SDC_DIR := /opt/signoff
 
-export PLATFORM_DIR SLOW_LIBS TECH_LEF CELL_LEFS SYNTH_DONT_USE LAYOUT_DONT_USE
+export PLATFORM_DIR SLOW_LIBS TYPICAL_LIBS FAST_LIBS TECH_LEF CELL_LEFS SYNTH_DONT_USE LAYOUT_DONT_USE
 export SIGNOFF_SDC_DIR TOOL_THREADS PYTHON
 
 # -----------------------------------------------------------------------------
@@ -110,9 +113,60 @@ $(eval $(call tile_stage,scan_swap,$(TILE_BUILD)/power_grid.odb))
 $(eval $(call tile_stage,slice_place,$(TILE_BUILD)/scan_swap.odb flow/slice_place.py))
 $(eval $(call tile_stage,global_place,$(TILE_BUILD)/slice_place.odb))
 $(eval $(call tile_stage,scan_stitch,$(TILE_BUILD)/global_place.odb))
+$(eval $(call tile_stage,clock_tree,$(TILE_BUILD)/scan_stitch.odb))
+$(eval $(call tile_stage,route,$(TILE_BUILD)/clock_tree.odb))
+$(eval $(call tile_stage,finish,$(TILE_BUILD)/route.odb))
 
 tile-floorplan: $(TILE_BUILD)/scan_swap.odb
 tile-place: $(TILE_BUILD)/scan_stitch.odb
+
+# Abstract and timing views
+# Each corner's view is written in a session of its own. They come from the
+# placed tile, so that the top can start, until the routed tile replaces it
+# (tile-views, or TILE_VIEW_SOURCE=finish).
+TILE_VIEW_SOURCE ?= scan_stitch
+TILE_CORNERS     := slow typical fast
+TILE_VIEWS       := $(TILE_BUILD)/$(TILE_DESIGN).lef \
+                    $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/$(TILE_DESIGN).$(corner).lib)
+export TILE_VIEW_SOURCE
+
+$(TILE_STAMPS)/abstract.hash: FORCE $(TILE_BUILD)/$(TILE_VIEW_SOURCE).odb
+	$(call hash_inputs,$(TILE_BUILD)/$(TILE_VIEW_SOURCE).odb flow/tile/abstract.tcl \
+	    $(wildcard $(LAYOUT_HOOKS)/abstract.tcl) $(TILE_FLOW_COMMON),$(TILE_VIEW_SOURCE))
+
+$(TILE_VIEWS) &: $(TILE_STAMPS)/abstract.hash
+	@mkdir -p $(TILE_BUILD)/logs $(TILE_BUILD)/views
+	TILE_VIEW_CORNER=slow $(call run_layout,flow/tile/abstract.tcl,$(TILE_BUILD)/logs/abstract_slow)
+	TILE_VIEW_CORNER=typical $(call run_layout,flow/tile/abstract.tcl,$(TILE_BUILD)/logs/abstract_typical)
+	TILE_VIEW_CORNER=fast $(call run_layout,flow/tile/abstract.tcl,$(TILE_BUILD)/logs/abstract_fast)
+	@touch $(TILE_VIEWS)
+
+tile-abstract: $(TILE_VIEWS)
+
+tile-views:
+	$(MAKE) --no-print-directory tile-abstract TILE_VIEW_SOURCE=finish
+
+# Routed tile: DEF, netlist and the merged GDS
+TILE_FINAL     := $(TILE_BUILD)/$(TILE_DESIGN).final
+TILE_GDS       := $(TILE_BUILD)/$(TILE_DESIGN).gds
+TILE_LYT       := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS       := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_PYTHON     ?= $(or $(PYTHON_EXE),python3)
+
+$(TILE_FINAL).def $(TILE_FINAL).v $(TILE_FINAL).odb: $(TILE_BUILD)/finish.odb
+
+$(TILE_STAMPS)/gds.hash: FORCE $(TILE_FINAL).def
+	$(call hash_inputs,$(TILE_FINAL).def flow/tile/merge_gds.py,$(CELL_GDS))
+
+$(TILE_GDS): $(TILE_STAMPS)/gds.hash
+	$(GDS_PYTHON) flow/tile/merge_gds.py --def $(TILE_FINAL).def --lyt $(TILE_LYT) \
+	    --lef $(TECH_LEF) $(CELL_LEFS) --cells $(CELL_GDS) --top $(TILE_DESIGN) --out $@ \
+	    | tee $(TILE_BUILD)/logs/merge_gds.log
+
+tile-gds: $(TILE_GDS)
+tile-final: tile-gds tile-views
+
+.PHONY: tile-abstract tile-views tile-gds tile-final
 
 # Checks on the placed tile
 tile-check: tile-place
@@ -157,7 +211,7 @@ tile-clean:
 # -----------------------------------------------------------------------------
 # The fragments add their own targets and their prerequisites of the shared
 # targets below, and may extend CI_TARGETS.
-CI_TARGETS := model-test bench tile-place tile-check tile-early tile-eqcheck-placed
+CI_TARGETS := model-test bench tile-place tile-check tile-early tile-abstract tile-eqcheck-placed
 
 -include flow/top/top.mk
 -include flow/checks/checks.mk

@@ -17,6 +17,23 @@ proc read_libraries {} {
     }
 }
 
+# Slow and fast corners in one session, from the clock tree on, so that setup
+# and hold are repaired together. Views for another level are never written
+# from such a session.
+proc read_corner_libraries {} {
+    define_corners slow fast
+    read_lef $::env(TECH_LEF)
+    foreach lef $::env(CELL_LEFS) {
+        read_lef $lef
+    }
+    foreach lib $::env(SLOW_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIBS) {
+        read_liberty -corner fast $lib
+    }
+}
+
 # -----------------------------------------------------------------------------
 # Constraints
 # -----------------------------------------------------------------------------
@@ -63,6 +80,17 @@ proc read_constraints {file} {
     }
 }
 
+# Repair from the clock tree on leaves scan shift free, so that the enable
+# gets a buffer tree and the chains' short paths from QN to SI get hold
+# repair at the core clock's period. Sign-off holds the enable by case
+# analysis in each mode.
+proc free_scan_enable {port budget} {
+    set enable [get_ports $port]
+    unset_case_analysis $enable
+    set_input_delay {*}[at_mean_arrival clk] -max $budget $enable
+    set_input_delay {*}[at_mean_arrival clk] -min 0       $enable
+}
+
 # Unconstrained endpoints, unclocked registers, loops and missing port delays
 # end the stage.
 proc check_constraints {} {
@@ -76,8 +104,12 @@ proc check_constraints {} {
 # -----------------------------------------------------------------------------
 # Checkpoints
 # -----------------------------------------------------------------------------
-proc stage_open {stage} {
-    read_libraries
+proc stage_open {stage {corners slow}} {
+    if {$corners eq "slow"} {
+        read_libraries
+    } else {
+        read_corner_libraries
+    }
     read_db $::build_dir/$stage.odb
     read_constraints $::sdc_file
     source $::platform_dir/setRC.tcl
@@ -96,9 +128,81 @@ proc run_hook {stage} {
     }
 }
 
+# Placement status of the registers in a slot list of the slice placement
+proc set_slice_status {slots status} {
+    set block [ord::get_db_block]
+    set handle [open $slots]
+    gets $handle
+    set count 0
+    while {[gets $handle line] >= 0} {
+        set name [lindex [split $line \t] 0]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "slice register $name is gone"
+        }
+        $inst setPlacementStatus $status
+        incr count
+    }
+    close $handle
+    return $count
+}
+
+# -----------------------------------------------------------------------------
+# Timing summary
+# -----------------------------------------------------------------------------
+# Tree, slack at each corner and the worst paths, at the end of a stage
+proc report_stage_timing {file} {
+    set report [open $file w]
+    set corners [lmap scene [sta::scenes] { $scene name }]
+    foreach corner $corners {
+        foreach command [list "report_clock_latency -corner $corner -digits 1" \
+                              "report_clock_skew -corner $corner -digits 1" \
+                              "report_clock_skew -hold -corner $corner -digits 1"] {
+            with_output_to_variable text $command
+            puts $report "$corner: $command\n$text"
+        }
+    }
+    foreach command {
+        {report_wns -digits 1}
+        {report_tns -digits 1}
+        {report_worst_slack -min -digits 1}
+        {report_tns -min -digits 1}
+        {report_design_area}
+    } {
+        with_output_to_variable text $command
+        puts $report $text
+    }
+    foreach corner $corners {
+        foreach delay {max min} {
+            with_output_to_variable text \
+                "report_checks -path_delay $delay -corner $corner -format slack_only -digits 1"
+            puts $report "$corner $delay [string trim $text]"
+        }
+    }
+    foreach delay {max min} {
+        with_output_to_variable text "report_checks -path_delay $delay -group_path_count 10 \
+            -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1"
+        puts $report $text
+    }
+    close $report
+}
+
 # -----------------------------------------------------------------------------
 # Physical checks
 # -----------------------------------------------------------------------------
+# Markers in a report of the router's checker; a report that has lines but
+# no marker is taken as unreadable.
+proc routing_violations {report} {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set count [regexp -all -line {^\s*violation type} $text]
+    if {!$count && [string trim $text] ne ""} {
+        error "$report holds no violation markers that can be counted"
+    }
+    return $count
+}
+
 # Every supply pin of every instance on a supply net of its own kind.
 proc check_supplies {} {
     set open 0

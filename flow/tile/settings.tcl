@@ -12,7 +12,10 @@ set report_dir       $build_dir/reports
 # Floorplan
 # -----------------------------------------------------------------------------
 set site_name        asap7sc7p5t
-set core_utilization 0.58
+# The netlist mapped to scan flops fills 52% of the core, because placement
+# repair, the clock tree and hold buffers add about 7% to the cell area and
+# the routed tile must stay under 58%. A core sized for 58% ended at 62%.
+set core_utilization 0.52
 set core_aspect      0.91
 set core_margin_x    1.08
 set core_margin_y    1.08
@@ -45,9 +48,34 @@ set supply_pin_layer M6
 # -----------------------------------------------------------------------------
 set scan_chains      4
 set scan_enable      scan_en
+set scan_budget      355.5
 set scan_flop_map    {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
 set place_density    0.66
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+set clock_min_layer  M4
+set clock_wire_layer M5
+set clock_root       BUFx12_ASAP7_75t_L
+set clock_buffers    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew   40
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+set route_adjustment 0.25
+set hold_margin      6
+
+# Fill of each threshold flavour, since a gap takes the implant of the cells
+# beside it
+set fill_cells       {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
