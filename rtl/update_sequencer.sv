@@ -427,33 +427,43 @@ module update_sequencer
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
+  // The synchronized reset is itself unknown for its first two cycles, so the
+  // checks stay off until it has been seen low at least once.
+  bit assertions_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
   // Beat 1 always follows beat 0 in the next cycle.
-  a_beat_order : assert property (@(posedge clk) disable iff (!rst_n)
+  a_beat_order : assert property (@(posedge clk) disable iff (!rst_n || !assertions_armed)
     trk_valid && trk_last |-> $past(trk_valid && !trk_last))
     else $error("beat 1 without beat 0 in the cycle before");
 
   // A new track finds no earlier track still waiting or writing stubs.
-  a_track_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+  a_track_spacing : assert property (@(posedge clk) disable iff (!rst_n || !assertions_armed)
     trk_valid && !trk_last |-> !arrived_q && !entry_due_q && !entry_late_q && (write_pending_q == '0))
     else $error("track arrived while the previous one still enters or writes stubs");
 
   // The slot taken at entry is empty and is the one chosen in A+1.
-  a_entry_slot : assert property (@(posedge clk) disable iff (!rst_n)
+  a_entry_slot : assert property (@(posedge clk) disable iff (!rst_n || !assertions_armed)
     entry |-> !slot_valid[LOOP_STAGES-1] && (phase_id_q == entry_slot_q))
     else $error("track entry into a busy or unexpected slot");
 
   // A loop read never finds its stub still waiting to be written.
-  a_stub_written : assert property (@(posedge clk) disable iff (!rst_n)
+  a_stub_written : assert property (@(posedge clk) disable iff (!rst_n || !assertions_armed)
     read_request |-> !(write_pending_q[read_index] && (entry_slot_q == read_slot)))
     else $error("stub read before its write");
 
   // Table accesses arrive only while the tile holds no track.
-  a_tload_empty : assert property (@(posedge clk) disable iff (!rst_n)
+  a_tload_empty : assert property (@(posedge clk) disable iff (!rst_n || !assertions_armed)
     tload_valid |-> (slot_valid == '0) && !arrived_q && !entry_due_q && !entry_late_q && !mtab_read)
     else $error("table access while the tile holds a track");
 
   // Padded and unpadded results never meet at the output register.
-  a_result_order : assert property (@(posedge clk) disable iff (!rst_n)
+  a_result_order : assert property (@(posedge clk) disable iff (!rst_n || !assertions_armed)
     !(emit_now && pad_valid_q))
     else $error("two results due in one cycle");
 
