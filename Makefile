@@ -231,8 +231,11 @@ eqcheck: tile-eqcheck
 model-test:
 	$(PYTHON) -m pytest -q model
 
+# The top's testbench also tests the tiles where they stand, so coverage and
+# mutants run once, on the top's configuration.
 bench:
-	signoff run $(TILE_CONFIG) --only lock,design,bench
+	signoff run signoff/esker_trf.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/esker_trf.ci
+	signoff run $(TILE_CONFIG) -j 8 --only lock,design,bench --out build/signoff/refit_tile.ci
 
 # Stages one after the other, so that the first failure ends the run.
 ci:
