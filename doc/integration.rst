@@ -13,9 +13,8 @@ ESKER-TRF Integration Notes
 ESKER-TRF is delivered as a hardened top level, ``esker_trf``, which contains
 eight instances of the hardened refit tile, ``refit_tile``. The scouting
 processor instantiates two blocks, one for each half of the tracker's phi
-sectors. The block is a rectangle of about 500 x 270 um with two rows of
-four tiles around a central spine. Its final outline is fixed at RTL freeze
-from the tile size. Both levels are implemented on ASAP7 at 1.125 GHz, at
+sectors. The block is a rectangle of 620.9 x 322.9 um with two rows of
+four tiles around a central spine. Both levels are implemented on ASAP7 at 1.125 GHz, at
 the slow corner (SS, 0.63 V, 100 C).
 
 The block should be placed with its southwest corner next to the chip's
@@ -121,8 +120,8 @@ owners and lengths are listed below.
 ===========  ==============  ===================================================
 Chains       Owner           Length
 ===========  ==============  ===================================================
-4k to 4k+3   tile k          to be filled from the first stitched placement
-32 to 35     top             to be filled from the first stitched placement
+4k to 4k+3   tile k          2,929 to 2,930 flops (run T3)
+32 to 35     top             766 to 767 flops (run P2)
 ===========  ==============  ===================================================
 
 Capture is done with ``test_mode`` = 1 and ``scan_en`` = 0, with ``clk`` at

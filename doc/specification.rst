@@ -483,8 +483,8 @@ shifts in ``shift``. The gating rules of the tile are given in section 3.4.
 7.1  Top
 ========
 
-The top is a rectangle about 500 um wide and 270 um tall. Its final outline
-is fixed at RTL freeze from the tile size (section 10.3). A head column about
+The top is a rectangle 620.9 um wide and 322.9 um tall, derived from the
+tile size in section 10.3 (the plan's estimate was about 500 x 270 um). A head column about
 20 um wide runs the height of the west edge. It holds the input register,
 parser and dispatcher at the spine's height, and the register block, clock
 divider and reset synchronizers at the southwest corner.
@@ -664,10 +664,16 @@ flops. The size follows from that run as given below.
 =====================================  ==============================================
 Quantity                               Value
 =====================================  ==============================================
-Tile cell area, scan flops mapped      to be filled from the first synthesis
-Tile outline (area / 0.58, width to    to be filled from the first synthesis
-height about 1.1)
+Tile cell area, scan flops mapped      8,756.9 um2 (run T3)
+Tile outline, core at 52%              138.7 x 126.4 um (run T8)
 =====================================  ==============================================
+
+The first floorplan sized the core at 58%, and placement repair, the clock
+tree and hold buffers took the routed tile to 62%, over the limit. The core
+is therefore sized at 52%, which gives 55.6% after routing (run T8). The
+tile holds 11,719 registers against the 7,200 counted above, because every
+product after the reciprocal is split from its rounding and saturation into
+a stage of its own.
 
 10.3  Top size
 ==============
@@ -678,9 +684,8 @@ channels, the spine and an edge margin of about 5 um on each side::
     width  = 20 + 4 x W + 3 x 12 + 2 x 5
     height = 2 x H + 60 + 2 x 5
 
-For the planned 110 x 100 um tile this gives 506 x 270 um. For the estimate
-of section 10.2 (117 x 107 um) it gives 534 x 284 um. The outline is fixed
-at RTL freeze.
+For the planned 110 x 100 um tile this gives 506 x 270 um. For the routed
+tile of 138.7 x 126.4 um it gives 620.9 x 322.9 um, which is the outline.
 
 10.4  Cell counts and sizing
 ============================
@@ -693,10 +698,10 @@ are recorded in the following table.
 =========================================  ==========  ==============================
 Quantity                                   Planned     Measured
 =========================================  ==========  ==============================
-Tile own cells                             30,000      to be filled from the first
-                                                       synthesis
-Top own cells                              16,000      to be filled from the first
-                                                       synthesis
-``COV_TERMS_PER_PASS`` as built            5           to be filled from the first
-                                                       synthesis
+Tile own cells                             30,000      52,653 synthesized (run T2),
+                                                       58,928 routed (run T8)
+Top own cells                              16,000      9,572 synthesized (run P1),
+                                                       16,240 placed (run P2)
+``COV_TERMS_PER_PASS`` as built            5           5, the sizing of 5 to 9 that
+                                                       comes nearest 30,000 cells
 =========================================  ==========  ==============================

@@ -1,0 +1,33 @@
+.. ===========================================================================
+.. index.rst : table of implementation runs
+.. ===========================================================================
+
+##########################
+ESKER-TRF Run Table
+##########################
+
+1  Runs
+=======
+
+Every run that decided something is listed below, with the stage it reached
+and its main figures. Timing is at the slow corner (SS, 0.63 V, 100 C) with
+5% OCV and 27 ps setup uncertainty, in ps. A record of each run follows in
+its own file.
+
+======  =======  ==================  =======  ========  ======  ========  =====  ===========  ========  ==================================
+Run     Level    Stage reached       WNS      TNS       Hold    Overflow  DRC    Area um2     Cells     Record
+======  =======  ==================  =======  ========  ======  ========  =====  ===========  ========  ==================================
+T1      tile     synthesis           0        0         n/a     n/a       n/a    8,058.0      54,908    tile_first_synthesis.rst 
+T2      tile     synthesis, high     0        0         n/a     n/a       n/a    7,902.5      52,653    tile_first_synthesis.rst 
+T3      tile     global placement    -33.5    -2,338.8  5.1     n/a       n/a    8,756.9 (1)  52,653    tile_placement.rst       
+T4      tile     clock tree (58%)    +11.7    0         6.2     n/a       n/a    9,380        n/a       tile_routing.rst
+T5      tile     routed (52%)        +14.4    0         2.0     0         0      9,402        n/a       tile_routing.rst
+T6      tile     routed              +15.1    0         8.0     0         0      9,506        n/a       tile_routing.rst
+T7      tile     routed              +12.2    0         6.5     0         0      9,521        60,288    tile_routing.rst
+T8      tile     routed, filled      +12.9    0         6.1     0         0      9,428        58,928    tile_routing.rst
+P1      top      synthesis           0        0         n/a     n/a       n/a    n/a          9,572     top_placement.rst        
+P2      top      global placement    76.1     0         18.3    n/a       n/a    2,275 (2)    16,240    top_placement.rst        
+======  =======  ==================  =======  ========  ======  ========  =====  ===========  ========  ==================================
+
+(1) Cell area after the scan swap, before placement repair.
+(2) The top's own standard cells, with a tile abstract written from the placed tile.
