@@ -239,4 +239,7 @@ bench:
 
 # Stages one after the other, so that the first failure ends the run.
 ci:
-	@for target in $(CI_TARGETS); do $(MAKE) --no-print-directory $$target || exit 1; done
+	@passed=0; for target in $(CI_TARGETS); do \
+	    $(MAKE) --no-print-directory $$target || { echo "ci: $$passed passed, 1 failed ($$target)"; exit 1; }; \
+	    passed=$$((passed + 1)); \
+	done; echo "ci: $$passed passed, 0 failed"
