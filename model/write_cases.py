@@ -22,6 +22,10 @@ SATURATION_ATTEMPTS = 4000
 # Stub count weights for 0..7; count 7 is the dropped packet.
 STUB_COUNT_WEIGHTS = (1, 2, 3, 8, 25, 30, 28, 3)
 
+# Share of the alternate tracks whose stub 0 is placed at the full-variance layer and eta bin
+FULL_VARIANCE_STUB  = (0, 2)
+FULL_VARIANCE_SHARE = 0.4
+
 # Every write-back clamp that can occur. The upper clamps of P00, P11, P22, P33 on the
 # beamline and P44 are left out because u_t = HP_i^2 R / S is never negative there and no
 # multiple scattering is added. P11 is left out on stub updates as well: HP1 can only
@@ -67,11 +71,28 @@ def config_b() -> model.Config:
             sigma_z = 60 + 4 * layer + 20 * eta
             table.append(table_entry(round(sigma_phi ** 2 / 32) + 1, round(sigma_z ** 2 / 32) + 1,
                                      40 + 11 * eta + 7 * layer))
-    return model.Config(bs_x=-1210, bs_y=905, bl_var=6400,
-                        init_cov=[40000, -6000, 8000, 20000, -5000, 52000, 30000, 9000, 70000],
-                        bin_thr_rphi=[30, 70, 120, 200, 350, 700, 1600],
-                        bin_thr_rz=[60, 110, 180, 260, 420, 900, 3000],
-                        table=table)
+    cfg = model.Config(bs_x=-1210, bs_y=905, bl_var=6400,
+                       init_cov=[40000, -6000, 8000, 0, -5000, 52000, 30000, 9000, 0],
+                       bin_thr_rphi=[30, 70, 120, 200, 350, 700, 1600],
+                       bin_thr_rz=[60, 110, 180, 260, 420, 900, 3000],
+                       table=table)
+
+    # P11 and P44 are chosen so that a first stub at FULL_VARIANCE_STUB gives S_phi and S_z
+    # of exactly 2^17 - 1. Only that mantissa makes the reciprocal's Newton estimate drop
+    # below 2^16, and S is linear in both terms there.
+    s_phi, s_z = first_variances(cfg, *FULL_VARIANCE_STUB)
+    cfg.init_cov[3] = model.STATE_MAX - s_phi
+    cfg.init_cov[8] = model.STATE_MAX - s_z
+    if first_variances(cfg, *FULL_VARIANCE_STUB) != [model.STATE_MAX, model.STATE_MAX]:
+        raise SystemExit("configuration B misses the full first variance")
+    return cfg
+
+
+def first_variances(cfg: model.Config, layer: int, eta: int) -> list[int]:
+    stubs = [model.pack_stub(0, 0, layer, eta)] + [0] * 5
+    trace: list = []
+    model.refit_track(*model.pack_beats(model.pack_track([0] * 5, 0, 1), stubs), cfg, trace)
+    return trace[0]["S"]
 
 
 def config_saturation() -> model.Config:
@@ -138,7 +159,8 @@ def pick_layers(rng: random.Random, count: int) -> list[int]:
     return layers
 
 
-def physical_track(rng: random.Random, cfg: model.Config, stub_count: int) -> tuple[int, int]:
+def physical_track(rng: random.Random, cfg: model.Config, stub_count: int,
+                   first_stub: tuple[int, int] | None = None) -> tuple[int, int]:
     cov = cfg.init_cov
     rphi = cholesky([[cov[0], cov[1], cov[2]], [cov[1], cov[3], cov[4]], [cov[2], cov[4], cov[5]]])
     rz = cholesky([[cov[6], cov[7]], [cov[7], cov[8]]])
@@ -156,6 +178,8 @@ def physical_track(rng: random.Random, cfg: model.Config, stub_count: int) -> tu
     # Stubs: residual H * offset plus resolution noise, with a few outliers
     used = min(stub_count, 6)
     layers = pick_layers(rng, used)
+    if first_stub is not None and used > 0:
+        layers[0] = first_stub[0]
     eta_centre = min(7, abs(seed[3]) * 8 // 131072)
     stubs = []
     for index in range(6):
@@ -164,6 +188,8 @@ def physical_track(rng: random.Random, cfg: model.Config, stub_count: int) -> tu
             continue
         layer = layers[index]
         eta = max(0, min(7, eta_centre + rng.choice((-1, 0, 0, 0, 1))))
+        if first_stub is not None and index == 0:
+            eta = first_stub[1]
         vphi, vz, _ = model.material(cfg.table[model.material_address(layer, eta)])
         spread = 10.0 if rng.random() < 0.03 else 1.0
         hc, hd, ht = (model.LAYER_HC[layer] / 4096, model.LAYER_HD[layer] / 4096,
@@ -177,12 +203,14 @@ def physical_track(rng: random.Random, cfg: model.Config, stub_count: int) -> tu
     return model.pack_beats(model.pack_track(seed, sector, stub_count), stubs, reserved)
 
 
-def physical_case(seed: int, cfg: model.Config, count: int) -> list[cases.CaseTrack]:
+def physical_case(seed: int, cfg: model.Config, count: int,
+                  first_stub: tuple[int, int] | None = None, share: float = 0.0) -> list[cases.CaseTrack]:
     rng = random.Random(seed)
     tracks = []
     for _ in range(count):
         stub_count = rng.choices(range(8), STUB_COUNT_WEIGHTS)[0]
-        beat0, beat1 = physical_track(rng, cfg, stub_count)
+        placed = first_stub if share > 0 and rng.random() < share else None
+        beat0, beat1 = physical_track(rng, cfg, stub_count, placed)
         tracks.append(case_track(beat0, beat1, cfg))
     counts = collections.Counter(model.unpack_track(model.unpack_beats(t.beat0, t.beat1)[0])[2]
                                  for t in tracks)
@@ -268,7 +296,9 @@ def generate() -> dict:
     saturation_tracks, reached = saturation_case(3, cfg_s)
     return {
         "nominal": (model.register_writes(cfg_a), physical_case(1, cfg_a, NOMINAL_TRACKS), None),
-        "alternate": (model.register_writes(cfg_b), physical_case(2, cfg_b, ALTERNATE_TRACKS), None),
+        "alternate": (model.register_writes(cfg_b),
+                      physical_case(2, cfg_b, ALTERNATE_TRACKS, FULL_VARIANCE_STUB, FULL_VARIANCE_SHARE),
+                      None),
         "saturation": (model.register_writes(cfg_s), saturation_tracks, reached),
     }
 
