@@ -86,7 +86,8 @@ set memory_reach [expr {$gap_middle + $memory_gap / 2 + $memory_width + $macro_h
 set east_margin  [snap_x [expr {max(0.0, $memory_reach - $tile_width)}]]
 
 set core_width  [snap_x [expr {$head_width + $tile_columns * $tile_width \
-                                   + ($tile_columns - 1) * $channel_width + $east_margin}]]
+                                   + ($tile_columns - 1) * $channel_width + $east_margin \
+                                   + $track_allowance}]]
 set core_height [snap_y [expr {2 * $tile_height + $spine_height}]]
 set die_width   [expr {$core_width + 2 * $edge_x}]
 set die_height  [expr {$core_height + 2 * $edge_y}]
@@ -121,13 +122,16 @@ foreach inst [$block getInsts] {
         error "tile instance [$inst getName] is not named u_tile_<n>"
     }
     set x [snap_x [expr {$edge_x + $head_width + [tile_column $index] * $column_pitch}]]
+    # The placer moves each block by less than a track pitch, so that its
+    # pins lie on the top's routing tracks, and the SRAMs follow the tile's
+    # place as placed.
     if {[tile_is_upper $index]} {
-        place_macro -macro_name [$inst getName] -location [list $x $spine_top] -orientation R0 -exact
+        place_macro -macro_name [$inst getName] -location [list $x $spine_top] -orientation R0
     } else {
-        place_macro -macro_name [$inst getName] -location [list $x $edge_y] -orientation MX -exact
+        place_macro -macro_name [$inst getName] -location [list $x $edge_y] -orientation MX
     }
     $inst setPlacementStatus FIRM
-    set tile_x($index) $x
+    set tile_x($index) [microns [[$inst getBBox] xMin]]
 }
 if {[array size tile_x] != $tile_count} {
     error "[array size tile_x] tiles found, $tile_count expected"
@@ -174,8 +178,8 @@ for {set index 0} {$index < $tile_count} {incr index} {
         set bank_y  [snap_y [expr {$spine_bottom + $macro_clearance}]]
         set table_y [snap_y [expr {$bank_y + $bank_height + $macro_stack_gap}]]
     }
-    place_macro -macro_name [$bank getName]  -location [list $bank_x $bank_y]   -orientation $orient -exact
-    place_macro -macro_name [$table getName] -location [list $table_x $table_y] -orientation $orient -exact
+    place_macro -macro_name [$bank getName]  -location [list $bank_x $bank_y]   -orientation $orient
+    place_macro -macro_name [$table getName] -location [list $table_x $table_y] -orientation $orient
     $bank  setPlacementStatus FIRM
     $table setPlacementStatus FIRM
 }

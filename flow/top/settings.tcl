@@ -25,6 +25,7 @@ set memory_gap       16.2
 set macro_clearance  2.16
 set macro_stack_gap  1.08
 set macro_halo       1.0
+set track_allowance  0.1
 set row_min_width    14.0
 set min_layer        M2
 set max_layer        M7
@@ -70,3 +71,33 @@ set scan_flop_map    {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # Placement
 # -----------------------------------------------------------------------------
 set place_density    0.60
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+set clock_min_layer  M6
+set clock_wire_layer M5
+set trunk_cell       BUFx16f_ASAP7_75t_SL
+set trunk_step       160.0
+set divider_tap_cell BUFx4_ASAP7_75t_L
+set clock_root       BUFx12_ASAP7_75t_L
+set clock_buffers    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew   30
+set padding_cell     BUFx4_ASAP7_75t_L
+set padding_limit    16
+set scan_budget      355.5
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+set route_adjustment 0.20
+set hold_margin      5
+
+# Fill of each threshold flavour, since a gap takes the implant of the cells
+# beside it
+set fill_cells       {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}

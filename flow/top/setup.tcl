@@ -19,8 +19,27 @@ proc read_top_views {} {
     }
 }
 
-proc top_stage_open {stage} {
-    read_top_views
+# Slow and fast corners in one session, from the clock tree on. The SRAMs
+# have one view, which serves both corners.
+proc read_top_corner_views {} {
+    read_corner_libraries
+    foreach lef $::env(TOP_BLOCK_LEFS) {
+        read_lef $lef
+    }
+    foreach lib $::env(TOP_BLOCK_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(TOP_FAST_BLOCK_LIBS) {
+        read_liberty -corner fast $lib
+    }
+}
+
+proc top_stage_open {stage {corners slow}} {
+    if {$corners eq "slow"} {
+        read_top_views
+    } else {
+        read_top_corner_views
+    }
     read_db $::build_dir/$stage.odb
     read_constraints $::sdc_file
     source $::platform_dir/setRC.tcl
@@ -58,4 +77,64 @@ proc check_top_constraints {report} {
     if {[llength $gaps]} {
         error "[llength $gaps] gaps in the constraints, such as [lindex $gaps 0]; see $report"
     }
+}
+
+# -----------------------------------------------------------------------------
+# Clock tree queries
+# -----------------------------------------------------------------------------
+# Centre of a pin in microns
+proc pin_centre {pin} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$pin getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc leaf_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "clock net [$net getName] has no driver"
+}
+
+# Leaf nets of a tree: nets that reach register clock pins, found through
+# the buffers below the root.
+proc leaf_nets {root} {
+    set leaves {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                set next [[$inst findITerm Y] getNet]
+                if {$next ne "NULL"} {
+                    lappend queue $next
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                set leaf 1
+            }
+        }
+        if {$leaf} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+# Scan shift stays free from the clock tree on, as in the tile, so that the
+# enable gets a buffer tree and the chains get hold repair. The enable is
+# constant in the functional mode and changes only between shift and
+# capture, at the 10 ns shift clock, and its paths into the tiles' own
+# enable trees take over one core period, so they get four.
+proc relax_scan_enable {} {
+    free_scan_enable $::scan_enable $::scan_budget
+    set enable [get_ports $::scan_enable]
+    set_multicycle_path 4 -setup -start -from $enable
+    set_multicycle_path 3 -hold  -start -from $enable
 }

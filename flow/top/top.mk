@@ -26,12 +26,15 @@ TOP_MACRO_LEFS   := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/f
 TOP_MACRO_LIBS   := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_64x28.lib
 TILE_ABSTRACT    ?= $(TILE_BUILD)/$(TILE_DESIGN).lef
 TILE_SLOW_LIB    ?= $(TILE_BUILD)/$(TILE_DESIGN).slow.lib
+TILE_FAST_LIB    ?= $(TILE_BUILD)/$(TILE_DESIGN).fast.lib
 TOP_BLOCK_LEFS   := $(TOP_MACRO_LEFS) $(TILE_ABSTRACT)
 TOP_BLOCK_LIBS   := $(TOP_MACRO_LIBS) $(TILE_SLOW_LIB)
+TOP_FAST_BLOCK_LIBS := $(TOP_MACRO_LIBS) $(TILE_FAST_LIB)
 
 TOP_FLOW_COMMON  := $(wildcard flow/common/*.tcl) flow/top/setup.tcl flow/top/settings.tcl $(TOP_FUNC_SDC)
 
 export TOP_BUILD TOP_SYNTH_DIR TOP_NETLIST TOP_MACRO_LEFS TOP_MACRO_LIBS TOP_BLOCK_LEFS TOP_BLOCK_LIBS
+export TOP_FAST_BLOCK_LIBS
 export TOP_SDC := $(TOP_FUNC_SDC)
 
 .PHONY: top-synth top-floorplan top-place top-check top-early top-clean
@@ -74,8 +77,61 @@ $(eval $(call top_stage,scan_swap,$(TOP_BUILD)/power_grid.odb))
 $(eval $(call top_stage,global_place,$(TOP_BUILD)/scan_swap.odb))
 $(eval $(call top_stage,scan_stitch,$(TOP_BUILD)/global_place.odb))
 
+$(eval $(call top_stage,clock_tree,$(TOP_BUILD)/scan_stitch.odb $(TILE_FAST_LIB)))
+$(eval $(call top_stage,clock_repair,$(TOP_BUILD)/clock_tree.odb $(TILE_FAST_LIB)))
+$(eval $(call top_stage,route,$(TOP_BUILD)/clock_repair.odb $(TILE_FAST_LIB) tools/hooks/top_route.tcl))
+$(eval $(call top_stage,finish,$(TOP_BUILD)/route.odb $(TILE_FAST_LIB) tools/hooks/top_finish.tcl))
+
 top-floorplan: $(TOP_BUILD)/scan_swap.odb
 top-place: $(TOP_BUILD)/scan_stitch.odb
+top-route: $(TOP_BUILD)/finish.odb
+
+# -----------------------------------------------------------------------------
+# Routed top: DEF, netlist and the merged GDS
+# -----------------------------------------------------------------------------
+# The GDS takes the tiles' own GDS and the kit's cells. The kit's SRAMs have
+# no layout, so they stay empty cells of their LEF's size and pins.
+TOP_FINAL := $(TOP_BUILD)/$(TOP_DESIGN).final
+TOP_GDS   := $(TOP_BUILD)/$(TOP_DESIGN).gds
+
+$(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).odb: $(TOP_BUILD)/finish.odb
+
+$(TOP_STAMPS)/gds.hash: FORCE $(TOP_FINAL).def $(TILE_GDS)
+	$(call hash_inputs,$(TOP_FINAL).def $(TILE_GDS) $(TOP_BLOCK_LEFS) flow/top/merge_gds.py,$(CELL_GDS))
+
+$(TOP_GDS): $(TOP_STAMPS)/gds.hash
+	$(GDS_PYTHON) flow/top/merge_gds.py --def $(TOP_FINAL).def --lyt $(TILE_LYT) \
+	    --lef $(TECH_LEF) $(CELL_LEFS) --block-lef $(TOP_BLOCK_LEFS) --cells $(CELL_GDS) \
+	    --blocks $(TILE_GDS) --top $(TOP_DESIGN) --out $@ | tee $(TOP_BUILD)/logs/merge_gds.log
+
+top-gds: $(TOP_GDS)
+
+# -----------------------------------------------------------------------------
+# Layout pictures for the documents
+# -----------------------------------------------------------------------------
+# The picture is drawn at full size in the build folder, then cut to a
+# small palette image for the repository.
+IMAGE_LEFS := $(TECH_LEF) $(CELL_LEFS) $(TOP_BLOCK_LEFS)
+TOP_IMAGES := doc/images/$(TOP_DESIGN)_routed.png doc/images/$(TILE_DESIGN)_routed.png
+
+# $(call layout_image,DEF,WIDTH)
+define layout_image
+@mkdir -p $(TOP_BUILD)/images $(@D)
+IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(1) IMAGE_WIDTH=1200 IMAGE_OUT=$(abspath $(TOP_BUILD)/images/$(@F)) \
+    QT_QPA_PLATFORM=offscreen openroad -threads $(TOOL_THREADS) -no_splash -exit flow/top/layout_image.tcl \
+    > $(TOP_BUILD)/logs/image_$(basename $(@F)).log 2>&1 || { tail -20 $(TOP_BUILD)/logs/image_$(basename $(@F)).log; exit 1; }
+convert $(TOP_BUILD)/images/$(@F) -resize $(2)x -colors 64 PNG8:$@
+endef
+
+doc/images/$(TOP_DESIGN)_routed.png: $(TOP_FINAL).def flow/top/layout_image.tcl
+	$(call layout_image,$<,1200)
+
+doc/images/$(TILE_DESIGN)_routed.png: $(TILE_FINAL).def flow/top/layout_image.tcl
+	$(call layout_image,$<,800)
+
+top-images: $(TOP_IMAGES)
+
+.PHONY: top-route top-gds top-images
 
 # -----------------------------------------------------------------------------
 # Checks on the placed top

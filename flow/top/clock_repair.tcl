@@ -1,0 +1,159 @@
+# =============================================================================
+# clock_repair.tcl : top clock balance to the tiles, timing repair
+# =============================================================================
+
+source flow/top/setup.tcl
+source flow/top/settings.tcl
+
+top_stage_open clock_tree {slow fast}
+
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+set_dont_use $::env(LAYOUT_DONT_USE)
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Balance to the tiles
+# -----------------------------------------------------------------------------
+# A tile's registers are clocked at its pin's arrival plus the insertion of
+# its own tree, which its Liberty view gives as a clock tree path, and the
+# middle of its range stands for the tile's registers.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set tile_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tile_master} {
+        lappend tile_pins [$inst findITerm clk]
+    }
+}
+set register_root [$block findInst clk_registers_root]
+if {$register_root eq "NULL"} {
+    error "no register tree root"
+}
+set register_net [[$register_root findITerm Y] getNet]
+set control_net  [[[$block findInst [get_full_name [get_cells -of_objects \
+                      [get_pins u_clock_divider.u_select/Y]]]] findITerm Y] getNet]
+
+proc liberty_insertion {file} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    foreach kind {min max} {
+        set pattern "timing_type : ${kind}_clock_tree_path;\[^\}\]*?values\\(\"(\[0-9.\]+),"
+        if {![regexp $pattern $text -> insertion($kind)]} {
+            error "$file gives no $kind clock tree path"
+        }
+    }
+    return [expr {($insertion(min) + $insertion(max)) / 2}]
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+proc register_clock_pins {net} {
+    set pins {}
+    foreach leaf [leaf_nets $net] {
+        foreach iterm [$leaf getITerms] {
+            if {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+            }
+        }
+    }
+    return $pins
+}
+
+set tile_clock_pins [lmap iterm $tile_pins { get_pins [[$iterm getInst] getName]/clk }]
+set tile_insertion [liberty_insertion [lindex $::env(TOP_BLOCK_LIBS) end]]
+set register_clock_pins [register_clock_pins $register_net]
+set control_clock_pins  [register_clock_pins $control_net]
+
+proc report_balance {when} {
+    puts [format "%s: tile pins %.1f ps, tile registers %.1f ps, top registers %.1f ps, control registers %.1f ps" \
+              $when [mean_arrival $::tile_clock_pins] \
+              [expr {[mean_arrival $::tile_clock_pins] + $::tile_insertion}] \
+              [mean_arrival $::register_clock_pins] [mean_arrival $::control_clock_pins]]
+}
+report_balance "tree built"
+
+# Delay buffers go in one at a time, after a net's driver or ahead of given
+# pins, until the mean arrival at the sinks is within half a buffer's delay
+# of the target.
+proc pad_clock {name sinks target offset where} {
+    set before [expr {[mean_arrival $sinks] + $offset}]
+    set step 0.0
+    for {set count 0} {$count < $::padding_limit} {incr count} {
+        set mean [expr {[mean_arrival $sinks] + $offset}]
+        if {$target - $mean < max($step / 2, 5.0)} break
+        insert_buffer {*}$where -buffer_cell $::padding_cell \
+            -buffer_name ${name}_delay -net_name ${name}_delay_net
+        estimate_parasitics -placement
+        set step [expr {[mean_arrival $sinks] + $offset - $mean}]
+    }
+    puts [format "%s: %d delay buffers, mean arrival %.1f to %.1f ps, target %.1f ps" \
+              $name $count $before [expr {[mean_arrival $sinks] + $offset}] $target]
+}
+
+# The earlier of the top's registers and the tiles' registers is delayed
+# to the later, the tiles at the root of their tree.
+set tile_registers [expr {[mean_arrival $tile_clock_pins] + $tile_insertion}]
+set top_registers  [mean_arrival $register_clock_pins]
+if {$top_registers < $tile_registers} {
+    pad_clock clk_registers $register_clock_pins $tile_registers 0.0 \
+        [list -net [$register_net getName]]
+} else {
+    set centre_pin [get_pins clk_tiles_/A]
+    pad_clock clk_tiles $tile_clock_pins $top_registers $tile_insertion \
+        [list -load_pins $centre_pin]
+}
+pad_clock ctrl_clk $control_clock_pins [mean_arrival $register_clock_pins] 0.0 \
+    [list -net [$control_net getName]]
+report_balance "balanced"
+
+# The trunk and the tile tree stay as they are through the repairs.
+foreach inst [$block getInsts] {
+    if {![regexp {^clk_(trunk|tiles)_} [$inst getName]]} continue
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+}
+
+detailed_placement
+report_stage_timing $report_dir/clock_tree_balance.rpt
+
+# -----------------------------------------------------------------------------
+# Constraints behind the tree
+# -----------------------------------------------------------------------------
+# Port delays now count from the mean arrival of the tree at the registers.
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+relax_scan_enable
+
+estimate_parasitics -placement
+report_stage_timing $report_dir/clock_tree_before_repair.rpt
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+# The test mode port is held by case analysis, which keeps it from the
+# repair unless asked, and it runs to every tile. Hold buffers on the SRAM
+# inputs go into the gaps between the macros.
+repair_design -case_ports -slew_margin 10
+repair_timing -setup
+repair_timing -hold -hold_missed_only
+detailed_placement
+check_placement -verbose
+check_supplies
+
+estimate_parasitics -placement
+report_stage_timing $report_dir/clock_tree_timing.rpt
+
+run_hook top_clock_repair
+
+stage_close clock_repair

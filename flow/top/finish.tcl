@@ -1,0 +1,50 @@
+# =============================================================================
+# finish.tcl : top fill, final checks and final views
+# =============================================================================
+
+source flow/top/setup.tcl
+source flow/top/settings.tcl
+
+# Constraints behind the tree
+set ::clock_tree_built 1
+top_stage_open route {slow fast}
+set_propagated_clock [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Fill
+# -----------------------------------------------------------------------------
+# Every row is filled, decap first, and the fill joins the supply nets.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies
+check_macros
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+detailed_route -check_only -output_drc $report_dir/finish_drc.rpt
+set route_faults   [routing_violations $report_dir/finish_drc.rpt]
+set antenna_faults [check_antennas -report_file $report_dir/finish_antenna.rpt]
+puts "routing violations $route_faults, antenna violations $antenna_faults"
+if {$route_faults || $antenna_faults} {
+    error "the routed top has $route_faults routing violations and $antenna_faults antenna violations"
+}
+
+run_hook top_finish
+
+# -----------------------------------------------------------------------------
+# Final database, DEF and netlist
+# -----------------------------------------------------------------------------
+# These are written ahead of extraction, which drops the router's patches.
+set physical_cells [lsort -unique [concat $tap_cell $fill_cells]]
+write_def $build_dir/$design.final.def
+write_verilog -remove_cells $physical_cells $build_dir/$design.final.v
+write_db $build_dir/$design.final.odb
+stage_close finish
+
+# -----------------------------------------------------------------------------
+# Routed timing
+# -----------------------------------------------------------------------------
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage_timing $report_dir/final_timing.rpt
