@@ -168,6 +168,30 @@ of 30 mutants drawn over all modules, and 14 of 20 more drawn in the control
 logic (state machines, counters, enables, resets and one-bit outputs). A
 surviving mutant is answered with a better test.
 
+The last mutant run (commit 6b6dc25) caught 30 of the general draw and 18
+of the control draw, with three found equivalent by proof. Two survivors are
+left, and no test within the specification reaches them, as listed below.
+
+===============================================  ============================================
+Survivor                                         Reason no test reaches it
+===============================================  ============================================
+``entry_due_q`` loses its core reset             The flag can only be set at the first edge
+(update_sequencer)                               of a reset and is cleared by the second,
+                                                 while the stage valid bits are still in
+                                                 reset. It shows only with a core reset of
+                                                 one cycle, below the 16-cycle minimum.
+``stage[0].pad`` inverted (state_pipeline)       The pad bit passes stage 0 once a pass and
+                                                 is read only at the last pass. A track makes
+                                                 14 passes at a sizing of 5, so the inversion
+                                                 cancels. It shows at a sizing of 3, 4 or 9.
+===============================================  ============================================
+
+The alternate case was extended for an earlier survivor in the reciprocal.
+Its configuration makes the first update's S equal 131,071 in both blocks
+for about 40% of its tracks, the one value at which bit 16 of the Newton
+result is 0. The core reset run also cuts a track at each cycle of its
+arrival at tile 0.
+
 =======================
 6  Gate-level runs
 =======================

@@ -21,33 +21,33 @@ The block is **not signed off**. RTL, model, testbench and the flow through
 global placement are in place at both levels. Each figure below names its run;
 [runs/index.rst](runs/index.rst) records the runs and the commit of the flow
 that made them. "bench" rows come from the sign-off command's testbench,
-coverage and mutant checks at commit 9a59910.
+coverage and mutant checks at commit 6b6dc25.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, tile | 1.125 GHz, setup and hold at SS and FF | +20.8 ps setup, +5.2 ps hold (partial sign-off) | T8 |
-| Core clock, top | 1.125 GHz | +39 ps setup at SS, hold -47 ps at SS (open) | P3 |
+| Core clock, top | 1.125 GHz | setup -0.5 ps at SS, hold -31.9 ps in shift at FF (open) | P3 |
 | Sustained rate | one track per 2 cycles | 2.0 cycles per track (bench workload) | bench |
 | Latency, last beat to output | at most 209 cycles | 207 cycles, every track | bench |
 | Covariance loop | at most 14 cycles | 14 cycles (14-stage barrel) | bench |
-| Insertion delay | at most 595 ps (714 ps divided) | tile 220 ps; top 370 ps at its own registers; flat not yet measured | T8, P3 |
-| Skew | 100 ps across levels, 80 ps in a tile | tile 30 ps; top's own registers 261 ps (open); flat not yet measured | T8, P3 |
+| Insertion delay | at most 595 ps (714 ps divided) | tile 220 ps; top 441 ps at its own registers; flat not yet measured | T8, P3 |
+| Skew | 100 ps across levels, 80 ps in a tile | tile 30 ps; top's own registers 305 ps (open); flat not yet measured | T8, P3 |
 | Tile utilization | at most 58% | 55.6% | T8 |
 | Channels between tiles | at most 12 um | 11.988 um | P2 |
 | SLVT share | at most 32% per level | tile 16.7%, top 12.4% (placed) | T3, P2 |
 | Static IR drop | 3% per rail (1% tile, 2% top) | not measured | |
 | Slice placement | 98% within 1 um after detailed placement | 100.0% on the routed tile | T8 |
-| Cells | about 30,000 a tile, 16,000 top | 58,928 a tile (ceiling 60,000), 18,695 top | T8, P3 |
+| Cells | about 30,000 a tile, 16,000 top | 58,928 a tile (ceiling 60,000), 23,032 top | T8, P3 |
 | Coverage | 90% of lines and branches | passes (sign-off coverage check) | bench |
-| Mutants | 26 of 30 and 14 of 20 caught | passes, with 3 survivors | bench |
+| Mutants | 26 of 30 and 14 of 20 caught | passes; two survivors that no test within the specification reaches (doc/verification.rst) | bench |
 
 Open items stand in [signoff/pending](signoff/pending) with their figures.
 
 Open:
 
 - Neither level has had a whole sign-off run. The tile passes a partial run of
-  the timing and layout groups; the routed top fails hold at the slow corner
-  and its own registers' skew in a partial run.
+  the timing and layout groups; the routed top misses setup by 0.5 ps, hold
+  in shift by 31.9 ps and its own registers' skew in a partial run.
 - Power, IR drop, DRC, LVS and gate-level simulation have not been run on the
   routed views.
 - Flat timing, insertion and skew across the hierarchy, the scan shift of the
