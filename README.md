@@ -83,7 +83,7 @@ placed tile netlist against the RTL, the tile abstract, and the top flow
 through global placement with its check and early sign-off. `.ci/run`
 installs what it needs and calls it.
 
-Other targets: `make tile-place`, `make top-place`, `make tile-route`, and the
+Other targets: `make tile-place`, `make tile-final`, `make tile-gds`, `make top-place`, `make top-route`, `make top-gds`, and the
 project's own checks in `flow/checks/checks.mk`. `build/` holds every output.
 
 ## Layout of the repository
