@@ -28,6 +28,7 @@ T8      tile     routed, filled      +12.9    0         6.1     0         0     
 P1      top      synthesis           0        0         n/a     n/a       n/a    n/a          9,572     top_placement.rst        
 P2      top      global placement    76.1     0         18.3    n/a       n/a    2,275 (2)    16,240    top_placement.rst        
 P3      top      routed, filled      -0.5     -0.5      -31.9   0         0      2,721 (2)    23,032    top_routing.rst
+P4      top      routed, filled      +8.3     0         -0.8    0         n/a    n/a          25,824    top_routing.rst
 ======  =======  ==================  =======  ========  ======  ========  =====  ===========  ========  ==================================
 
 (1) Cell area after the scan swap, before placement repair.

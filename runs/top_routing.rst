@@ -50,3 +50,34 @@ itself in the flat netlist). These are open in the pending list.
 
 DRC, LVS, gate-level simulation, equivalence and the flat timing across the
 hierarchy were not run on this layout.
+
+4  Run P4
+=========
+
+The routed hold repair was joined by port buffers on every input, a hold
+margin on the control-to-core paths, and names for the hand-built clock
+nets that no port shares. A partial sign-off of the timing and layout
+groups on the result reads as listed below.
+
+=====================================  ===============================
+Figure                                 Value (run P4)
+=====================================  ===============================
+Own placed cells                       25,824
+Utilization with tiles and SRAMs       78.5%
+Setup slack, func SS                   +8.3 ps
+Hold slack, shift FF                   -0.8 ps (s_axis_tdata[134])
+Router, antenna, wiring violations     0, 0, 0
+Power, workload                        88.6 mW
+Static drop, VDD and VSS               4.64% and 3.28% (limit 2%)
+Core clock insertion (own check)       531 ps (limit 595)
+Divided clock insertion (own check)    484 ps (limit 714)
+Skew across the hierarchy              68.5 ps (limit 100)
+Skew inside a tile                     32.4 ps (limit 80)
+=====================================  ===============================
+
+The clock figures come from the project's insertion script run on a copy
+of the arrival list without the control registers that it also lists under
+clk with no arrival, because the script stops on those rows. LVS of the
+merged GDS passed every item (no open in 29,021 nets, no short, 571 port
+labels). DRC was stopped at 333 of 567 windows. The drop is highest at the
+SRAMs and the spine cells, so the spine's grid needs denser or wider straps.

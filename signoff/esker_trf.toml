@@ -77,6 +77,7 @@ sources.VDD = [
     ["M9", 34.2, 194.2],
     ["M9", 34.2, 234.2],
     ["M9", 34.2, 274.2],
+    ["M9", 34.2, 314.2],
     ["M9", 74.2, 34.2],
     ["M9", 74.2, 74.2],
     ["M9", 74.2, 114.2],
@@ -84,6 +85,7 @@ sources.VDD = [
     ["M9", 74.2, 194.2],
     ["M9", 74.2, 234.2],
     ["M9", 74.2, 274.2],
+    ["M9", 74.2, 314.2],
     ["M9", 114.2, 34.2],
     ["M9", 114.2, 74.2],
     ["M9", 114.2, 114.2],
@@ -91,6 +93,7 @@ sources.VDD = [
     ["M9", 114.2, 194.2],
     ["M9", 114.2, 234.2],
     ["M9", 114.2, 274.2],
+    ["M9", 114.2, 314.2],
     ["M9", 154.2, 34.2],
     ["M9", 154.2, 74.2],
     ["M9", 154.2, 114.2],
@@ -98,6 +101,7 @@ sources.VDD = [
     ["M9", 154.2, 194.2],
     ["M9", 154.2, 234.2],
     ["M9", 154.2, 274.2],
+    ["M9", 154.2, 314.2],
     ["M9", 194.2, 34.2],
     ["M9", 194.2, 74.2],
     ["M9", 194.2, 114.2],
@@ -105,6 +109,7 @@ sources.VDD = [
     ["M9", 194.2, 194.2],
     ["M9", 194.2, 234.2],
     ["M9", 194.2, 274.2],
+    ["M9", 194.2, 314.2],
     ["M9", 234.2, 34.2],
     ["M9", 234.2, 74.2],
     ["M9", 234.2, 114.2],
@@ -112,6 +117,7 @@ sources.VDD = [
     ["M9", 234.2, 194.2],
     ["M9", 234.2, 234.2],
     ["M9", 234.2, 274.2],
+    ["M9", 234.2, 314.2],
     ["M9", 274.2, 34.2],
     ["M9", 274.2, 74.2],
     ["M9", 274.2, 114.2],
@@ -119,6 +125,7 @@ sources.VDD = [
     ["M9", 274.2, 194.2],
     ["M9", 274.2, 234.2],
     ["M9", 274.2, 274.2],
+    ["M9", 274.2, 314.2],
     ["M9", 314.2, 34.2],
     ["M9", 314.2, 74.2],
     ["M9", 314.2, 114.2],
@@ -126,6 +133,7 @@ sources.VDD = [
     ["M9", 314.2, 194.2],
     ["M9", 314.2, 234.2],
     ["M9", 314.2, 274.2],
+    ["M9", 314.2, 314.2],
     ["M9", 354.2, 34.2],
     ["M9", 354.2, 74.2],
     ["M9", 354.2, 114.2],
@@ -133,6 +141,7 @@ sources.VDD = [
     ["M9", 354.2, 194.2],
     ["M9", 354.2, 234.2],
     ["M9", 354.2, 274.2],
+    ["M9", 354.2, 314.2],
     ["M9", 394.2, 34.2],
     ["M9", 394.2, 74.2],
     ["M9", 394.2, 114.2],
@@ -140,6 +149,7 @@ sources.VDD = [
     ["M9", 394.2, 194.2],
     ["M9", 394.2, 234.2],
     ["M9", 394.2, 274.2],
+    ["M9", 394.2, 314.2],
     ["M9", 434.2, 34.2],
     ["M9", 434.2, 74.2],
     ["M9", 434.2, 114.2],
@@ -147,6 +157,7 @@ sources.VDD = [
     ["M9", 434.2, 194.2],
     ["M9", 434.2, 234.2],
     ["M9", 434.2, 274.2],
+    ["M9", 434.2, 314.2],
     ["M9", 474.2, 34.2],
     ["M9", 474.2, 74.2],
     ["M9", 474.2, 114.2],
@@ -154,6 +165,7 @@ sources.VDD = [
     ["M9", 474.2, 194.2],
     ["M9", 474.2, 234.2],
     ["M9", 474.2, 274.2],
+    ["M9", 474.2, 314.2],
     ["M9", 514.2, 34.2],
     ["M9", 514.2, 74.2],
     ["M9", 514.2, 114.2],
@@ -161,6 +173,7 @@ sources.VDD = [
     ["M9", 514.2, 194.2],
     ["M9", 514.2, 234.2],
     ["M9", 514.2, 274.2],
+    ["M9", 514.2, 314.2],
     ["M9", 554.2, 34.2],
     ["M9", 554.2, 74.2],
     ["M9", 554.2, 114.2],
@@ -168,6 +181,15 @@ sources.VDD = [
     ["M9", 554.2, 194.2],
     ["M9", 554.2, 234.2],
     ["M9", 554.2, 274.2],
+    ["M9", 554.2, 314.2],
+    ["M9", 594.2, 34.2],
+    ["M9", 594.2, 74.2],
+    ["M9", 594.2, 114.2],
+    ["M9", 594.2, 154.2],
+    ["M9", 594.2, 194.2],
+    ["M9", 594.2, 234.2],
+    ["M9", 594.2, 274.2],
+    ["M9", 594.2, 314.2],
 ]
 sources.VSS = [
     ["M9", 14.2, 14.2],
@@ -290,4 +312,12 @@ sources.VSS = [
     ["M9", 574.2, 214.2],
     ["M9", 574.2, 254.2],
     ["M9", 574.2, 294.2],
+    ["M9", 614.2, 14.2],
+    ["M9", 614.2, 54.2],
+    ["M9", 614.2, 94.2],
+    ["M9", 614.2, 134.2],
+    ["M9", 614.2, 174.2],
+    ["M9", 614.2, 214.2],
+    ["M9", 614.2, 254.2],
+    ["M9", 614.2, 294.2],
 ]

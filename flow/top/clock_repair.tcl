@@ -133,7 +133,7 @@ report_stage_timing $report_dir/clock_tree_balance.rpt
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
-relax_scan_enable
+cover_shift_mode
 
 estimate_parasitics -placement
 report_stage_timing $report_dir/clock_tree_before_repair.rpt

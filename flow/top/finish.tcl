@@ -34,6 +34,20 @@ if {$route_faults || $antenna_faults} {
 run_hook top_finish
 
 # -----------------------------------------------------------------------------
+# Net names
+# -----------------------------------------------------------------------------
+# A port buffer leaves the port's old net on the inner side, under the port's
+# own name, which a netlist or DEF reader takes for the port. Such nets are
+# renamed.
+set block [ord::get_db_block]
+foreach port [$block getBTerms] {
+    set net [$block findNet [$port getName]]
+    if {$net eq "NULL" || $net eq [$port getNet]} continue
+    $net rename "[string map {[ _ ] {}} [$port getName]]_inner"
+    puts "renamed net [$port getName] to [$net getName]"
+}
+
+# -----------------------------------------------------------------------------
 # Final database, DEF and netlist
 # -----------------------------------------------------------------------------
 # These are written ahead of extraction, which drops the router's patches.

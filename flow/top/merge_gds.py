@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import os
 import re
 import sys
 
@@ -45,12 +46,14 @@ def main():
     args = parser.parse_args()
 
     # Routed top from its DEF, with the LEF files by full path, because the
-    # technology file names them relative to the DEF's folder and a via that
-    # is not found is dropped with a warning only.
+    # reader takes them relative to the DEF's folder, and a via or block that
+    # is not found there is only warned about. A block left without its LEF
+    # is placed by a guess of its size, which puts mirrored copies off their
+    # place.
     technology = db.Technology()
     technology.load(args.lyt)
     options = technology.load_layout_options
-    options.lefdef_config.lef_files = args.lef + args.block_lef
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef + args.block_lef]
     options.lefdef_config.macro_resolution_mode = 1
     routed = db.Layout()
     routed.read(args.def_file, options)

@@ -9,11 +9,40 @@ source flow/top/settings.tcl
 set ::clock_tree_built 1
 top_stage_open clock_repair {slow fast}
 set_propagated_clock [all_clocks]
-relax_scan_enable
+cover_shift_mode
 
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_dont_use $::env(LAYOUT_DONT_USE)
 set_wire_rc -clock -layer $clock_wire_layer
+
+# -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+# The repairs take out input buffers that gain no time, as on the reset
+# ports, whose synchronizers must still see a buffer at the port. Each input
+# that meets logic gets one back, and keeps it.
+set block [ord::get_db_block]
+foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getName] eq "clk"} continue
+    set net [$port getNet]
+    if {$net eq "NULL"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} continue
+    lassign [pin_centre [lindex [$port getBPins] 0]] x y
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell \
+                    -location [list $x $y] -buffer_name input_port -net_name input_port_net]
+    if {[catch {$buffer getName} name]} {
+        set name [get_full_name $buffer]
+    }
+    set_dont_touch [get_cells $name]
+    puts "input buffer on [$port getName]"
+}
+detailed_placement
 
 # -----------------------------------------------------------------------------
 # Global route

@@ -86,12 +86,15 @@ set clock_max_skew   30
 set padding_cell     BUFx4_ASAP7_75t_L
 set padding_limit    16
 set scan_budget      355.5
+set hold_uncertainty 8
+set shift_hold_margin 60
 
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
 set route_adjustment 0.20
 set hold_margin      5
+set port_buffer_cell BUFx4_ASAP7_75t_R
 
 # Fill of each threshold flavour, since a gap takes the implant of the cells
 # beside it

@@ -127,14 +127,19 @@ proc leaf_nets {root} {
     return $leaves
 }
 
-# Scan shift stays free from the clock tree on, as in the tile, so that the
-# enable gets a buffer tree and the chains get hold repair. The enable is
-# constant in the functional mode and changes only between shift and
-# capture, at the 10 ns shift clock, and its paths into the tiles' own
-# enable trees take over one core period, so they get four.
-proc relax_scan_enable {} {
+# The repairs from the clock tree on run in the functional mode and also
+# cover scan shift. The scan enable stays free, as in the tile, so that it
+# gets a buffer tree and the chains get hold repair. It is constant in the
+# functional mode and changes only between shift and capture, at the 10 ns
+# shift clock, and its paths into the tiles' own enable trees take over one
+# core period, so they get four. In shift the divider is bypassed, which
+# clocks the control registers earlier by the divider's clock-to-output,
+# so their paths into the core clock's registers keep that much more hold.
+proc cover_shift_mode {} {
     free_scan_enable $::scan_enable $::scan_budget
     set enable [get_ports $::scan_enable]
     set_multicycle_path 4 -setup -start -from $enable
     set_multicycle_path 3 -hold  -start -from $enable
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::shift_hold_margin}] \
+        -from [get_clocks ctrl_clk] -to [get_clocks clk]
 }

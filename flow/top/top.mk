@@ -84,13 +84,12 @@ $(eval $(call top_stage,finish,$(TOP_BUILD)/route.odb $(TILE_FAST_LIB) tools/hoo
 
 top-floorplan: $(TOP_BUILD)/scan_swap.odb
 top-place: $(TOP_BUILD)/scan_stitch.odb
-top-route: $(TOP_BUILD)/finish.odb
 
 # -----------------------------------------------------------------------------
 # Routed top: DEF, netlist and the merged GDS
 # -----------------------------------------------------------------------------
 # The GDS takes the tiles' own GDS and the kit's cells. The kit's SRAMs have
-# no layout, so they stay empty cells of their LEF's size and pins.
+# no layout, so they stay empty cells, which the checks take by their LEF.
 TOP_FINAL := $(TOP_BUILD)/$(TOP_DESIGN).final
 TOP_GDS   := $(TOP_BUILD)/$(TOP_DESIGN).gds
 
@@ -131,7 +130,7 @@ doc/images/$(TILE_DESIGN)_routed.png: $(TILE_FINAL).def flow/top/layout_image.tc
 
 top-images: $(TOP_IMAGES)
 
-.PHONY: top-route top-gds top-images
+.PHONY: top-gds top-images
 
 # -----------------------------------------------------------------------------
 # Checks on the placed top
