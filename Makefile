@@ -78,7 +78,7 @@ TILE_FLOW_COMMON := $(wildcard flow/common/*.tcl) flow/tile/settings.tcl $(TILE_
 export TILE_DESIGN TILE_BUILD TILE_SYNTH_DIR TILE_NETLIST TILE_SYNTH_EFFORT
 export TILE_SDC := $(TILE_FUNC_SDC)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-check tile-early tile-eqcheck tile-clean
+.PHONY: tile-synth tile-floorplan tile-place tile-check tile-early tile-equiv tile-clean
 
 # Synthesis
 $(TILE_STAMPS)/synth.hash: FORCE
@@ -107,7 +107,7 @@ tile-$(subst _,-,$(1)): $(TILE_BUILD)/$(1).odb
 endef
 
 $(eval $(call tile_stage,floorplan,$(TILE_NETLIST)))
-$(eval $(call tile_stage,pins,$(TILE_BUILD)/floorplan.odb))
+$(eval $(call tile_stage,pins,$(TILE_BUILD)/floorplan.odb pins/$(TILE_DESIGN).pins))
 $(eval $(call tile_stage,power_grid,$(TILE_BUILD)/pins.odb))
 $(eval $(call tile_stage,scan_swap,$(TILE_BUILD)/power_grid.odb))
 $(eval $(call tile_stage,slice_place,$(TILE_BUILD)/scan_swap.odb flow/slice_place.py))
@@ -121,10 +121,11 @@ tile-floorplan: $(TILE_BUILD)/scan_swap.odb
 tile-place: $(TILE_BUILD)/scan_stitch.odb
 
 # Abstract and timing views
-# Each corner's view is written in a session of its own. They come from the
-# placed tile, so that the top can start, until the routed tile replaces it
-# (tile-views, or TILE_VIEW_SOURCE=finish).
-TILE_VIEW_SOURCE ?= scan_stitch
+# Each corner's view is written in a session of its own, from the routed tile.
+# CI's placement-stage runs take them from the placed tile instead
+# (TILE_VIEW_SOURCE=scan_stitch), so that the top can be placed without
+# routing the tile.
+TILE_VIEW_SOURCE ?= finish
 TILE_CORNERS     := slow typical fast
 TILE_VIEWS       := $(TILE_BUILD)/$(TILE_DESIGN).lef \
                     $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/$(TILE_DESIGN).$(corner).lib)
@@ -143,8 +144,7 @@ $(TILE_VIEWS) &: $(TILE_STAMPS)/abstract.hash
 
 tile-abstract: $(TILE_VIEWS)
 
-tile-views:
-	$(MAKE) --no-print-directory tile-abstract TILE_VIEW_SOURCE=finish
+tile-views: tile-abstract
 
 # Routed tile: DEF, netlist and the merged GDS
 TILE_FINAL     := $(TILE_BUILD)/$(TILE_DESIGN).final
@@ -180,26 +180,26 @@ tile-early: tile-place
 # The placed netlist carries the scan chains, which are compared with scan
 # shift held off and without the scan outputs.
 define tile_equivalence
-$(TILE_STAMPS)/eqcheck_$(1).hash: FORCE $(2)
+$(TILE_STAMPS)/equiv_$(1).hash: FORCE $(2)
 	$$(call hash_inputs,$(2) $(TILE_RTL_FILES) $(EQUIV_TILE_JOB) tools/tools.mk $(3),)
 
-$(TILE_BUILD)/eqcheck_$(1)/pass: $(TILE_STAMPS)/eqcheck_$(1).hash
-	@rm -rf $(TILE_BUILD)/eqcheck_$(1) && mkdir -p $(TILE_BUILD)/eqcheck_$(1)/inputs
-	$$(call run_reference_$(1),$(TILE_DESIGN),$(TILE_RTL_FILES),$(TILE_BUILD)/eqcheck_$(1)/inputs/reference.v)
-	$$(call prepare_netlist_$(1),$(2),$(TILE_BUILD)/eqcheck_$(1)/inputs/netlist.v)
-	cp -r $(TILE_SYNTH_DIR)/stages $(TILE_BUILD)/eqcheck_$(1)/inputs/stages
-	$$(call write_job_$(1),$(TILE_DESIGN),$(TILE_BUILD)/eqcheck_$(1)/job.yaml)
-	$$(call run_equivalence,$(realpath build)/tile/eqcheck_$(1),eqcheck.log)
+$(TILE_BUILD)/equiv_$(1)/pass: $(TILE_STAMPS)/equiv_$(1).hash
+	@rm -rf $(TILE_BUILD)/equiv_$(1) && mkdir -p $(TILE_BUILD)/equiv_$(1)/inputs
+	$$(call run_reference_$(1),$(TILE_DESIGN),$(TILE_RTL_FILES),$(TILE_BUILD)/equiv_$(1)/inputs/reference.v)
+	$$(call prepare_netlist_$(1),$(2),$(TILE_BUILD)/equiv_$(1)/inputs/netlist.v)
+	cp -r $(TILE_SYNTH_DIR)/stages $(TILE_BUILD)/equiv_$(1)/inputs/stages
+	$$(call write_job_$(1),$(TILE_DESIGN),$(TILE_BUILD)/equiv_$(1)/job.yaml)
+	$$(call run_equivalence,$(realpath build)/tile/equiv_$(1),equiv.log)
 	touch $$@
 
-tile-eqcheck-$(1): $(TILE_BUILD)/eqcheck_$(1)/pass
-.PHONY: tile-eqcheck-$(1)
+tile-equiv-$(1): $(TILE_BUILD)/equiv_$(1)/pass
+.PHONY: tile-equiv-$(1)
 endef
 
 $(eval $(call tile_equivalence,synth,$(TILE_NETLIST),))
 $(eval $(call tile_equivalence,placed,$(TILE_BUILD)/$(TILE_DESIGN).placed.v,$(TILE_NETLIST)))
 
-tile-eqcheck: tile-eqcheck-synth tile-eqcheck-placed
+tile-equiv: tile-equiv-synth tile-equiv-placed
 
 $(TILE_BUILD)/$(TILE_DESIGN).placed.v: $(TILE_BUILD)/scan_stitch.odb
 
@@ -211,7 +211,7 @@ tile-clean:
 # -----------------------------------------------------------------------------
 # The fragments add their own targets and their prerequisites of the shared
 # targets below, and may extend CI_TARGETS.
-CI_TARGETS := model-test bench tile-place tile-check tile-early tile-abstract tile-eqcheck-placed
+CI_TARGETS := model-test bench tile-place tile-check tile-early tile-abstract tile-equiv-placed
 
 -include flow/top/top.mk
 -include flow/checks/checks.mk
@@ -219,14 +219,14 @@ CI_TARGETS := model-test bench tile-place tile-check tile-early tile-abstract ti
 # -----------------------------------------------------------------------------
 # Shared targets
 # -----------------------------------------------------------------------------
-.PHONY: synth floorplan place check early eqcheck bench model-test ci
+.PHONY: synth floorplan place check early equiv bench model-test ci
 
 synth: tile-synth
 floorplan: tile-floorplan
 place: tile-place
 check: tile-check
 early: tile-early
-eqcheck: tile-eqcheck
+equiv: tile-equiv
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -240,6 +240,6 @@ bench:
 # Stages one after the other, so that the first failure ends the run.
 ci:
 	@passed=0; for target in $(CI_TARGETS); do \
-	    $(MAKE) --no-print-directory $$target || { echo "ci: $$passed passed, 1 failed ($$target)"; exit 1; }; \
+	    $(MAKE) --no-print-directory TILE_VIEW_SOURCE=scan_stitch $$target || { echo "ci: $$passed passed, 1 failed ($$target)"; exit 1; }; \
 	    passed=$$((passed + 1)); \
 	done; echo "ci: $$passed passed, 0 failed"

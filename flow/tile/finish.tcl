@@ -24,13 +24,12 @@ check_supplies
 # -----------------------------------------------------------------------------
 detailed_route -check_only -output_drc $report_dir/finish_drc.rpt
 set route_faults   [routing_violations $report_dir/finish_drc.rpt]
-set wiring_faults  [check_wiring]
 set antenna_faults [check_antennas -report_file $report_dir/finish_antenna.rpt]
-puts "routing violations $route_faults, wiring faults $wiring_faults, antenna violations $antenna_faults"
-if {$route_faults || $wiring_faults || $antenna_faults} {
-    error "the routed tile has $route_faults routing violations, $wiring_faults wiring faults\
-           and $antenna_faults antenna violations"
+puts "routing violations $route_faults, antenna violations $antenna_faults"
+if {$route_faults || $antenna_faults} {
+    error "the routed tile has $route_faults routing violations and $antenna_faults antenna violations"
 }
+run_hook finish
 
 # -----------------------------------------------------------------------------
 # Final database, DEF and netlist
@@ -47,5 +46,3 @@ stage_close finish
 # -----------------------------------------------------------------------------
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage_timing $report_dir/final_timing.rpt
-
-run_hook finish

@@ -8,25 +8,20 @@ source flow/tile/settings.tcl
 stage_open floorplan
 
 # -----------------------------------------------------------------------------
-# Pin order, west to east
+# Pin order
 # -----------------------------------------------------------------------------
-# Every signal pin faces the spine on the south edge. Each segment is a share
-# of the edge and holds its ports in the order given, buses from bit 0 up.
-# Configuration and table loads come first, then the input beats, the clock
-# at the middle, the results, and the memory ports over the east third,
-# where the top places this tile's stub bank and material table. The scan
-# ports sit at both ends of the edge, two chains at each.
-set segments {
-    0.010 0.030 {scan_in[0] scan_out[0] scan_in[1] scan_out[1]}
-    0.035 0.485 {cfg_bs_x[*] cfg_bs_y[*] cfg_bl_var[*] cfg_init_cov[*]
-                 tload_valid tload_write tload_addr[*] tload_wdata[*] tload_rdata[*]
-                 trk_valid trk_last trk_data[*] trk_ready}
-    0.490 0.510 {rst_n scan_en clk test_mode}
-    0.520 0.655 {res_valid res_data[*]}
-    0.665 0.965 {bank_ce bank_we bank_addr[*] bank_wdata[*] bank_rdata[*]
-                 mtab_ce mtab_we mtab_addr[*] mtab_wdata[*] mtab_rdata[*]}
-    0.970 0.990 {scan_in[2] scan_out[2] scan_in[3] scan_out[3]}
+# Segments of the south edge from the team's pin order, west to east
+set segments {}
+set handle [open pins/$design.pins]
+while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {[regexp {^\s} $line]} {
+        lset segments end [concat [lindex $segments end] $line]
+    } else {
+        lappend segments $line
+    }
 }
+close $handle
 
 # Ports of one pattern, buses in bit order
 proc ports_in_order {pattern} {
@@ -51,15 +46,15 @@ set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set die_width [expr {double([$die xMax] - [$die xMin]) / $dbu}]
 
-set layer  [[ord::get_db_tech] findLayer $pin_layer]
-set tracks [[$block findTrackGrid $layer] getGridX]
-
 set placed {}
-foreach {start end patterns} $segments {
+foreach segment $segments {
+    set patterns [lassign $segment start end layer_name]
     set names {}
     foreach pattern $patterns {
         lappend names {*}[ports_in_order $pattern]
     }
+    set layer  [[ord::get_db_tech] findLayer $layer_name]
+    set tracks [[$block findTrackGrid $layer] getGridX]
     set low    [expr {$start * $die_width * $dbu}]
     set high   [expr {$end * $die_width * $dbu}]
     set usable {}
@@ -79,7 +74,7 @@ foreach {start end patterns} $segments {
             error "$name is in two segments"
         }
         set x [expr {double([lindex $usable $index]) / $dbu}]
-        place_pin -pin_name $name -layer $pin_layer -location [list $x 0] -force_to_die_boundary
+        place_pin -pin_name $name -layer $layer_name -location [list $x 0] -force_to_die_boundary
         lappend placed $name
         incr index $step
     }

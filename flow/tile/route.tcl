@@ -60,7 +60,7 @@ detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer $min_
 # Hold inside a block reads 4 to 6 ps worse in flat timing with the top than
 # in the block alone, so the routed tile keeps that margin at the fast corner.
 set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
-repair_routed_timing -hold_margin $hold_margin -extract_args $extraction
+run_hook route
 
 set antenna_faults [check_antennas -report_file $report_dir/antenna.rpt]
 detailed_route -check_only -output_drc $report_dir/route_drc_check.rpt
@@ -68,8 +68,6 @@ set route_faults   [routing_violations $report_dir/route_drc_check.rpt]
 puts "antenna violations $antenna_faults, routing violations $route_faults"
 
 set_slice_status $build_dir/slice_slots.tsv PLACED
-
-run_hook route
 
 # The checkpoint is written ahead of extraction, which drops the router's
 # patches.

@@ -12,10 +12,11 @@ set report_dir       $build_dir/reports
 # Floorplan
 # -----------------------------------------------------------------------------
 set site_name        asap7sc7p5t
-# The netlist mapped to scan flops fills 52% of the core, because placement
+# The netlist mapped to scan flops fills 54.15% of the core, because placement
 # repair, the clock tree and hold buffers add about 7% to the cell area and
-# the routed tile must stay under 58%. A core sized for 58% ended at 62%.
-set core_utilization 0.52
+# the routed tile must land at or just under 58%. A core sized for 58% ended
+# at 62%.
+set core_utilization 0.5415
 set core_aspect      0.91
 set core_margin_x    1.08
 set core_margin_y    1.08
