@@ -215,6 +215,42 @@ CI_TARGETS := model-test bench tile-place tile-check tile-early tile-abstract ti
 
 -include flow/top/top.mk
 -include flow/checks/checks.mk
+include flow/handoff.mk
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+# Every level is rebuilt to GDS and judged whole, the tile first because the
+# top's levels check reads the tile's verdict, then the own checks run on the
+# routed views that the sign-off runs export. Every step runs even after a
+# failure, and the target fails unless each run says SIGNOFF PASS and every
+# own check passes. SIGNOFF_RECORD=1 renews runs/signoff.csv.
+SIGNOFF_JOBS   ?= 6
+SIGNOFF_RECORD ?=
+signoff_args    = -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record)
+
+# $(call signoff_level,CONFIG,NAME): a whole run, judged by its last line
+define signoff_level
+signoff run $(1) $(signoff_args) 2>&1 | tee build/signoff/$(2).log; \
+    tail -1 build/signoff/$(2).log | grep -q '^SIGNOFF PASS'
+endef
+
+signoff-tile: tile-final
+	@mkdir -p build/signoff
+	$(call signoff_level,$(TILE_CONFIG),$(TILE_DESIGN))
+
+signoff-top: top-gds
+	@mkdir -p build/signoff
+	$(call signoff_level,$(TOP_CONFIG),$(TOP_DESIGN))
+
+signoff:
+	@failed=""; for target in tile-final top-gds signoff-tile signoff-top checks; do \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level says SIGNOFF PASS and every own check passes"
+
+.PHONY: signoff signoff-tile signoff-top
 
 # -----------------------------------------------------------------------------
 # Shared targets

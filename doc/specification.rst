@@ -502,6 +502,15 @@ The spine is the top's only east-west route below M7. For this reason the
 tiles' results share one result bus, onto which each column merges in its
 due cycle, instead of eight buses running to the east end.
 
+The routed top is shown below without its signal wires. The clock trunk and
+its branches to the tiles are drawn in green, and the SRAM and register
+clock trees in blue.
+
+.. figure:: images/esker_trf_overview.png
+   :width: 100%
+
+   Routed top: tiles, SRAMs, clock trunk and pin sides
+
 7.2  Tile
 =========
 
@@ -517,6 +526,14 @@ routed tile.
 
 The gain stage and its reciprocal sit in the middle of the array, and the
 sequencer and the input register near the pin edge.
+
+The placement of the routed tile is shown below, with the scripted slice
+registers in green.
+
+.. figure:: images/refit_tile_slices.png
+   :width: 70%
+
+   Routed tile: placement with the slice register columns
 
 7.3  Pins and layers
 ====================

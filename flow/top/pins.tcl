@@ -1,5 +1,5 @@
 # =============================================================================
-# pins.tcl : top-level pin placement by interface
+# pins.tcl : top-level pin placement from the pin order
 # =============================================================================
 
 source flow/top/setup.tcl
@@ -11,6 +11,21 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 proc microns {value} { return [expr {double($value) / $::dbu}] }
+
+# -----------------------------------------------------------------------------
+# Pin order
+# -----------------------------------------------------------------------------
+set groups {}
+set handle [open pins/$design.pins]
+while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {[regexp {^\s} $line]} {
+        lset groups end [concat [lindex $groups end] $line]
+    } else {
+        lappend groups $line
+    }
+}
+close $handle
 
 # -----------------------------------------------------------------------------
 # Regions from the placed tiles
@@ -40,84 +55,184 @@ set head_east    [lindex $lower_tiles 0 0]
 proc span {low high} {
     return [format "%.3f-%.3f" [expr {$low + $::pin_clearance}] [expr {$high - $::pin_clearance}]]
 }
-set spine_region [span $spine_bottom $spine_top]
-set head_region  [span 0 $head_east]
+set regions(spine) [span $spine_bottom $spine_top]
+set regions(head)  [span 0 $head_east]
 
-set channel_regions {}
+set mouths [list mouth:0]
+set regions(mouth:0) $regions(head)
 for {set column 0} {$column < [llength $lower_tiles] - 1} {incr column} {
     set west [lindex $lower_tiles $column 1]
     set east [lindex $lower_tiles [expr {$column + 1}] 0]
-    lappend channel_regions [span $west $east]
+    lappend mouths mouth:[expr {$column + 1}]
+    set regions([lindex $mouths end]) [span $west $east]
 }
 
-puts "spine $spine_region, head column $head_region, channels $channel_regions"
+foreach name [lsort [array names regions]] {
+    puts "region $name $regions($name)"
+}
 
 # -----------------------------------------------------------------------------
-# Streams
+# Port lists
 # -----------------------------------------------------------------------------
-set_io_pin_constraint -region left:$spine_region \
-    -pin_names [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tready}]
-set_io_pin_constraint -region right:$spine_region \
-    -pin_names [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
+# A range name[low:high] gives its bits one by one. Other patterns go to the
+# port query as they stand.
+proc expand_ports {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        if {[regexp {^(.+)\[([0-9]+):([0-9]+)\]$} $pattern -> base low high]} {
+            for {set bit $low} {$bit <= $high} {incr bit} {
+                if {[$::block findBTerm "$base\[$bit\]"] eq "NULL"} {
+                    error "no port $base\[$bit\] in the range $pattern"
+                }
+                lappend names "$base\[$bit\]"
+            }
+        } else {
+            set found [get_ports -quiet $pattern]
+            if {![llength $found]} {
+                error "no port matches $pattern"
+            }
+            foreach port $found {
+                lappend names [get_full_name $port]
+            }
+        }
+    }
+    return $names
+}
 
-# -----------------------------------------------------------------------------
-# Clock, resets and AXI4-Lite
-# -----------------------------------------------------------------------------
-set_io_pin_constraint -region bottom:$head_region \
-    -pin_names [get_ports {clk rst_n ctrl_rst_n ctrl_clk_o s_axil_*}]
+proc chain_of {name} {
+    if {![regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction chain]} {
+        error "$name is not a scan port"
+    }
+    return $chain
+}
 
-# -----------------------------------------------------------------------------
-# Scan
-# -----------------------------------------------------------------------------
-# The scan ports share the south edge of the head column with the AXI4-Lite
-# ports and take the channel mouths east of it. Each tile chain's ports go to
-# the mouth nearest its pins on the tile edge, so that the ports' budgets in
-# the functional mode cover a short wire. The top's own chains take one mouth
-# each from west to east, and the scan controls stay in the head column.
-set scan_regions [concat [list $head_region] $channel_regions]
 proc region_middle {region} {
     lassign [split $region -] low high
     return [expr {($low + $high) / 2}]
 }
-proc nearest_region {x} {
+
+proc nearest_mouth {x} {
     set best ""
-    foreach region $::scan_regions {
-        set distance [expr {abs([region_middle $region] - $x)}]
+    foreach mouth $::mouths {
+        set distance [expr {abs([region_middle $::regions($mouth)] - $x)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $region
+            set best $mouth
             set best_distance $distance
         }
     }
     return $best
 }
 
-foreach region $scan_regions {
-    set scan_ports($region) {}
+# Mouth of each port under a rule, as a list of port and mouth
+proc mouths_by_rule {rule names} {
+    set result {}
+    set turns {}
+    foreach name $names {
+        set chain [chain_of $name]
+        switch -- $rule {
+            nearest {
+                set inst [$::block findInst "u_tile_[expr {$chain / $::tile_chains}]"]
+                if {$inst eq "NULL"} {
+                    error "$name has no tile u_tile_[expr {$chain / $::tile_chains}]"
+                }
+                set term [$inst findITerm "scan_in\[[expr {$chain % $::tile_chains}]\]"]
+                set box  [$term getBBox]
+                lappend result $name [nearest_mouth [microns [expr {([$box xMin] + [$box xMax]) / 2}]]]
+            }
+            by-chain {
+                if {$chain ni $turns} {
+                    lappend turns $chain
+                }
+                set turn [expr {[lsearch $turns $chain] % [llength $::mouths]}]
+                lappend result $name [lindex $::mouths $turn]
+            }
+            default {
+                error "unknown rule mouth:$rule"
+            }
+        }
+    }
+    return $result
 }
-for {set tile 0} {$tile < $tile_count} {incr tile} {
-    set inst [$block findInst "u_tile_$tile"]
-    for {set bit 0} {$bit < $tile_chains} {incr bit} {
-        set box [[$inst findITerm "scan_in\[$bit\]"] getBBox]
-        set region [nearest_region [microns [expr {([$box xMin] + [$box xMax]) / 2}]]]
-        set chain [expr {$tile * $tile_chains + $bit}]
-        lappend scan_ports($region) "scan_in\[$chain\]" "scan_out\[$chain\]"
+
+# -----------------------------------------------------------------------------
+# Constraints by side and region
+# -----------------------------------------------------------------------------
+array set edges {west left east right south bottom north top}
+set layers(horizontal) {}
+set layers(vertical)   {}
+set constraints {}
+set placed {}
+
+foreach group $groups {
+    set patterns [lassign $group side layer region]
+    if {![info exists edges($side)]} {
+        error "unknown side $side in the pin order"
+    }
+    set direction [expr {$side in {west east} ? "horizontal" : "vertical"}]
+    if {$layer ni $layers($direction)} {
+        lappend layers($direction) $layer
+    }
+
+    set names [expand_ports $patterns]
+    if {[regexp {^mouth:([a-z-]+)$} $region -> rule]} {
+        set targets [mouths_by_rule $rule $names]
+        set order $mouths
+    } else {
+        if {![info exists regions($region)]} {
+            error "unknown region $region in the pin order"
+        }
+        set targets {}
+        foreach name $names {
+            lappend targets $name $region
+        }
+        set order [list $region]
+    }
+
+    foreach target $order {
+        set key "$side $target"
+        foreach {name region_name} $targets {
+            if {$region_name ne $target} continue
+            if {$name in $placed} {
+                error "$name is in two groups of the pin order"
+            }
+            lappend placed $name
+            if {$key ni $constraints} {
+                lappend constraints $key
+                set members($key) {}
+            }
+            lappend members($key) $name
+        }
     }
 }
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set region [lindex $scan_regions [expr {$chain % [llength $scan_regions]}]]
-    set port [expr {$scan_first_chain + $chain}]
-    lappend scan_ports($region) "scan_in\[$port\]" "scan_out\[$port\]"
-}
-lappend scan_ports($head_region) $scan_enable test_mode
 
-foreach region $scan_regions {
-    set_io_pin_constraint -region bottom:$region -pin_names [get_ports $scan_ports($region)]
+# The placer takes one layer for each direction of edge.
+foreach direction {horizontal vertical} {
+    if {[llength $layers($direction)] != 1} {
+        error "the pin order gives [llength $layers($direction)] layers for the $direction edges: $layers($direction)"
+    }
+}
+
+set missing {}
+foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} continue
+    if {[$port getName] ni $placed} {
+        lappend missing [$port getName]
+    }
+}
+if {[llength $missing]} {
+    error "ports missing from the pin order: $missing"
+}
+
+foreach key $constraints {
+    lassign $key side target
+    puts "[format %-6s $side] [format %-8s $target] $regions($target) [llength $members($key)] ports"
+    set_io_pin_constraint -region $edges($side):$regions($target) -pin_names [get_ports $members($key)]
 }
 
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v \
+place_pins -hor_layers $layers(horizontal) -ver_layers $layers(vertical) \
     -min_distance $pin_min_tracks -min_distance_in_tracks
 
 set unplaced {}

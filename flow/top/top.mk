@@ -71,7 +71,7 @@ top-$(subst _,-,$(1)): $(TOP_BUILD)/$(1).odb
 endef
 
 $(eval $(call top_stage,floorplan,$(TOP_NETLIST) $(TILE_ABSTRACT) $(TILE_SLOW_LIB)))
-$(eval $(call top_stage,pins,$(TOP_BUILD)/floorplan.odb))
+$(eval $(call top_stage,pins,$(TOP_BUILD)/floorplan.odb pins/$(TOP_DESIGN).pins))
 $(eval $(call top_stage,power_grid,$(TOP_BUILD)/pins.odb))
 $(eval $(call top_stage,scan_swap,$(TOP_BUILD)/power_grid.odb))
 $(eval $(call top_stage,global_place,$(TOP_BUILD)/scan_swap.odb))
@@ -110,16 +110,33 @@ top-gds: $(TOP_GDS)
 # -----------------------------------------------------------------------------
 # The picture is drawn at full size in the build folder, then cut to a
 # small palette image for the repository.
-IMAGE_LEFS := $(TECH_LEF) $(CELL_LEFS) $(TOP_BLOCK_LEFS)
-TOP_IMAGES := doc/images/$(TOP_DESIGN)_routed.png doc/images/$(TILE_DESIGN)_routed.png
+IMAGE_LEFS  := $(TECH_LEF) $(CELL_LEFS) $(TOP_BLOCK_LEFS)
+IMAGE_BUILD ?= $(TOP_BUILD)/images
+TOP_IMAGES  := doc/images/$(TOP_DESIGN)_routed.png doc/images/$(TILE_DESIGN)_routed.png \
+               doc/images/$(TOP_DESIGN)_overview.png doc/images/$(TOP_DESIGN)_small.png \
+               doc/images/$(TILE_DESIGN)_slices.png
 
 # $(call layout_image,DEF,WIDTH)
 define layout_image
-@mkdir -p $(TOP_BUILD)/images $(@D)
-IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(1) IMAGE_WIDTH=1200 IMAGE_OUT=$(abspath $(TOP_BUILD)/images/$(@F)) \
+@mkdir -p $(IMAGE_BUILD) $(@D)
+IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(1) IMAGE_WIDTH=1200 IMAGE_OUT=$(abspath $(IMAGE_BUILD)/$(@F)) \
     QT_QPA_PLATFORM=offscreen openroad -threads $(TOOL_THREADS) -no_splash -exit flow/top/layout_image.tcl \
-    > $(TOP_BUILD)/logs/image_$(basename $(@F)).log 2>&1 || { tail -20 $(TOP_BUILD)/logs/image_$(basename $(@F)).log; exit 1; }
-convert $(TOP_BUILD)/images/$(@F) -resize $(2)x -colors 64 PNG8:$@
+    > $(IMAGE_BUILD)/$(basename $(@F)).log 2>&1 || { tail -20 $(IMAGE_BUILD)/$(basename $(@F)).log; exit 1; }
+convert $(IMAGE_BUILD)/$(@F) -resize $(2)x -colors 64 PNG8:$@
+endef
+
+# Highlights and labels need the window session, which runs offscreen here.
+# That session ends with status 0 even after an error, so the picture itself
+# is the sign of success.
+# $(call marked_image,SCRIPT,SETTINGS,WIDTH)
+define marked_image
+@mkdir -p $(IMAGE_BUILD) $(@D)
+@rm -f $(IMAGE_BUILD)/$(@F)
+$(2) IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_WIDTH=1600 IMAGE_OUT=$(abspath $(IMAGE_BUILD)/$(@F)) \
+    QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -threads $(TOOL_THREADS) -no_splash $(1) \
+    > $(IMAGE_BUILD)/$(basename $(@F)).log 2>&1; \
+    test -s $(IMAGE_BUILD)/$(@F) || { tail -20 $(IMAGE_BUILD)/$(basename $(@F)).log; exit 1; }
+convert $(IMAGE_BUILD)/$(@F) -resize $(3)x -colors 64 PNG8:$@
 endef
 
 doc/images/$(TOP_DESIGN)_routed.png: $(TOP_FINAL).def flow/top/layout_image.tcl
@@ -127,6 +144,21 @@ doc/images/$(TOP_DESIGN)_routed.png: $(TOP_FINAL).def flow/top/layout_image.tcl
 
 doc/images/$(TILE_DESIGN)_routed.png: $(TILE_FINAL).def flow/top/layout_image.tcl
 	$(call layout_image,$<,800)
+
+# Top with the signal wires left out, and the tile's placement with its
+# slice registers
+IMAGE_TOP_DEF  ?= $(TOP_FINAL).def
+IMAGE_TILE_DEF ?= $(TILE_FINAL).def
+IMAGE_SLOTS    ?= $(TILE_BUILD)/slice_slots.tsv
+
+doc/images/$(TOP_DESIGN)_overview.png: $(IMAGE_TOP_DEF) flow/top/overview_image.tcl
+	$(call marked_image,flow/top/overview_image.tcl,IMAGE_DEF=$<,1200)
+
+doc/images/$(TOP_DESIGN)_small.png: doc/images/$(TOP_DESIGN)_overview.png
+	convert $< -resize 640x -colors 64 PNG8:$@
+
+doc/images/$(TILE_DESIGN)_slices.png: $(IMAGE_TILE_DEF) $(IMAGE_SLOTS) flow/tile/slice_image.tcl
+	$(call marked_image,flow/tile/slice_image.tcl,IMAGE_DEF=$< IMAGE_SLOTS=$(IMAGE_SLOTS),800)
 
 top-images: $(TOP_IMAGES)
 

@@ -9,7 +9,7 @@ tables and counters sit behind AXI4-Lite on the divided control clock. The
 block has two hardened levels: the tile `refit_tile` (eight copies) and the
 top `esker_trf` with sixteen SRAM macros.
 
-![Routed top level](doc/images/esker_trf_routed.png)
+![Routed top level with tiles, SRAMs, clock trunk and pins](doc/images/esker_trf_small.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports,
 formats, arithmetic and registers are in [doc/interface.rst](doc/interface.rst),
@@ -84,8 +84,9 @@ placed tile netlist against the RTL, the tile abstract, and the top flow
 through global placement with its check and early sign-off. `.ci/run`
 installs what it needs and calls it.
 
-Other targets: `make tile-place`, `make tile-final`, `make tile-gds`, `make top-place`, `make top-route`, `make top-gds`, and the
-project's own checks in `flow/checks/checks.mk`. `build/` holds every output.
+Other targets: `make tile-place`, `make tile-final`, `make tile-gds`, `make top-place`, `make top-route`, `make top-gds`,
+`make top-images` for the layout pictures, `make handoff`, which gathers the hand-off views of both levels with a
+manifest in `build/handoff/`, and the project's own checks in `flow/checks/checks.mk`. `build/` holds every output.
 
 ## Layout of the repository
 
