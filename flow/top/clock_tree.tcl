@@ -218,10 +218,22 @@ proc hang_on_tree {iterm leaves name} {
     $iterm connect $output
 }
 
+# The SRAMs hold their inputs 50 ps past the clock at every corner, and the
+# tiles drive those inputs straight from their registers. The SRAM clock pins
+# therefore join the tree one level above its leaves, about one buffer ahead
+# of the registers, so that the hold time is met without delay buffers on
+# every address and data input.
 set register_leaves [leaf_nets $register_net]
+set memory_parents {}
+foreach leaf $register_leaves {
+    lappend memory_parents [[[leaf_driver $leaf] findITerm A] getNet]
+}
+set memory_parents [lsort -unique $memory_parents]
+puts "SRAM clock pins join [llength $memory_parents] nets above [llength $register_leaves] leaves"
+
 set index 0
 foreach iterm $memory_pins {
-    hang_on_tree $iterm $register_leaves clk_memory_$index
+    hang_on_tree $iterm $memory_parents clk_memory_$index
     incr index
 }
 

@@ -59,11 +59,13 @@ proc drive_port {name net} {
 # -----------------------------------------------------------------------------
 # Chains of the top
 # -----------------------------------------------------------------------------
-# The top's scan flops are cut by x into as many groups as chains, and the
-# groups go to the chains in the order of their ports along the south edge.
-# Each chain climbs the west half of its group in bands of one row and comes
-# back down the east half, so that it begins and ends near the south edge.
-# SDFH has only an inverted output, so every link inverts.
+# The registers on the control clock form the first chain, at the west
+# port, and the others are cut by x into the remaining chains, in the order
+# of their ports along the south edge. A chain that mixed the two clocks
+# would need hold repair at every link from a control register to a core
+# register. Each chain climbs the west half of its group in bands of one row
+# and comes back down the east half, so that it begins and ends near the
+# south edge. SDFH has only an inverted output, so every link inverts.
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -98,15 +100,24 @@ proc serpentine {flops rising} {
     return $order
 }
 
+set control_net [[[$block findInst [get_full_name [get_cells -of_objects \
+                     [get_pins u_clock_divider.u_select/Y]]]] findITerm Y] getNet]
+set control_flops {}
 set flops {}
 foreach inst [$block getInsts] {
-    if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
-        lappend flops [list [lindex [centre $inst] 0] $inst]
+    if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
+    set entry [list [lindex [centre $inst] 0] $inst]
+    if {[[$inst findITerm CLK] getNet] eq $control_net} {
+        lappend control_flops $entry
+    } else {
+        lappend flops $entry
     }
 }
+set control_flops [lmap entry [lsort -integer -index 0 $control_flops] { lindex $entry 1 }]
 set flops [lmap entry [lsort -integer -index 0 $flops] { lindex $entry 1 }]
-if {[llength $flops] < $scan_chains} {
-    error "[llength $flops] scan flops for $scan_chains chains"
+set core_chains [expr {$scan_chains - 1}]
+if {![llength $control_flops] || [llength $flops] < $core_chains} {
+    error "[llength $control_flops] control and [llength $flops] core scan flops for $scan_chains chains"
 }
 
 set chain_ports {}
@@ -118,10 +129,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 set chain_ports [lmap entry [lsort -integer -index 0 $chain_ports] { lindex $entry 1 }]
 
 set lengths {}
+set strips [list $control_flops]
+for {set group 0} {$group < $core_chains} {incr group} {
+    set first [expr {$group * [llength $flops] / $core_chains}]
+    set last  [expr {($group + 1) * [llength $flops] / $core_chains - 1}]
+    lappend strips [lrange $flops $first $last]
+}
 for {set group 0} {$group < $scan_chains} {incr group} {
-    set first [expr {$group * [llength $flops] / $scan_chains}]
-    set last  [expr {($group + 1) * [llength $flops] / $scan_chains - 1}]
-    set strip [lrange $flops $first $last]
+    set strip [lindex $strips $group]
     set half  [expr {[llength $strip] / 2}]
     set order [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] 1] \
                       [serpentine [lrange $strip $half end] 0]]
