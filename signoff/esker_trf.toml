@@ -49,6 +49,27 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the top's chains are stitched after global placement"
 
 # -----------------------------------------------------------------------------
+# Unread inputs
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words and address bits [1:0] are ignored (Interface specification, section 6.1)"
+
+# Bits [255:234] lie in the reserved field [255:224] of beat 0 and in the
+# reserved bits [63:42] of stub 5 in beat 1, so no field of either beat uses them.
+[[allow]]
+what   = "unread_input"
+names  = [
+    "s_axis_tdata[234]", "s_axis_tdata[235]", "s_axis_tdata[236]", "s_axis_tdata[237]", "s_axis_tdata[238]",
+    "s_axis_tdata[239]", "s_axis_tdata[240]", "s_axis_tdata[241]", "s_axis_tdata[242]", "s_axis_tdata[243]",
+    "s_axis_tdata[244]", "s_axis_tdata[245]", "s_axis_tdata[246]", "s_axis_tdata[247]", "s_axis_tdata[248]",
+    "s_axis_tdata[249]", "s_axis_tdata[250]", "s_axis_tdata[251]", "s_axis_tdata[252]", "s_axis_tdata[253]",
+    "s_axis_tdata[254]", "s_axis_tdata[255]",
+]
+reason = "reserved in both beats of a track and ignored (Interface specification, sections 2.1 and 2.3)"
+
+# -----------------------------------------------------------------------------
 # Asynchronous resets
 # -----------------------------------------------------------------------------
 [[crossing]]
@@ -77,7 +98,6 @@ sources.VDD = [
     ["M9", 34.2, 194.2],
     ["M9", 34.2, 234.2],
     ["M9", 34.2, 274.2],
-    ["M9", 34.2, 314.2],
     ["M9", 74.2, 34.2],
     ["M9", 74.2, 74.2],
     ["M9", 74.2, 114.2],
@@ -85,7 +105,6 @@ sources.VDD = [
     ["M9", 74.2, 194.2],
     ["M9", 74.2, 234.2],
     ["M9", 74.2, 274.2],
-    ["M9", 74.2, 314.2],
     ["M9", 114.2, 34.2],
     ["M9", 114.2, 74.2],
     ["M9", 114.2, 114.2],
@@ -93,7 +112,6 @@ sources.VDD = [
     ["M9", 114.2, 194.2],
     ["M9", 114.2, 234.2],
     ["M9", 114.2, 274.2],
-    ["M9", 114.2, 314.2],
     ["M9", 154.2, 34.2],
     ["M9", 154.2, 74.2],
     ["M9", 154.2, 114.2],
@@ -101,7 +119,6 @@ sources.VDD = [
     ["M9", 154.2, 194.2],
     ["M9", 154.2, 234.2],
     ["M9", 154.2, 274.2],
-    ["M9", 154.2, 314.2],
     ["M9", 194.2, 34.2],
     ["M9", 194.2, 74.2],
     ["M9", 194.2, 114.2],
@@ -109,7 +126,6 @@ sources.VDD = [
     ["M9", 194.2, 194.2],
     ["M9", 194.2, 234.2],
     ["M9", 194.2, 274.2],
-    ["M9", 194.2, 314.2],
     ["M9", 234.2, 34.2],
     ["M9", 234.2, 74.2],
     ["M9", 234.2, 114.2],
@@ -117,7 +133,6 @@ sources.VDD = [
     ["M9", 234.2, 194.2],
     ["M9", 234.2, 234.2],
     ["M9", 234.2, 274.2],
-    ["M9", 234.2, 314.2],
     ["M9", 274.2, 34.2],
     ["M9", 274.2, 74.2],
     ["M9", 274.2, 114.2],
@@ -125,7 +140,6 @@ sources.VDD = [
     ["M9", 274.2, 194.2],
     ["M9", 274.2, 234.2],
     ["M9", 274.2, 274.2],
-    ["M9", 274.2, 314.2],
     ["M9", 314.2, 34.2],
     ["M9", 314.2, 74.2],
     ["M9", 314.2, 114.2],
@@ -133,7 +147,6 @@ sources.VDD = [
     ["M9", 314.2, 194.2],
     ["M9", 314.2, 234.2],
     ["M9", 314.2, 274.2],
-    ["M9", 314.2, 314.2],
     ["M9", 354.2, 34.2],
     ["M9", 354.2, 74.2],
     ["M9", 354.2, 114.2],
@@ -141,7 +154,6 @@ sources.VDD = [
     ["M9", 354.2, 194.2],
     ["M9", 354.2, 234.2],
     ["M9", 354.2, 274.2],
-    ["M9", 354.2, 314.2],
     ["M9", 394.2, 34.2],
     ["M9", 394.2, 74.2],
     ["M9", 394.2, 114.2],
@@ -149,7 +161,6 @@ sources.VDD = [
     ["M9", 394.2, 194.2],
     ["M9", 394.2, 234.2],
     ["M9", 394.2, 274.2],
-    ["M9", 394.2, 314.2],
     ["M9", 434.2, 34.2],
     ["M9", 434.2, 74.2],
     ["M9", 434.2, 114.2],
@@ -157,7 +168,6 @@ sources.VDD = [
     ["M9", 434.2, 194.2],
     ["M9", 434.2, 234.2],
     ["M9", 434.2, 274.2],
-    ["M9", 434.2, 314.2],
     ["M9", 474.2, 34.2],
     ["M9", 474.2, 74.2],
     ["M9", 474.2, 114.2],
@@ -165,7 +175,6 @@ sources.VDD = [
     ["M9", 474.2, 194.2],
     ["M9", 474.2, 234.2],
     ["M9", 474.2, 274.2],
-    ["M9", 474.2, 314.2],
     ["M9", 514.2, 34.2],
     ["M9", 514.2, 74.2],
     ["M9", 514.2, 114.2],
@@ -173,7 +182,6 @@ sources.VDD = [
     ["M9", 514.2, 194.2],
     ["M9", 514.2, 234.2],
     ["M9", 514.2, 274.2],
-    ["M9", 514.2, 314.2],
     ["M9", 554.2, 34.2],
     ["M9", 554.2, 74.2],
     ["M9", 554.2, 114.2],
@@ -181,7 +189,6 @@ sources.VDD = [
     ["M9", 554.2, 194.2],
     ["M9", 554.2, 234.2],
     ["M9", 554.2, 274.2],
-    ["M9", 554.2, 314.2],
     ["M9", 594.2, 34.2],
     ["M9", 594.2, 74.2],
     ["M9", 594.2, 114.2],
@@ -189,7 +196,6 @@ sources.VDD = [
     ["M9", 594.2, 194.2],
     ["M9", 594.2, 234.2],
     ["M9", 594.2, 274.2],
-    ["M9", 594.2, 314.2],
 ]
 sources.VSS = [
     ["M9", 14.2, 14.2],
@@ -312,12 +318,4 @@ sources.VSS = [
     ["M9", 574.2, 214.2],
     ["M9", 574.2, 254.2],
     ["M9", 574.2, 294.2],
-    ["M9", 614.2, 14.2],
-    ["M9", 614.2, 54.2],
-    ["M9", 614.2, 94.2],
-    ["M9", 614.2, 134.2],
-    ["M9", 614.2, 174.2],
-    ["M9", 614.2, 214.2],
-    ["M9", 614.2, 254.2],
-    ["M9", 614.2, 294.2],
 ]

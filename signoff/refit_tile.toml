@@ -75,3 +75,11 @@ model = ["sim/fakeram_256x64.sv"]
 [[macro]]
 name  = "fakeram7_64x28"
 model = ["sim/fakeram7_64x28.sv"]
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "test_mode selects the control clock at the top; the tile has no second clock, and its clock gates take scan_en as their test enable"
