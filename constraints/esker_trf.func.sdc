@@ -89,7 +89,8 @@ set_output_delay -clock ctrl_clk_o -min 0   $axil_out
 # clk but loads only at clk edges that are also ctrl_clk rising edges, or
 # while the control clock is stopped. Its paths into the control clock's
 # registers and outputs therefore have a whole ctrl_clk period, and their hold
-# check stays at the launching edge.
+# check stays at the launching edge. The testbench assertion
+# force_on_ctrl_edge checks this at the AXI4-Lite ports in every run.
 set force_register [get_cells {u_control_reset.axil_force_q*}]
 set_multicycle_path 2 -setup -start -from $force_register -to [get_clocks {ctrl_clk ctrl_clk_o}]
 set_multicycle_path 1 -hold  -start -from $force_register -to [get_clocks {ctrl_clk ctrl_clk_o}]

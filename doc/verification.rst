@@ -24,6 +24,19 @@ stub writes before their reads, table access only in an empty tile, one
 result per cycle on the result bus) are checked by assertions in the RTL,
 which fail the run that breaks them.
 
+One timing exception is checked at the ports. The AXI4-Lite ready and valid
+outputs are gated by the force register ``u_control_reset.axil_force_q``, a
+``clk`` register whose paths to them are a multicycle of two ``clk``
+periods. The testbench assertion ``force_on_ctrl_edge``
+(``esker_trf_tb.force_on_ctrl_edge``) requires each change of these outputs
+to come at a rising edge of ``ctrl_clk_o``, or while ``ctrl_clk_o`` is
+stopped and stays low through the next ``clk`` edge. It samples at the
+falling edge of ``clk``, is armed once ``ctrl_rst_n`` has been low at six of
+those edges, and stays armed through later resets. A run in which it judged
+no change of the outputs fails. It was seen to fail in all twelve runs on a
+copy of the RTL whose force register loads on the wrong phase of the
+control clock.
+
 =======================
 2  Reference model
 =======================
