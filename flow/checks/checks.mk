@@ -42,6 +42,9 @@ check_spef          = $(1)/parasitics/$(2).spef
 CHECK_FUNC_SDC     ?= constraints/$(TOP_DESIGN).func.sdc
 CHECK_SHIFT_SDC    ?= constraints/$(TOP_DESIGN).shift.sdc
 
+# Output of the divider's select cell, the root of the control clock tree
+CHECK_DIVIDED_ROOT ?= u_clock_divider.u_select/Y
+
 # -----------------------------------------------------------------------------
 # Libraries and models
 # -----------------------------------------------------------------------------
@@ -119,6 +122,7 @@ $(TIMING_BUILD)/$(1)_$(2)/timing.tsv: $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
 	    CAPTURE_SHIFT_SDC=$(CHECK_SHIFT_SDC) \
 	    TIMING_LEFS="$(CHECK_LEFS) $(CHECK_MACRO_LEFS)" TIMING_LIBS="$$(call check_libs,$(2))" \
 	    TIMING_NETLISTS="$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)" TIMING_TOP=$(TOP_DESIGN) \
+	    TIMING_DIVIDED_ROOT=$(CHECK_DIVIDED_ROOT) \
 	    TIMING_SPEF=$(call check_spef,$(CHECK_TOP_OUT),$(2)) TIMING_BLOCK=$(TILE_DESIGN) \
 	    TIMING_BLOCK_SPEF=$(call check_spef,$(CHECK_TILE_OUT),$(2)); \
 	$$(call run_timing_session,$$(@D)/session.log)
@@ -128,20 +132,23 @@ $(foreach corner,$(CHECK_CORNERS),$(eval $(call timing_session,func,$(corner),$(
 $(foreach corner,$(CHECK_CORNERS),$(eval $(call timing_session,shift,$(corner),$(CHECK_SHIFT_SDC))))
 $(foreach corner,$(CHECK_CORNERS),$(eval $(call timing_session,capture,$(corner),$(CHECKS)/capture_mode.tcl)))
 
-timing_sessions = $(foreach mode,$(1),$(foreach corner,$(CHECK_CORNERS),$(TIMING_BUILD)/$(mode)_$(corner)))
+timing_sessions_at = $(foreach mode,$(1),$(foreach corner,$(2),$(TIMING_BUILD)/$(mode)_$(corner)))
+timing_sessions    = $(call timing_sessions_at,$(1),$(CHECK_CORNERS))
 
 # -----------------------------------------------------------------------------
 # Clock insertion, skew and slew
 # -----------------------------------------------------------------------------
 # The divider register sits on an early tap of the trunk by design, so that
 # the divided clock lands at the core clock's mean arrival. It is held to the
-# insertion limit but left out of the skew.
-CHECK_DIVIDER_SINK  ?= *u_divider_reg/CLK
-CHECK_DIVIDED_CLOCK ?= ctrl_clk
+# insertion limit but left out of the skew. In shift the control registers
+# take clk through the divider's bypass, on the same tree, and keep the
+# divided clock's limit.
+CHECK_DIVIDER_SINK ?= *u_divider_reg/CLK
 
-check-clock-insertion: $(TIMING_BUILD)/func_$(CHECK_SLOW_CORNER)/timing.tsv
-	set -o pipefail; $(PYTHON) $(CHECKS)/clock_insertion.py --arrivals $(<D)/arrivals.tsv \
-	    --limit 595 --divided $(CHECK_DIVIDED_CLOCK) --divided-limit 714 --skew-limit 100 --block-skew-limit 80 \
+check-clock-insertion: $(addsuffix /timing.tsv,$(call timing_sessions_at,func shift,$(CHECK_SLOW_CORNER)))
+	set -o pipefail; $(PYTHON) $(CHECKS)/clock_insertion.py \
+	    --session $(call timing_sessions_at,func shift,$(CHECK_SLOW_CORNER)) \
+	    --limit 595 --divided-limit 714 --skew-limit 100 --block-skew-limit 80 \
 	    --skew-exclude '$(CHECK_DIVIDER_SINK)' | tee $(CHECKS_BUILD)/clock_insertion.rpt
 
 check-clock-slew: $(addsuffix /timing.tsv,$(call timing_sessions,func shift))
@@ -151,13 +158,16 @@ check-clock-slew: $(addsuffix /timing.tsv,$(call timing_sessions,func shift))
 # -----------------------------------------------------------------------------
 # Flat setup and hold, and scan capture
 # -----------------------------------------------------------------------------
+# Uncertainty and OCV of the specification, which every session must carry
+CHECK_MARGINS := --setup-uncertainty 27 --hold-uncertainty 8 --ocv-pct 5
+
 check-flat-timing: $(addsuffix /timing.tsv,$(call timing_sessions,func shift))
 	set -o pipefail; $(PYTHON) $(CHECKS)/flat_slack.py --session $(call timing_sessions,func shift) \
-	    | tee $(CHECKS_BUILD)/flat_timing.rpt
+	    $(CHECK_MARGINS) | tee $(CHECKS_BUILD)/flat_timing.rpt
 
 check-capture: $(addsuffix /timing.tsv,$(call timing_sessions,capture))
 	set -o pipefail; $(PYTHON) $(CHECKS)/flat_slack.py --session $(call timing_sessions,capture) \
-	    | tee $(CHECKS_BUILD)/capture_timing.rpt
+	    $(CHECK_MARGINS) | tee $(CHECKS_BUILD)/capture_timing.rpt
 
 # -----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -204,5 +214,22 @@ check-xcheck: check-xcheck-rtl check-xcheck-netlist
 # -----------------------------------------------------------------------------
 # All checks
 # -----------------------------------------------------------------------------
-checks: check-utilization check-slvt check-channels check-slice check-clock-insertion check-clock-slew \
-        check-flat-timing check-capture check-scan check-xcheck
+# Each check runs in a make of its own, so that one failure does not stop the
+# others, under a time limit. The timing sessions are made by the first check
+# that needs them and count in its time.
+CHECK_NAMES   := utilization slvt channels slice clock-insertion clock-slew flat-timing capture \
+                 scan-tile scan-top xcheck-rtl xcheck-netlist
+CHECK_TIMEOUT ?= 3600
+CHECK_RUNS    := $(CHECKS_BUILD)/runs
+
+checks:
+	@rm -rf $(CHECK_RUNS) && mkdir -p $(CHECK_RUNS)
+	@for name in $(CHECK_NAMES); do \
+	    start=$$(date +%s); \
+	    timeout -k 60 $(CHECK_TIMEOUT) $(MAKE) --no-print-directory check-$$name \
+	        > $(CHECK_RUNS)/$$name.log 2>&1; \
+	    status=$$?; \
+	    echo "$$status $$(( $$(date +%s) - start ))" > $(CHECK_RUNS)/$$name.status; \
+	    echo "check-$$name: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	done
+	$(PYTHON) $(CHECKS)/figures.py --runs $(CHECK_RUNS) --checks $(CHECK_NAMES) --out $(CHECKS_BUILD)/figures.tsv

@@ -5,79 +5,101 @@
 
 import argparse
 import fnmatch
+import os
 from collections import defaultdict
 
 from figures import CheckError, Figures, number, read_table, run
 
-COLUMNS = ["pin", "clock", "kind", "block", "early_ps", "late_ps"]
+COLUMNS = ["pin", "clock", "kind", "block", "tree", "early_ps", "late_ps"]
+TIMING_COLUMNS = ["mode", "corner", "setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps"]
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Insertion delay and skew at every clock sink.")
-    parser.add_argument("--arrivals", required=True, help="arrivals.tsv of a flat timing session")
-    parser.add_argument("--limit", type=float, required=True, help="ps, core clock")
-    parser.add_argument("--divided", default="", help="name of the divided clock")
-    parser.add_argument("--divided-limit", type=float, help="ps, divided clock")
-    parser.add_argument("--skew-limit", type=float, required=True, help="ps, across every sink")
-    parser.add_argument("--block-skew-limit", type=float, help="ps, inside each hardened block")
-    parser.add_argument("--skew-exclude", nargs="*", default=[],
-                        help="sink pins left out of the skew, with the reason in the caller")
-    arguments = parser.parse_args()
-    if arguments.divided and arguments.divided_limit is None:
-        parser.error("--divided needs --divided-limit")
+def session_name(folder):
+    rows = read_table(os.path.join(folder, "timing.tsv"), TIMING_COLUMNS)
+    if len(rows) != 1:
+        raise CheckError(f"{folder}/timing.tsv must hold one session")
+    return f"{rows[0]['mode']}_{rows[0]['corner']}"
 
-    rows = read_table(arguments.arrivals, COLUMNS)
+
+def excluded(row, patterns):
+    return any(fnmatch.fnmatchcase(row["pin"], pattern) for pattern in patterns)
+
+
+def check_session(folder, arguments, figures):
+    name = session_name(folder)
+    path = os.path.join(folder, "arrivals.tsv")
+    rows = read_table(path, COLUMNS)
     if not rows:
-        raise CheckError(f"{arguments.arrivals} lists no clock sink")
-    unclocked = [row["pin"] for row in rows if "none" in (row["early_ps"], row["late_ps"])]
-    if unclocked:
-        raise CheckError(f"{len(unclocked)} sinks have no clock arrival, first {unclocked[0]}")
-    clocks = {row["clock"] for row in rows}
-    if arguments.divided and arguments.divided not in clocks:
-        raise CheckError(f"no sink of the clock {arguments.divided}")
+        raise CheckError(f"{path} lists no clock sink")
     for pattern in arguments.skew_exclude:
         if not any(fnmatch.fnmatchcase(row["pin"], pattern) for row in rows):
-            raise CheckError(f"--skew-exclude {pattern} matches no sink")
+            raise CheckError(f"{name}: --skew-exclude {pattern} matches no sink")
 
-    figures = Figures()
-    late = [(number(row["late_ps"], arguments.arrivals), row) for row in rows]
-    for clock in sorted(clocks):
+    # Sinks that the timer lists under a clock but that no clock reaches
+    unreached = [row for row in rows if "none" in (row["early_ps"], row["late_ps"])]
+    for row in unreached[:10]:
+        figures.note(f"{name}: no clock arrives at {row['pin']} (listed under {row['clock']})")
+    figures.limit(f"clock_unreached_sinks_{name}", len(unreached), 0, digits=0)
+
+    late = [(number(row["late_ps"], path), row) for row in rows if row not in unreached]
+    if not late:
+        raise CheckError(f"{name}: no sink has a clock arrival")
+    for clock in sorted({row["clock"] for _, row in late}):
         sinks = [(time, row) for time, row in late if row["clock"] == clock]
         kinds = defaultdict(int)
         for _, row in sinks:
-            kinds[row["kind"]] += 1
+            kinds[row["kind"] + " " + row["tree"]] += 1
         worst = max(sinks, key=lambda sink: sink[0])
-        figures.note(f"{clock}: " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
+        figures.note(f"{name} {clock}: " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
                      + f", latest {worst[1]['pin']} at {worst[0]:.1f} ps")
 
-    core = [time for time, row in late if row["clock"] != arguments.divided]
-    if core:
-        figures.limit("clock_insertion_max_ps", max(core), arguments.limit)
-    if arguments.divided:
-        divided = [time for time, row in late if row["clock"] == arguments.divided]
-        figures.limit("clock_insertion_divided_max_ps", max(divided), arguments.divided_limit)
+    # Insertion, by tree
+    core = [(time, row) for time, row in late if row["tree"] == "core"]
+    divided = [(time, row) for time, row in late if row["tree"] == "divided"]
+    if not core:
+        raise CheckError(f"{name}: no sink on the core tree")
+    if not divided:
+        raise CheckError(f"{name}: no sink on the divided tree")
+    figures.limit(f"clock_insertion_{name}_ps", max(core, key=lambda sink: sink[0])[0], arguments.limit)
+    figures.limit(f"clock_insertion_divided_{name}_ps", max(divided, key=lambda sink: sink[0])[0],
+                  arguments.divided_limit)
 
     # Skew over the late arrivals, so that every sink carries the same derate.
-    skewed = [(time, row) for time, row in late
-              if not any(fnmatch.fnmatchcase(row["pin"], pattern) for pattern in arguments.skew_exclude)]
+    skewed = [(time, row) for time, row in late if not excluded(row, arguments.skew_exclude)]
     if not skewed:
-        raise CheckError("every sink is left out of the skew")
+        raise CheckError(f"{name}: every sink is left out of the skew")
     earliest = min(skewed, key=lambda sink: sink[0])
     latest = max(skewed, key=lambda sink: sink[0])
-    figures.note(f"earliest {earliest[1]['pin']} at {earliest[0]:.1f} ps, "
-                 f"{len(late) - len(skewed)} sinks left out")
-    figures.limit("clock_skew_ps", latest[0] - earliest[0], arguments.skew_limit)
+    figures.note(f"{name}: earliest {earliest[1]['pin']} at {earliest[0]:.1f} ps, "
+                 f"latest {latest[1]['pin']} at {latest[0]:.1f} ps, {len(late) - len(skewed)} sinks left out")
+    figures.limit(f"clock_skew_{name}_ps", latest[0] - earliest[0], arguments.skew_limit)
 
     blocks = defaultdict(list)
     for time, row in skewed:
         if row["block"] != "-":
             blocks[row["block"]].append(time)
-    if arguments.block_skew_limit is not None:
-        if not blocks:
-            raise CheckError("--block-skew-limit is given but no sink lies in a block")
-        for block in sorted(blocks):
-            figures.limit(f"clock_skew_{block}_ps", max(blocks[block]) - min(blocks[block]),
-                          arguments.block_skew_limit)
+    if not blocks:
+        raise CheckError(f"{name}: no sink lies in a hardened block")
+    skews = {block: max(times) - min(times) for block, times in blocks.items()}
+    figures.note(f"{name}: skew inside " + ", ".join(f"{block} {skews[block]:.1f}" for block in sorted(skews)))
+    widest = max(skews, key=skews.get)
+    figures.limit(f"clock_skew_block_{name}_ps", skews[widest], arguments.block_skew_limit)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Insertion delay and skew at every clock sink.")
+    parser.add_argument("--session", nargs="+", required=True, help="output folders of flat timing sessions")
+    parser.add_argument("--limit", type=float, required=True, help="ps, core tree")
+    parser.add_argument("--divided-limit", type=float, required=True, help="ps, divided tree")
+    parser.add_argument("--skew-limit", type=float, required=True, help="ps, across every sink")
+    parser.add_argument("--block-skew-limit", type=float, required=True, help="ps, inside each hardened block")
+    parser.add_argument("--skew-exclude", nargs="*", default=[],
+                        help="sink pins left out of the skew, with the reason in the caller")
+    arguments = parser.parse_args()
+
+    figures = Figures()
+    for folder in arguments.session:
+        check_session(folder, arguments, figures)
     figures.finish()
 
 

@@ -19,7 +19,6 @@ def main():
     arguments = parser.parse_args()
 
     figures = Figures()
-    limited = 0
     for folder in arguments.session:
         session = read_table(os.path.join(folder, "timing.tsv"), TIMING_COLUMNS)
         if len(session) != 1:
@@ -30,10 +29,10 @@ def main():
         if not pins:
             raise CheckError(f"{folder}/clock_slews.tsv lists no clock network pin")
         if not limits:
-            worst = max(number(pin["slew_ps"], folder) for pin in pins)
-            figures.note(f"{name}: no clock-path slew limit in the constraints, worst {worst:.1f} ps")
+            worst = max(pins, key=lambda pin: number(pin["slew_ps"], folder))
+            figures.unjudged(f"clock_slew_{name}_ps", number(worst["slew_ps"], folder),
+                             f"{name}: the constraints set no clock-path slew limit, worst at {worst['pin']}")
             continue
-        limited += 1
 
         checked = [(number(pin["slew_ps"], folder), number(pin["limit_ps"], folder), pin["pin"])
                    for pin in pins if pin["limit_ps"] != "none"]
@@ -47,9 +46,6 @@ def main():
         figures.note(f"{name}: {len(checked)} pins, {len(over)} over their limit")
         figures.limit(f"clock_slew_{name}_ps", worst[0], worst[1])
 
-    if not limited:
-        print("clock_slew: the constraints set no clock-path slew limit, so nothing is judged")
-        return
     figures.finish()
 
 

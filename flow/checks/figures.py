@@ -2,8 +2,14 @@
 # figures.py : figure lines, verdict and exit status of the checks
 # =============================================================================
 
+import argparse
+import os
+import re
 import sys
 import traceback
+
+ERROR_LINE = re.compile(r"^(error:|Error:|missing input:|make(\[\d+\])?: \*\*\*)")
+FIGURE = re.compile(r"^(\S+) (-?\d+(?:\.\d+)?) (limit|min) (-?\d+(?:\.\d+)?|none) (PASS|FAIL|UNJUDGED)$")
 
 
 class CheckError(Exception):
@@ -27,6 +33,12 @@ class Figures:
         verdict = "PASS" if passed else "FAIL"
         print(f"{name} {value:.{digits}f} {word} {bound:.{digits}f} {verdict}")
         self.failed |= not passed
+        self.count += 1
+
+    def unjudged(self, name, value, reason, digits=1):
+        """A figure without a limit to judge it by, printed with the reason."""
+        print(f"{name} {value:.{digits}f} limit none UNJUDGED")
+        self.note(reason)
         self.count += 1
 
     def note(self, text):
@@ -73,3 +85,68 @@ def number(text, where):
         return float(text)
     except ValueError:
         raise CheckError(f"{where}: '{text}' is not a number") from None
+
+
+# -----------------------------------------------------------------------------
+# Summary of a checks run
+# -----------------------------------------------------------------------------
+def check_verdict(name, folder):
+    """Figures and verdict of one check from its log and exit status."""
+    log_path = os.path.join(folder, f"{name}.log")
+    status_path = os.path.join(folder, f"{name}.status")
+    try:
+        with open(status_path) as handle:
+            status, seconds = (int(field) for field in handle.read().split())
+        with open(log_path, errors="replace") as handle:
+            lines = handle.read().splitlines()
+    except (OSError, ValueError):
+        return [], "ERROR", "did not run to an exit status", 0
+
+    figures = [FIGURE.match(line).groups() for line in lines if FIGURE.match(line)]
+    verdicts = {figure[4] for figure in figures}
+    errors = [line for line in lines if ERROR_LINE.match(line)]
+    reason = errors[0] if errors else (lines[-1] if lines else "empty log")
+    if status in (124, 137):
+        return figures, "TIMEOUT", f"stopped after {seconds} s", seconds
+    if "FAIL" in verdicts:
+        return figures, "FAIL", "", seconds
+    if status != 0:
+        return figures, "ERROR", f"exit {status}: {reason}", seconds
+    if not figures:
+        return figures, "ERROR", "no figure in the log", seconds
+    if verdicts == {"UNJUDGED"}:
+        return figures, "UNJUDGED", "no limit to judge by", seconds
+    return figures, "PASS", "", seconds
+
+
+def summary():
+    parser = argparse.ArgumentParser(description="Table of the figures and verdicts of a checks run.")
+    parser.add_argument("--runs", required=True, help="folder of NAME.log and NAME.status")
+    parser.add_argument("--checks", nargs="+", required=True)
+    parser.add_argument("--out", required=True, help="summary table, tab-separated")
+    arguments = parser.parse_args()
+
+    rows = [["check", "verdict", "seconds", "figure", "value", "bound", "figure_verdict", "note"]]
+    failed = []
+    for name in arguments.checks:
+        figures, verdict, reason, seconds = check_verdict(name, arguments.runs)
+        if verdict not in ("PASS", "UNJUDGED"):
+            failed.append(name)
+        if not figures:
+            rows.append([name, verdict, str(seconds), "-", "-", "-", "-", reason])
+        for figure, value, word, bound, figure_verdict in figures:
+            bound = "none" if bound == "none" else ("<= " if word == "limit" else ">= ") + bound
+            rows.append([name, verdict, str(seconds), figure, value, bound, figure_verdict, reason])
+
+    with open(arguments.out, "w") as handle:
+        handle.write("\n".join("\t".join(row) for row in rows) + "\n")
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]) - 1)]
+    for row in rows:
+        print("  ".join(field.ljust(width) for field, width in zip(row, widths)) + "  " + row[-1])
+    print(f"{len(arguments.checks) - len(failed)} of {len(arguments.checks)} checks passed"
+          + (f", failed or not run: {' '.join(failed)}" if failed else ""))
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    summary()

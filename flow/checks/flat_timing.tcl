@@ -86,36 +86,121 @@ proc read_parasitics {} {
 }
 read_parasitics
 
-# Clock-path slew limits are kept as the constraints set them.
+# Clock-path slew limits, clock uncertainties and the global derates are
+# kept as the constraints set them, so that the checks can hold the margins
+# to the limits.
+proc clock_names {objects} {
+    set names {}
+    foreach object $objects {
+        if {[string match *_p_Clock $object]} {
+            lappend names [get_name $object]
+        } else {
+            lappend names {*}[lmap clock [get_clocks -quiet $object] { get_name $clock }]
+        }
+    }
+    return $names
+}
+
 set clock_path_limits {}
 rename set_max_transition ::timing_check_set_max_transition
 proc set_max_transition {args} {
     if {"-clock_path" in $args} {
         set values [lsearch -all -inline -not -glob $args -*]
         set limit [lindex $values 0]
-        foreach object [concat {*}[lrange $values 1 end]] {
-            if {[string match *_p_Clock $object]} {
-                set names [list [get_name $object]]
-            } else {
-                set names [lmap clock [get_clocks -quiet $object] { get_name $clock }]
-            }
-            foreach name $names {
-                if {![dict exists $::clock_path_limits $name] || $limit < [dict get $::clock_path_limits $name]} {
-                    dict set ::clock_path_limits $name $limit
-                }
+        foreach name [clock_names [concat {*}[lrange $values 1 end]]] {
+            if {![dict exists $::clock_path_limits $name] || $limit < [dict get $::clock_path_limits $name]} {
+                dict set ::clock_path_limits $name $limit
             }
         }
     }
     uplevel 1 [list ::timing_check_set_max_transition {*}$args]
 }
 
+# Uncertainty between two named clocks is left out, since it can only add to
+# that of each clock. As in the timer, the last setting of a clock holds.
+set clock_uncertainty {}
+rename set_clock_uncertainty ::timing_check_set_clock_uncertainty
+proc set_clock_uncertainty {args} {
+    if {![llength [lsearch -all -regexp $args {^-(rise_|fall_)?(from|to)$}]]} {
+        set values [lsearch -all -inline -not -glob $args -*]
+        set checks {}
+        foreach check {setup hold} {
+            if {"-$check" in $args} {
+                lappend checks $check
+            }
+        }
+        if {![llength $checks]} {
+            set checks {setup hold}
+        }
+        foreach name [clock_names [concat {*}[lrange $values 1 end]]] {
+            foreach check $checks {
+                dict set ::clock_uncertainty [list $name $check] [lindex $values 0]
+            }
+        }
+    }
+    uplevel 1 [list ::timing_check_set_clock_uncertainty {*}$args]
+}
+
+# Only derates on the whole design count, as those on named cells narrow it.
+set timing_derates {}
+rename set_timing_derate ::timing_check_set_timing_derate
+proc set_timing_derate {args} {
+    set values [lsearch -all -inline -not -glob $args -*]
+    if {[llength $values] == 1} {
+        set kinds {}
+        foreach kind {cell_delay net_delay} {
+            if {"-$kind" in $args} {
+                lappend kinds $kind
+            }
+        }
+        if {![llength $kinds]} {
+            set kinds {cell_delay net_delay}
+        }
+        foreach side {early late} {
+            if {"-$side" in $args} {
+                foreach kind $kinds {
+                    dict set ::timing_derates [list $side $kind] [lindex $values 0]
+                }
+            }
+        }
+    }
+    uplevel 1 [list ::timing_check_set_timing_derate {*}$args]
+}
+
 set ::clock_tree_built 1
 read_sdc [lindex [input_files TIMING_SDC] 0]
-rename set_max_transition {}
-rename ::timing_check_set_max_transition set_max_transition
+foreach command {set_max_transition set_clock_uncertainty set_timing_derate} {
+    rename $command {}
+    rename ::timing_check_$command $command
+}
+
+set handle [open $out/margins.tsv w]
+puts $handle "margin\tobject\tvalue"
+foreach clock [all_clocks] {
+    foreach check {setup hold} {
+        set key [list [get_name $clock] $check]
+        set value [expr {[dict exists $clock_uncertainty $key] ? [dict get $clock_uncertainty $key] : "none"}]
+        puts $handle "uncertainty_$check\t[get_name $clock]\t$value"
+    }
+}
+foreach side {early late} {
+    foreach kind {cell_delay net_delay} {
+        set key [list $side $kind]
+        set value [expr {[dict exists $timing_derates $key] ? [dict get $timing_derates $key] : "none"}]
+        puts $handle "derate_$side\t$kind\t$value"
+    }
+}
+close $handle
 
 set_propagated_clock [all_clocks]
 read_parasitics
+
+# Mode ports as the constraints leave them, for the log
+foreach port {scan_en test_mode} {
+    foreach object [get_ports -quiet $port] {
+        report_constant $object
+    }
+}
 
 # -----------------------------------------------------------------------------
 # Slack
@@ -137,75 +222,65 @@ puts $handle $report
 close $handle
 
 # -----------------------------------------------------------------------------
-# Clock arrivals at the sinks
+# Boundary paths
 # -----------------------------------------------------------------------------
-# Arrival of the register's active edge, counted from the clock's ideal edge,
-# so that a generated clock's own arrival includes its source latency.
-proc clock_arrival {pin clock mark side} {
-    set found ""
-    set vertex [lindex [$pin vertices] 0]
-    foreach transition {rise fall} {
-        set paths [$vertex path_iterator $transition $side]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> name edge]} continue
-            if {$name ne $clock || $edge ne $mark} continue
-            set time [expr {[$path arrival] - [[lindex [get_clocks $clock] 0] time [expr {$mark eq "^" ? "rise" : "fall"}]]}]
-            if {$found eq "" || ($side eq "max" ? $time > $found : $time < $found)} {
-                set found $time
-            }
-        }
-        $paths finish
-    }
-    return $found
+# Worst setup and hold paths through the pins of the hardened blocks, which
+# neither level's own timing sees whole.
+set boundary_pins {}
+foreach instance $blocks {
+    lappend boundary_pins {*}[get_pins $instance/*]
 }
 
-proc block_of {name} {
-    set head [lindex [split $name /] 0]
-    return [expr {$head in $::blocks && [string first / $name] > 0 ? $head : "-"}]
-}
-
-set handle [open $out/arrivals.tsv w]
-puts $handle "pin\tclock\tkind\tblock\tearly_ps\tlate_ps"
-set sinks 0
-foreach clock [all_clocks] {
-    if {[$clock is_virtual]} continue
-    set name [get_name $clock]
-    foreach {option mark} {-rise_clock ^ -fall_clock v} {
-        foreach pin [all_registers -clock_pins $option $clock] {
-            set instance [$pin instance]
-            if {[get_property $instance is_clock_gate]} continue
-            set kind [expr {[get_property $instance is_memory] ? "memory" : "register"}]
-            set early [clock_arrival $pin $name $mark min]
-            set late  [clock_arrival $pin $name $mark max]
-            set early [expr {$early eq "" ? "none" : [picoseconds $early]}]
-            set late  [expr {$late eq "" ? "none" : [picoseconds $late]}]
-            set pin_name [get_full_name $pin]
-            puts $handle [join [list $pin_name $name $kind [block_of $pin_name] $early $late] \t]
-            incr sinks
+set handle [open $out/boundary_paths.tsv w]
+puts $handle "check\tslack_ps\tstartpoint\tendpoint"
+if {[llength $boundary_pins]} {
+    foreach {check side} {setup max hold min} {
+        set ends [find_timing_paths -through $boundary_pins -path_delay $side \
+            -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
+        foreach end [lrange $ends 0 9] {
+            puts $handle [join [list $check [picoseconds [$end slack]] \
+                [get_full_name [get_property $end startpoint]] \
+                [get_full_name [get_property $end endpoint]]] \t]
         }
     }
 }
 close $handle
 
 # -----------------------------------------------------------------------------
-# Slew on the clock network
+# Clock network
 # -----------------------------------------------------------------------------
 # Every pin that the clocks reach, from their sources through buffers, gates
 # and muxes to the register and macro clock pins and forwarded clock ports.
+# Pins below the divider's select cell belong to the divided tree, which
+# carries ctrl_clk in func and clk through the bypass in shift.
+set divided_root ""
+if {[info exists ::env(TIMING_DIVIDED_ROOT)]} {
+    set divided_root [string trim $::env(TIMING_DIVIDED_ROOT)]
+}
+
 set handle [open $out/clock_slews.tsv w]
 puts $handle "pin\tclocks\tslew_ps\tlimit_ps"
 set seen [dict create]
+set divided_pins [dict create]
 set frontier {}
 foreach clock [all_clocks] {
     if {![$clock is_virtual]} {
-        lappend frontier {*}[$clock sources]
+        foreach source [$clock sources] {
+            lappend frontier [list $source 0]
+        }
     }
 }
 while {[llength $frontier]} {
     set next_frontier {}
-    foreach pin $frontier {
+    foreach entry $frontier {
+        lassign $entry pin divided
         set pin_name [get_full_name $pin]
+        if {$pin_name eq $divided_root} {
+            set divided 1
+        }
+        if {$divided} {
+            dict set divided_pins $pin_name 1
+        }
         if {[dict exists $seen $pin_name]} continue
         dict set seen $pin_name 1
 
@@ -226,12 +301,89 @@ while {[llength $frontier]} {
         while {[$edges has_next]} {
             set load [[$edges next] to_pin]
             if {[sta::is_clock $load]} {
-                lappend next_frontier $load
+                lappend next_frontier [list $load $divided]
             }
         }
         $edges finish
     }
     set frontier $next_frontier
+}
+close $handle
+
+if {$divided_root ne "" && ![dict exists $seen $divided_root]} {
+    error "the divided clock root $divided_root is not on a clock network"
+}
+
+# -----------------------------------------------------------------------------
+# Clock arrivals at the sinks
+# -----------------------------------------------------------------------------
+# Arrival of the register's active edge, counted from the clock's ideal edge,
+# so that a generated clock's own arrival includes its source latency. A sink
+# is listed under every clock that arrives at it, which need not be the clock
+# that all_registers names: in func, clk names the control registers through
+# the divider's register, but only ctrl_clk arrives there.
+proc clock_arrivals {pin mark} {
+    set arrivals [dict create]
+    set vertex [lindex [$pin vertices] 0]
+    foreach side {min max} {
+        foreach transition {rise fall} {
+            set paths [$vertex path_iterator $transition $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> name edge]} continue
+                if {$edge ne $mark} continue
+                set edge_time [[lindex [get_clocks $name] 0] time [expr {$mark eq "^" ? "rise" : "fall"}]]
+                set time [expr {[$path arrival] - $edge_time}]
+                if {![dict exists $arrivals $name $side]
+                    || ($side eq "max" ? $time > [dict get $arrivals $name $side]
+                                       : $time < [dict get $arrivals $name $side])} {
+                    dict set arrivals $name $side $time
+                }
+            }
+            $paths finish
+        }
+    }
+    return $arrivals
+}
+
+proc block_of {name} {
+    set head [lindex [split $name /] 0]
+    return [expr {$head in $::blocks && [string first / $name] > 0 ? $head : "-"}]
+}
+
+set listed [dict create]
+set listed_pins [dict create]
+foreach clock [all_clocks] {
+    if {[$clock is_virtual]} continue
+    foreach {option mark} {-rise_clock ^ -fall_clock v} {
+        foreach pin [all_registers -clock_pins $option $clock] {
+            dict lappend listed [list [get_full_name $pin] $mark] [get_name $clock]
+            dict set listed_pins [list [get_full_name $pin] $mark] $pin
+        }
+    }
+}
+
+set handle [open $out/arrivals.tsv w]
+puts $handle "pin\tclock\tkind\tblock\ttree\tearly_ps\tlate_ps"
+set sinks 0
+dict for {key names} $listed {
+    lassign $key pin_name mark
+    set pin [dict get $listed_pins $key]
+    set instance [$pin instance]
+    if {[get_property $instance is_clock_gate]} continue
+    set kind [expr {[get_property $instance is_memory] ? "memory" : "register"}]
+    set tree [expr {[dict exists $divided_pins $pin_name] ? "divided" : "core"}]
+    set arrivals [clock_arrivals $pin $mark]
+    if {![dict size $arrivals]} {
+        set names [join [lsort -unique $names] ,]
+        puts $handle [join [list $pin_name $names $kind [block_of $pin_name] $tree none none] \t]
+    }
+    dict for {name times} $arrivals {
+        set early [expr {[dict exists $times min] ? [picoseconds [dict get $times min]] : "none"}]
+        set late  [expr {[dict exists $times max] ? [picoseconds [dict get $times max]] : "none"}]
+        puts $handle [join [list $pin_name $name $kind [block_of $pin_name] $tree $early $late] \t]
+    }
+    incr sinks
 }
 close $handle
 

@@ -5,6 +5,7 @@
 
 import argparse
 import math
+from collections import Counter
 
 from figures import CheckError, Figures, number, read_table, run
 from layout_files import plain_name, read_def
@@ -40,12 +41,14 @@ def main():
 
     missing = []
     distances = []
+    offsets = Counter()
     for name, (x, y) in slots.items():
         component = placed.get(name)
         if component is None or component.status == "UNPLACED":
             missing.append(name)
             continue
         distances.append((math.hypot(component.x - x, component.y - y), name))
+        offsets[(round(component.x - x, 3), round(component.y - y, 3))] += 1
 
     figures = Figures()
     within = sum(1 for distance, _ in distances if distance <= arguments.distance)
@@ -57,6 +60,17 @@ def main():
             figures.note(f"{name}: {distance:.3f} um from its slot")
     if distances:
         figures.note(f"largest distance {max(distances)[0]:.3f} um")
+
+    # A table written for another floorplan shows as one row offset shared
+    # by most registers, which the detailed placer would not produce.
+    rows = Counter()
+    for (_, offset_y), count in offsets.items():
+        rows[offset_y] += count
+    if rows:
+        offset_y, count = rows.most_common(1)[0]
+        if abs(offset_y) > arguments.distance and count > len(distances) / 2:
+            figures.note(f"{count} of {len(distances)} registers sit {offset_y:+.3f} um from their slot rows, "
+                         f"so the slot table may belong to another floorplan")
     figures.floor(f"slice_within_{arguments.distance:g}um_pct", 100.0 * within / len(slots), arguments.min_share)
     figures.finish()
 
