@@ -116,9 +116,23 @@ pad_clock ctrl_clk $control_clock_pins [mean_arrival $register_clock_pins] 0.0 \
     [list -net [$control_net getName]]
 report_balance "balanced"
 
-# The trunk and the tile tree stay as they are through the repairs.
+# -----------------------------------------------------------------------------
+# Test bypass
+# -----------------------------------------------------------------------------
+# Through the test bypass the control registers skip the divider register's
+# clock-to-output and were clocked about 80 ps ahead of the core registers
+# in scan shift and capture. Delay buffers ahead of the select's bypass
+# input bring the bypass to the divider's latency at the slow corner.
+set divided_mean [mean_arrival $control_clock_pins]
+set_case_analysis 1 [get_ports test_mode]
+pad_clock bypass $control_clock_pins $divided_mean 0.0 \
+    [list -load_pins [get_pins u_clock_divider.u_select/A1]]
+set_case_analysis 0 [get_ports test_mode]
+
+# The trunk, the tile tree and the bypass delay stay as they are through the
+# repairs.
 foreach inst [$block getInsts] {
-    if {![regexp {^clk_(trunk|tiles)_} [$inst getName]]} continue
+    if {![regexp {^(clk_(trunk|tiles)_|bypass_delay)} [$inst getName]]} continue
     set_dont_touch [get_cells [$inst getName]]
     set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
 }

@@ -87,7 +87,7 @@ set padding_cell     BUFx4_ASAP7_75t_L
 set padding_limit    16
 set scan_budget      355.5
 set hold_uncertainty 8
-set shift_hold_margin 60
+set shift_hold_margin 15
 
 # -----------------------------------------------------------------------------
 # Routing

@@ -132,9 +132,10 @@ proc leaf_nets {root} {
 # gets a buffer tree and the chains get hold repair. It is constant in the
 # functional mode and changes only between shift and capture, at the 10 ns
 # shift clock, and its paths into the tiles' own enable trees take over one
-# core period, so they get four. In shift the divider is bypassed, which
-# clocks the control registers earlier by the divider's clock-to-output,
-# so their paths into the core clock's registers keep that much more hold.
+# core period, so they get four. In shift and capture the divider is
+# bypassed, and the bypass delay matches the divider's latency only within
+# half a delay buffer and at the slow corner, so paths from the control
+# registers into the core clock's registers keep that much more hold.
 proc cover_shift_mode {} {
     free_scan_enable $::scan_enable $::scan_budget
     set enable [get_ports $::scan_enable]
