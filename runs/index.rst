@@ -29,7 +29,14 @@ P1      top      synthesis           0        0         n/a     n/a       n/a   
 P2      top      global placement    76.1     0         18.3    n/a       n/a    2,275 (2)    16,240    top_placement.rst        
 P3      top      routed, filled      -0.5     -0.5      -31.9   0         0      2,721 (2)    23,032    top_routing.rst
 P4      top      routed, filled      +8.3     0         -0.8    0         n/a    n/a          25,824    top_routing.rst
+T9      tile     routed, whole s/o   +19.6    0         5.4     0         0      9,355.5      58,859    tile_outline.rst
+P5      top      routed, filled      0.0      0         4.6     0         n/a    n/a          22,109    top_buffers.rst
+P6      top      routed, filled      +2.6     0         5.3     0         n/a    n/a          n/a       top_buffers.rst
+P7      top      routed, filled      -2.0     -2.0      5.4     0         n/a    n/a          21,250    top_buffers.rst
 ======  =======  ==================  =======  ========  ======  ========  =====  ===========  ========  ==================================
 
 (1) Cell area after the scan swap, before placement repair.
 (2) The top's own standard cells, with a tile abstract written from the placed tile.
+(3) The top's cells of runs P5 to P7 are counted without fill, taps and end
+    caps by ``flow/cell_kinds.py``, and their slacks are the flow's own final
+    report; run T9's are from its whole sign-off run.
