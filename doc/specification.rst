@@ -432,9 +432,11 @@ take at most 7 cycles, so 16 leaves more than twice that margin.
 
 The core leaves reset at the 3rd ``clk`` edge after ``rst_n`` rises at the
 latest. When ``ctrl_rst_n`` rises, the divider restarts once the ``clk``
-synchronizer releases it. A second synchronizer on ``ctrl_clk`` then holds
-the control domain in reset for at least two ``ctrl_clk`` edges, so every
-control register has seen its reset on a running clock. The control clock
+synchronizer releases it. A counter on ``clk`` that follows the divider's
+phase (``u_control_reset.restart_edges_q``) then holds the control domain in
+reset for the first two ``ctrl_clk`` edges and releases it between
+``ctrl_clk`` edges, so every control register has seen its reset on a
+running clock. The control clock
 runs through a core reset, so a control domain that is out of reset always
 completes its transactions.
 
@@ -600,8 +602,39 @@ registers sit at that mean like every other register.
 The static IR-drop limit of 3% per rail is split between the levels,
 because their drops add. The top gets 2%, from its feed points to the tile
 power pins, and the tile 1%, from its pins to its cells. The tile's power
-pins are on M6. The top joins them from M8 through M7 and is fed at a 40 um
-grid of feed points on M9, which stand for the chip's bumps.
+pins are on M6. The top joins them from M8 through M7.
+
+The top is fed by the chip's bumps. The bumps of each net stand on a square
+grid of 40 um, and the two nets' grids are offset by 20 um in x and in y.
+Each bump is taken as a 16 um square pad over an M9 strap of its own net,
+and it feeds that strap over the whole length that the pad covers. The
+nearest pads of the two nets are 28.3 um apart, which leaves 12 um between
+them. The sign-off configuration gives each pad as source points one strap
+width apart along the strap.
+
+The top's grid is listed below by layer. The pitch is that of one net, and
+the straps of the two nets alternate at half of it.
+
+=====  =========  ==========  =================================================
+Layer  Width um   Pitch um    Extent
+=====  =========  ==========  =================================================
+M1     0.018      rows        rails of the head column and the spine
+M2     0.018      rows        rails of the head column and the spine
+M5     0.12       5.4         head column and spine
+M5     0.12       1.08        over each stub bank
+M5     0.216      1.08        over each material table
+M6     0.288      5.4         head column and spine
+M6     0.288      2.7         over each material table
+M7     0.544      10.8        whole core, across the tiles' M6 pins
+M7     0.544      4.32        over each SRAM
+M8     1.6        6.4         whole core
+M9     3.2        40          whole core, one strap under each column of bumps
+=====  =========  ==========  =================================================
+
+The banks keep the spine's M6 straps, because the feeder buses cross them
+on M6. A material table draws its current through 6 um of M4 pins, so it
+gets its own M6 straps and wider M5 straps, which carry four cuts at each
+crossing instead of two.
 
 The macros are counted at fixed power, as the following table gives.
 
