@@ -229,19 +229,33 @@ SIGNOFF_JOBS   ?= 6
 SIGNOFF_RECORD ?=
 signoff_args    = -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record)
 
-# $(call signoff_level,CONFIG,NAME): a whole run, judged by its last line
+# A level's run is repeated only when what it reads has changed: the
+# sources, benches, cases, constraints, configurations and its build files.
+SIGNOFF_STAMPS  := build/signoff/stamps
+SIGNOFF_SOURCES  = $(wildcard rtl/*.sv tb/*.sv sim/*.sv designs/*.json constraints/*.sdc signoff/* tests/cases/*)
+TILE_SIGNED      = $(TILE_NETLIST) $(TILE_FINAL).def $(TILE_GDS)
+TOP_SIGNED       = $(TOP_NETLIST) $(TOP_FINAL).def $(TOP_GDS) $(TILE_VIEWS) $(TILE_GDS) \
+                   build/signoff/$(TILE_DESIGN)/report.json
+
+# $(call signoff_level,CONFIG,NAME,BUILD FILES): a whole run, judged by its last line
 define signoff_level
-signoff run $(1) $(signoff_args) 2>&1 | tee build/signoff/$(2).log; \
-    tail -1 build/signoff/$(2).log | grep -q '^SIGNOFF PASS'
+$(SIGNOFF_STAMPS)/$(2).hash: FORCE $(3)
+	$$(call hash_inputs,$(SIGNOFF_SOURCES) $(3),$(signoff_args))
+
+build/signoff/$(2)/report.json: $(SIGNOFF_STAMPS)/$(2).hash
+	signoff run $(1) $(signoff_args) 2>&1 | tee build/signoff/$(2).log || true
+
+signoff-$(2): build/signoff/$(2)/report.json
+	@tail -1 build/signoff/$(2).log | grep '^SIGNOFF PASS' || \
+	    { echo "$(2): $$$$(tail -1 build/signoff/$(2).log)"; exit 1; }
+.PHONY: signoff-$(2)
 endef
 
-signoff-tile: tile-final
-	@mkdir -p build/signoff
-	$(call signoff_level,$(TILE_CONFIG),$(TILE_DESIGN))
+$(eval $(call signoff_level,$(TILE_CONFIG),$(TILE_DESIGN),$(TILE_SIGNED)))
+$(eval $(call signoff_level,$(TOP_CONFIG),$(TOP_DESIGN),$(TOP_SIGNED)))
 
-signoff-top: top-gds
-	@mkdir -p build/signoff
-	$(call signoff_level,$(TOP_CONFIG),$(TOP_DESIGN))
+signoff-tile: signoff-$(TILE_DESIGN)
+signoff-top: signoff-$(TOP_DESIGN)
 
 signoff:
 	@failed=""; for target in tile-final top-gds signoff-tile signoff-top checks; do \
