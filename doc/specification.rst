@@ -58,6 +58,10 @@ The ports, stream formats, arithmetic and register map are specified in the
 Interface specification. Pins, views and the software sequence are given in
 the Integration notes.
 
+The RTL is frozen at commit 44186b9, the last change to ``rtl/``. A later RTL
+change must name its reason, a report, a review finding or a failing test,
+in its commit message.
+
 =============================
 2  Data flow and pipeline
 =============================
@@ -485,7 +489,7 @@ shifts in ``shift``. The gating rules of the tile are given in section 3.4.
 7.1  Top
 ========
 
-The top is a rectangle 620.9 um wide and 322.9 um tall, derived from the
+The top is a rectangle 610.8 um wide and 317.5 um tall, derived from the
 tile size in section 10.3 (the plan's estimate was about 500 x 270 um). A head column about
 20 um wide runs the height of the west edge. It holds the input register,
 parser and dispatcher at the spine's height, and the register block, clock
@@ -516,7 +520,8 @@ clock trees in blue.
 7.2  Tile
 =========
 
-A tile is planned at about 110 um wide and 100 um tall. Its datapath is a
+A tile was planned at about 110 um wide and 100 um tall, and is built at
+136.188 x 123.660 um (section 10.2). Its datapath is a
 bit-sliced array. The registers of the covariance engine and the state
 pipeline are placed by the slice placement script in columns, one column per
 18-bit state word, bits in order and stages in data-flow order. The 14 stages
@@ -557,8 +562,8 @@ tile, south      all signal pins, west to east: ``cfg_*`` and ``tload_*``, ``trk
                  ``scan_in`` and ``scan_out`` sit at the ends of the edge.
 ===============  =================================================================
 
-The tile has 772 signal pins on its 110 um edge, an average pitch of about
-0.14 um. Its power pins are on M6. Tiles route on M1 to M6 and the top on M1
+The tile has 772 signal pins on its 136.188 um edge, an average pitch of
+about 0.18 um. Its power pins are on M6. Tiles route on M1 to M6 and the top on M1
 to M7. M8 and M9 carry the top's power mesh.
 
 ===========================
@@ -715,12 +720,15 @@ flops. The size follows from that run as given below.
 Quantity                               Value
 =====================================  ==============================================
 Tile cell area, scan flops mapped      8,756.9 um2 (run T3)
-Tile outline, core at 52%              138.7 x 126.4 um (run T8)
+Tile outline, core at 54.15%           136.188 x 123.660 um (run T9)
 =====================================  ==============================================
 
 The first floorplan sized the core at 58%, and placement repair, the clock
-tree and hold buffers took the routed tile to 62%, over the limit. The core
-is therefore sized at 52%, which gives 55.6% after routing (run T8). The
+tree and hold buffers took the routed tile to 62%, over the limit. A core
+sized at 52% gave 55.6% after routing (run T8) in 17,529 um2, over the
+outline goal of 16,850 um2. The core is now sized at 54.15% of the cells
+mapped to scan flops, 134.028 x 121.500 um, and the routed tile fills 57.8%
+of it in a die of 136.188 x 123.660 um (16,841 um2, run T9). The
 tile holds 11,719 registers against the 7,200 counted above, because every
 product after the reciprocal is split from its rounding and saturation into
 a stage of its own.
@@ -735,7 +743,10 @@ channels, the spine and an edge margin of about 5 um on each side::
     height = 2 x H + 60 + 2 x 5
 
 For the planned 110 x 100 um tile this gives 506 x 270 um. For the routed
-tile of 138.7 x 126.4 um it gives 620.9 x 322.9 um, which is the outline.
+tile of 136.188 x 123.660 um it gives 610.8 x 317.3 um. The floorplan
+rounds the head column, channels, spine and margins to the site and row
+grid, which makes the outline 610.848 x 317.520 um (193,956 um2), under the
+outline goal of 194,500 um2.
 
 10.4  Cell counts and sizing
 ============================
@@ -749,7 +760,7 @@ are recorded in the following table.
 Quantity                                   Planned     Measured
 =========================================  ==========  ==============================
 Tile own cells                             30,000      52,653 synthesized (run T2),
-                                                       58,928 routed (run T8)
+                                                       58,859 routed (run T9)
 Top own cells                              16,000      9,572 synthesized (run P1),
                                                        16,240 placed (run P2)
 ``COV_TERMS_PER_PASS`` as built            5           5, the sizing of 5 to 9 that
