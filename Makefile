@@ -230,9 +230,12 @@ SIGNOFF_RECORD ?=
 signoff_args    = -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record)
 
 # A level's run is repeated only when what it reads has changed: the
-# sources, benches, cases, constraints, configurations and its build files.
+# sources, benches, cases, its constraints and configuration, its own rows
+# of the pending list and its build files.
 SIGNOFF_STAMPS  := build/signoff/stamps
-SIGNOFF_SOURCES  = $(wildcard rtl/*.sv tb/*.sv sim/*.sv designs/*.json constraints/*.sdc signoff/* tests/cases/*)
+signoff_sources  = $(wildcard rtl/*.sv tb/*.sv sim/*.sv designs/*.json tests/cases/*) \
+                   $(wildcard constraints/$(1).*.sdc signoff/$(1).*)
+signoff_pending  = $(shell grep -h '^$(1):' signoff/pending | sha256sum | cut -c1-16)
 TILE_SIGNED      = $(TILE_NETLIST) $(TILE_FINAL).def $(TILE_GDS)
 TOP_SIGNED       = $(TOP_NETLIST) $(TOP_FINAL).def $(TOP_GDS) $(TILE_VIEWS) $(TILE_GDS) \
                    build/signoff/$(TILE_DESIGN)/report.json
@@ -240,7 +243,7 @@ TOP_SIGNED       = $(TOP_NETLIST) $(TOP_FINAL).def $(TOP_GDS) $(TILE_VIEWS) $(TI
 # $(call signoff_level,CONFIG,NAME,BUILD FILES): a whole run, judged by its last line
 define signoff_level
 $(SIGNOFF_STAMPS)/$(2).hash: FORCE $(3)
-	$$(call hash_inputs,$(SIGNOFF_SOURCES) $(3),$(signoff_args))
+	$$(call hash_inputs,$$(call signoff_sources,$(2)) $(3),$(signoff_args) $$(call signoff_pending,$(2)))
 
 build/signoff/$(2)/report.json: $(SIGNOFF_STAMPS)/$(2).hash
 	signoff run $(1) $(signoff_args) 2>&1 | tee build/signoff/$(2).log || true
