@@ -179,25 +179,72 @@ Mutants are drawn from the RTL as single changes of an operator, a
 condition, a constant or a register, or a lost reset. The runs must catch 26
 of 30 mutants drawn over all modules, and 14 of 20 more drawn in the control
 logic (state machines, counters, enables, resets and one-bit outputs). A
-surviving mutant is answered with a better test.
+surviving mutant is answered with a better test. Where no input within the
+specification can show it, the reason is written in the table below instead.
 
-The last mutant run (commit 6b6dc25) caught 30 of the general draw and 18
-of the control draw, with three found equivalent by proof. Two survivors are
-left, and no test within the specification reaches them, as listed below.
+The last mutant run of the top (commit 6b6dc25) caught 30 of the general
+draw and 18 of the control draw, with three found equivalent by proof. The
+last whole sign-off run of the tile, which draws from the tile's RTL alone,
+caught 27 of the general draw and 18 of the control draw, with two found
+equivalent by proof and one set aside. The survivors of both draws are
+listed below. None of them changes an output of the block under any input
+that the specification allows.
 
-===============================================  ============================================
-Survivor                                         Reason no test reaches it
-===============================================  ============================================
-``entry_due_q`` loses its core reset             The flag can only be set at the first edge
-(update_sequencer)                               of a reset and is cleared by the second,
-                                                 while the stage valid bits are still in
-                                                 reset. It shows only with a core reset of
-                                                 one cycle, below the 16-cycle minimum.
-``stage[0].pad`` inverted (state_pipeline)       The pad bit passes stage 0 once a pass and
-                                                 is read only at the last pass. A track makes
-                                                 14 passes at a sizing of 5, so the inversion
-                                                 cancels. It shows at a sizing of 3, 4 or 9.
-===============================================  ============================================
++-------+---------------------------------------+----------------------------------------------------------+
+| Draw  | Survivor                              | Reason no test reaches it                                |
++=======+=======================================+==========================================================+
+| top   | ``entry_due_q`` loses its core reset  | The flag can only be set at the first edge of a reset    |
+|       | (update_sequencer)                    | and is cleared by the second, while the stage valid bits |
+|       |                                       | are still in reset. It shows only with a core reset of   |
+|       |                                       | one cycle, below the 16-cycle minimum.                   |
++-------+---------------------------------------+----------------------------------------------------------+
+| top   | ``stage[0].pad`` inverted             | The pad bit passes stage 0 once a pass and is read only  |
+|       | (state_pipeline)                      | at the last pass. A track makes 14 passes at a sizing of |
+|       |                                       | 5, so the inversion cancels.                             |
++-------+---------------------------------------+----------------------------------------------------------+
+| tile  | bit 11 of the negative clamp value of | The clamp takes rnd(hc x dx0, 12), the mul(hc, dx0, 12)  |
+|       | ``u_gain.dx_terms[0].u_sat`` stuck at | of r_phi. Its coefficient register is loaded only with a |
+|       | 1 (gain_stage, saturate)              | LAYER_HC entry (-368 to -2400) or with 0 for the         |
+|       |                                       | beamline constraint, so for every 18-bit dx0 the input   |
+|       |                                       | lies between -76,799 and 76,800 and is never clamped.    |
++-------+---------------------------------------+----------------------------------------------------------+
+| tile  | ``stage[8].seed[34]`` inverted, bit   | Outside the ring the seed words are used only at stage   |
+|       | 16 of ``tanl`` (state_pipeline)       | 11 (d0) and by the result format at stage 13, which is   |
+|       |                                       | registered only in a track's last pass. Before that the  |
+|       |                                       | track passes stage 8 once in each of its 14 passes, so   |
+|       |                                       | the bit is inverted 14 times.                            |
++-------+---------------------------------------+----------------------------------------------------------+
+| tile  | ``stage[13].seed[73]`` inverted, bit  | The register is read by stage 0 at the end of each of    |
+|       | 1 of ``inv_r`` (state_pipeline)       | the first 13 passes and by the result format at the end  |
+|       |                                       | of the 14th. The 14 inversions cancel.                   |
++-------+---------------------------------------+----------------------------------------------------------+
+| tile  | ``stage[13].pad`` inverted            | Read as ``seed[73]`` is, 13 times by stage 0 and once by |
+|       | (state_pipeline)                      | the result emission (``done_pad``).                      |
++-------+---------------------------------------+----------------------------------------------------------+
+| tile  | ``arrived_q`` stuck at 1 in the load  | The register then loads the coefficient of stub 0 of     |
+|       | of ``entry_coef_t_q``                 | ``beat0_q`` in every cycle, and not only in A + 1. It is |
+|       | (update_sequencer)                    | read only in the entry cycle, A + 2 or A + 3.            |
+|       |                                       | ``beat0_q`` is written by beat 0 in A - 1, and the next  |
+|       |                                       | beat 0 comes at A + 15 at the earliest, because a tile   |
+|       |                                       | takes at most one track in any 16 cycles (Interface      |
+|       |                                       | specification, section 5.2). At entry both forms hold    |
+|       |                                       | the same value. They differ only in A + 1, when the      |
+|       |                                       | register is not read.                                    |
++-------+---------------------------------------+----------------------------------------------------------+
+
+The mutant report numbers the 90 bits of ``seed`` (five 18-bit words) from
+the last word, so ``seed[34]`` is bit 16 of word 3 and ``seed[73]`` is bit 1
+of word 0. The four pass-count arguments hold at every sizing from 5 to 8,
+which gives two passes per update. At a sizing of 3, 4 or 9 a track makes 21
+or 7 passes and each of these mutants changes the result.
+
+The tile's arguments were checked in simulation on copies of the RTL with
+each survivor applied. All twelve runs pass with each of the five. At a
+sizing of 4 the gaps, saturation and dispatch runs fail within their first
+three tracks with any of the three ring survivors, and pass without them. In
+the saturation run the input of the ``dx_terms[0]`` clamp reaches -76,799
+and 76,800. In five runs a second copy of ``entry_coef_t_q``, loaded only in
+A + 1, never differed from the mutated register in an entry cycle.
 
 The alternate case was extended for an earlier survivor in the reciprocal.
 Its configuration makes the first update's S equal 131,071 in both blocks
