@@ -68,6 +68,11 @@ $(eval $(call handoff_view,flow/slice_place.py,$(TILE_DESIGN)/slice_place.py))
 # -----------------------------------------------------------------------------
 $(eval $(call handoff_view,$(TOP_GDS),$(TOP_DESIGN)/$(TOP_DESIGN).gds))
 $(eval $(call handoff_view,$(TOP_FINAL).v,$(TOP_DESIGN)/$(TOP_DESIGN).v))
+$(eval $(call handoff_view,$(TOP_BUILD)/$(TOP_DESIGN).lef,$(TOP_DESIGN)/$(TOP_DESIGN).lef))
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view, \
+    $(TOP_BUILD)/$(TOP_DESIGN).$(call corner_name,$(corner)).lib, \
+    $(TOP_DESIGN)/$(TOP_DESIGN).$(call corner_name,$(corner)).lib)))
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view, \
     $(TOP_SIGNOFF_DIR)/parasitics/$(call signoff_name,$(corner)).spef, \

@@ -106,6 +106,27 @@ $(TOP_GDS): $(TOP_STAMPS)/gds.hash
 top-gds: $(TOP_GDS)
 
 # -----------------------------------------------------------------------------
+# Top views for the next level
+# -----------------------------------------------------------------------------
+# Each corner's view is written in a session of its own, from the routed top.
+TOP_CORNERS := slow typical fast
+TOP_VIEWS   := $(TOP_BUILD)/$(TOP_DESIGN).lef \
+               $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/$(TOP_DESIGN).$(corner).lib)
+
+$(TOP_STAMPS)/abstract.hash: FORCE $(TOP_BUILD)/finish.odb $(TILE_VIEWS)
+	$(call hash_inputs,$(TOP_BUILD)/finish.odb $(TILE_VIEWS) flow/top/abstract.tcl $(TOP_FLOW_COMMON) \
+	    $(TOP_BLOCK_LEFS) $(TOP_MACRO_LIBS),)
+
+$(TOP_VIEWS) &: $(TOP_STAMPS)/abstract.hash
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/views
+	TOP_VIEW_CORNER=slow $(call run_layout,flow/top/abstract.tcl,$(TOP_BUILD)/logs/abstract_slow)
+	TOP_VIEW_CORNER=typical $(call run_layout,flow/top/abstract.tcl,$(TOP_BUILD)/logs/abstract_typical)
+	TOP_VIEW_CORNER=fast $(call run_layout,flow/top/abstract.tcl,$(TOP_BUILD)/logs/abstract_fast)
+	@touch $(TOP_VIEWS)
+
+top-views: $(TOP_VIEWS)
+
+# -----------------------------------------------------------------------------
 # Layout pictures for the documents
 # -----------------------------------------------------------------------------
 # The picture is drawn at full size in the build folder, then cut to a
@@ -162,7 +183,7 @@ doc/images/$(TILE_DESIGN)_slices.png: $(IMAGE_TILE_DEF) $(IMAGE_SLOTS) flow/tile
 
 top-images: $(TOP_IMAGES)
 
-.PHONY: top-gds top-images
+.PHONY: top-gds top-views top-images
 
 # -----------------------------------------------------------------------------
 # Checks on the placed top
