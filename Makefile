@@ -144,6 +144,10 @@ $(TILE_VIEWS) &: $(TILE_STAMPS)/abstract.hash
 
 tile-abstract: $(TILE_VIEWS)
 
+# The routed tile's views also give its registers' mean insertion.
+$(TILE_BUILD)/$(TILE_DESIGN).insertion: $(TILE_VIEWS)
+	@test -s $@ || { echo "$@ is written only from the routed tile's views"; exit 1; }
+
 tile-views: tile-abstract
 
 # Routed tile: DEF, netlist and the merged GDS

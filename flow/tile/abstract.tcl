@@ -78,3 +78,27 @@ write_timing_model -library_name ${design}_$corner $build_dir/$design.$corner.li
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
 }
+
+# -----------------------------------------------------------------------------
+# Mean insertion
+# -----------------------------------------------------------------------------
+# The top balances its own registers to the tile's registers, whose mean
+# arrival from the clock pin the timing view does not give: its clock tree
+# paths are the earliest and the latest register only.
+if {$corner eq "slow" && $tree_built} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF"} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    if {!$count} {
+        error "no register clock pin has an arrival"
+    }
+    set handle [open $build_dir/$design.insertion w]
+    puts $handle [format "%.1f" [expr {$sum / $count}]]
+    close $handle
+    puts [format "mean register insertion %.1f ps over %d registers" [expr {$sum / $count}] $count]
+}

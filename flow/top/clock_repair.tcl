@@ -16,9 +16,8 @@ set block [ord::get_db_block]
 # -----------------------------------------------------------------------------
 # Balance to the tiles
 # -----------------------------------------------------------------------------
-# A tile's registers are clocked at its pin's arrival plus the insertion of
-# its own tree, which its Liberty view gives as a clock tree path, and the
-# middle of its range stands for the tile's registers.
+# A tile's registers are clocked at its pin's arrival plus the mean
+# insertion of its own tree.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -35,19 +34,6 @@ if {$register_root eq "NULL"} {
 set register_net [[$register_root findITerm Y] getNet]
 set control_net  [[[$block findInst [get_full_name [get_cells -of_objects \
                       [get_pins u_clock_divider.u_select/Y]]]] findITerm Y] getNet]
-
-proc liberty_insertion {file} {
-    set handle [open $file]
-    set text [read $handle]
-    close $handle
-    foreach kind {min max} {
-        set pattern "timing_type : ${kind}_clock_tree_path;\[^\}\]*?values\\(\"(\[0-9.\]+),"
-        if {![regexp $pattern $text -> insertion($kind)]} {
-            error "$file gives no $kind clock tree path"
-        }
-    }
-    return [expr {($insertion(min) + $insertion(max)) / 2}]
-}
 
 proc mean_arrival {pins} {
     set sum 0.0
@@ -70,7 +56,16 @@ proc register_clock_pins {net} {
 }
 
 set tile_clock_pins [lmap iterm $tile_pins { get_pins [[$iterm getInst] getName]/clk }]
-set tile_insertion [liberty_insertion [lindex $::env(TOP_BLOCK_LIBS) end]]
+# The tile flow writes its registers' mean arrival from the clock pin at the
+# slow corner. The timing view's clock tree paths give only the earliest and
+# the latest register, whose middle lay 35 ps short of the mean and clocked
+# the top's registers that much ahead of the tiles'.
+set handle [open $::env(TILE_BUILD)/$::env(TILE_DESIGN).insertion]
+set tile_insertion [string trim [read $handle]]
+close $handle
+if {![string is double -strict $tile_insertion]} {
+    error "no mean insertion in $::env(TILE_BUILD)/$::env(TILE_DESIGN).insertion"
+}
 set register_clock_pins [register_clock_pins $register_net]
 set control_clock_pins  [register_clock_pins $control_net]
 

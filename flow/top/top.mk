@@ -27,6 +27,7 @@ TOP_MACRO_LIBS   := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_64x28.lib
 TILE_ABSTRACT    ?= $(TILE_BUILD)/$(TILE_DESIGN).lef
 TILE_SLOW_LIB    ?= $(TILE_BUILD)/$(TILE_DESIGN).slow.lib
 TILE_FAST_LIB    ?= $(TILE_BUILD)/$(TILE_DESIGN).fast.lib
+TILE_INSERTION   ?= $(TILE_BUILD)/$(TILE_DESIGN).insertion
 TOP_BLOCK_LEFS   := $(TOP_MACRO_LEFS) $(TILE_ABSTRACT)
 TOP_BLOCK_LIBS   := $(TOP_MACRO_LIBS) $(TILE_SLOW_LIB)
 TOP_FAST_BLOCK_LIBS := $(TOP_MACRO_LIBS) $(TILE_FAST_LIB)
@@ -78,7 +79,7 @@ $(eval $(call top_stage,global_place,$(TOP_BUILD)/scan_swap.odb))
 $(eval $(call top_stage,scan_stitch,$(TOP_BUILD)/global_place.odb))
 
 $(eval $(call top_stage,clock_tree,$(TOP_BUILD)/scan_stitch.odb $(TILE_FAST_LIB)))
-$(eval $(call top_stage,clock_repair,$(TOP_BUILD)/clock_tree.odb $(TILE_FAST_LIB)))
+$(eval $(call top_stage,clock_repair,$(TOP_BUILD)/clock_tree.odb $(TILE_FAST_LIB) $(TILE_INSERTION)))
 $(eval $(call top_stage,route,$(TOP_BUILD)/clock_repair.odb $(TILE_FAST_LIB) tools/hooks/top_route.tcl))
 $(eval $(call top_stage,finish,$(TOP_BUILD)/route.odb $(TILE_FAST_LIB) tools/hooks/top_finish.tcl))
 
