@@ -634,14 +634,22 @@ M7     0.544      10.8        whole core, across the tiles' M6 pins
 M7     0.544      4.32        over each SRAM
 M8     1.6        6.4         whole core
 M9     3.2        40          whole core, one strap under each column of bumps
+M9     1.6        40          whole core, one strap of each net between the
+                              bump columns
 =====  =========  ==========  =================================================
+
+The M9 pattern starts half a bump pitch from the core's west edge, which
+places a bump column of each net within 10 um of the east material tables.
 
 The banks keep the spine's M6 straps, because the feeder buses cross them
 on M6. A material table draws its current through 6 um of M4 pins, so it
 gets its own M6 straps and wider M5 straps, which carry four cuts at each
 crossing instead of two.
 
-The macros are counted at fixed power, as the following table gives.
+The macros are counted at fixed power, as the following table gives. The
+sign-off adds this power to the internal power of the macros' Liberty views
+(about 3.2 mW a macro), so the drop that it reports counts each SRAM at
+more than this table gives.
 
 ======================  ==========  ===========  ==========
 Macro                   Per macro   Instances    Total

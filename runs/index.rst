@@ -29,6 +29,7 @@ P1      top      synthesis           0        0         n/a     n/a       n/a   
 P2      top      global placement    76.1     0         18.3    n/a       n/a    2,275 (2)    16,240    top_placement.rst        
 P3      top      routed, filled      -0.5     -0.5      -31.9   0         0      2,721 (2)    23,032    top_routing.rst
 P4      top      routed, filled      +8.3     0         -0.8    0         n/a    n/a          25,824    top_routing.rst
+P4G     top      grid on P4, P7      n/a      n/a       n/a     n/a       n/a    n/a          n/a       top_power_grid.rst
 T9      tile     routed, whole s/o   +19.6    0         5.4     0         0      9,355.5      58,859    tile_outline.rst
 P5      top      routed, filled      0.0      0         4.6     0         n/a    n/a          22,109    top_buffers.rst
 P6      top      routed, filled      +2.6     0         5.3     0         n/a    n/a          n/a       top_buffers.rst

@@ -373,7 +373,7 @@ def check_feed_points(checks, def_file, config):
         if not points:
             faults.append(f"{net} has no feed point")
         for layer, x, y in points:
-            on = any(abs(x - strap_x) <= 0.8 and low <= y <= high for strap_x, low, high in straps.get(net, []))
+            on = any(abs(x - strap_x) <= 0.8 and low <= y <= high for strap_x, low, high, *_ in straps.get(net, []))
             if layer != SUPPLY_TOP_LAYER or not on:
                 faults.append(f"{net} point ({x}, {y}) is off its {SUPPLY_TOP_LAYER} straps")
     count = sum(len(points) for points in sources.values())

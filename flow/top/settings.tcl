@@ -54,7 +54,20 @@ set strap_m7_width   0.544
 set strap_m7_pitch   10.8
 set strap_m7_offset  2.0
 set mesh_width       1.6
+set mesh_pitch_m8    6.4
 set feed_pitch       40.0
+set feed_strap_width 3.2
+set bump_size        16.0
+set memory_m5_width  0.12
+set memory_m5_pitch  1.08
+set memory_m5_offset 0.3
+set memory_m7_width  0.544
+set memory_m7_pitch  4.32
+set memory_m7_offset 0.8
+set table_m5_width   0.216
+set table_m6_width   0.288
+set table_m6_pitch   2.7
+set table_m6_offset  0.3
 set tile_supply_layer M6
 
 # -----------------------------------------------------------------------------
