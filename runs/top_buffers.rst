@@ -84,3 +84,36 @@ In P6 the routed repair kept its round of 3,401 buffers, where P5's was
 taken back. The flow's slacks are from its own final report at the slow
 and the fast corner. The sign-off figures of P7 are in its whole run's
 record.
+
+4  Run P8
+=========
+
+Run P8 balances the top's registers to the tile registers' mean insertion
+(205.8 ps, written by the tile's view stage) instead of the middle of the
+tile view's clock tree paths (190.7 ps), and carries the new power grid.
+The top's registers moved about 20 ps later, which the flat setup of the
+input stream asked for, and the hold repair grew again on the paths from
+the tiles' outputs into the SRAMs, whose clocks stayed where they were.
+The worst paths before the repair after the tree read::
+
+    u_tile_3 (bank_addr) -> u_bank_3.u_ram (addr_in)
+
+==========================  ========  ========
+Kind                        Run P7    Run P8
+==========================  ========  ========
+Hold endpoints after tree   214       598
+Hold buffers after tree     422       1,282
+Hold buffers, routed        2,472     3,190
+Hold buffers, final         3,177     5,154
+Cells without fill          21,250    23,383
+Setup slack, flow, ps       -2.0      0.0
+Hold slack, flow, ps        +5.4      +5.0
+==========================  ========  ========
+
+The SRAM clocks join the register tree one level above its leaves whatever
+the balance, so the later the top's registers, the later the SRAMs too,
+while the tiles' outputs stay where they are. Clocking the SRAMs earlier
+would take the rest of these buffers away, but the skew limit bounds it:
+in P7 the earliest SRAM clock (``u_mtab_1``, 428.9 ps) and the latest tile
+register (528.5 ps) were already 99.6 ps apart in the flat check, against
+the limit of 100 ps. The remaining hold buffers are therefore kept.
