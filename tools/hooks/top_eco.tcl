@@ -1,0 +1,6 @@
+# =============================================================================
+# top_eco.tcl : laypnr repair of the routed top for the ECO
+# =============================================================================
+
+repair_routed_timing -setup_margin $::eco_setup_margin -hold_margin $::hold_margin \
+    -extract_args $::extraction
