@@ -7,7 +7,7 @@ source flow/top/settings.tcl
 
 # Constraints behind the tree
 set ::clock_tree_built 1
-top_stage_open route {slow fast}
+top_stage_open eco {slow fast}
 set_propagated_clock [all_clocks]
 
 # -----------------------------------------------------------------------------

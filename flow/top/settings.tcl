@@ -107,6 +107,7 @@ set shift_hold_margin 15
 # -----------------------------------------------------------------------------
 set route_adjustment 0.20
 set hold_margin      5
+set eco_setup_margin 15
 set port_buffer_cell BUFx4_ASAP7_75t_R
 
 # Fill of each threshold flavour, since a gap takes the implant of the cells

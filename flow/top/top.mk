@@ -81,7 +81,8 @@ $(eval $(call top_stage,scan_stitch,$(TOP_BUILD)/global_place.odb))
 $(eval $(call top_stage,clock_tree,$(TOP_BUILD)/scan_stitch.odb $(TILE_FAST_LIB)))
 $(eval $(call top_stage,clock_repair,$(TOP_BUILD)/clock_tree.odb $(TILE_FAST_LIB) $(TILE_INSERTION)))
 $(eval $(call top_stage,route,$(TOP_BUILD)/clock_repair.odb $(TILE_FAST_LIB) tools/hooks/top_route.tcl))
-$(eval $(call top_stage,finish,$(TOP_BUILD)/route.odb $(TILE_FAST_LIB) tools/hooks/top_finish.tcl))
+$(eval $(call top_stage,eco,$(TOP_BUILD)/route.odb $(TILE_FAST_LIB) tools/hooks/top_eco.tcl))
+$(eval $(call top_stage,finish,$(TOP_BUILD)/eco.odb $(TILE_FAST_LIB) tools/hooks/top_finish.tcl))
 
 top-floorplan: $(TOP_BUILD)/scan_swap.odb
 top-place: $(TOP_BUILD)/scan_stitch.odb
