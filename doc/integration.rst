@@ -6,182 +6,562 @@
 ESKER-TRF Integration Notes
 ####################################
 
-================
+=============
 1  Block
-================
+=============
 
-ESKER-TRF is delivered as a hardened top level, ``esker_trf``, which contains
-eight instances of the hardened refit tile, ``refit_tile``. The scouting
-processor instantiates two blocks, one for each half of the tracker's phi
-sectors. The block is a rectangle of 620.9 x 322.9 um with two rows of
-four tiles around a central spine. Both levels are implemented on ASAP7 at 1.125 GHz, at
-the slow corner (SS, 0.63 V, 100 C).
+ESKER-TRF is delivered as the hardened top level ``esker_trf``, which holds
+eight instances of the hardened refit tile ``refit_tile`` and sixteen SRAM
+macros. The tiles stand in two rows of four with their pin edges facing a
+central spine, where the SRAMs, the broadcast feeders and the result bus
+lie. The scouting processor carries two blocks, one for each half of the
+tracker's phi sectors. Both levels are implemented on ASAP7 and timed at
+1.125 GHz at the slow corner (SS, 0.63 V, 100 C).
 
 The block should be placed with its southwest corner next to the chip's
 clock generator, its west edge towards the link receiver and its east edge
-towards the scouting packer.
+towards the scouting packer. It routes its signals on M1 to M7. M8 and M9
+carry its power mesh, and the chip's bumps feed it on M9 (section 6).
 
-===================
+Every figure in these notes names the run that it comes from. Run T9 is the
+final tile and run P9 the final top, whose routed layout also passed the
+top's ECO stage (setup and hold repair before the fill). Run P7, the top's
+previous whole sign-off run, had the same tile and outline with the earlier
+power grid and clock balance, and is named where a figure comes from it.
+The outlines are given below.
+
+=======  ======================  ============  ============  =====
+Level    Outline                 Area          Goal          Run
+=======  ======================  ============  ============  =====
+tile     136.188 x 123.660 um    16,841 um2    16,850 um2    T9
+top      610.848 x 317.520 um    193,956 um2   194,500 um2   P9
+=======  ======================  ============  ============  =====
+
+The routed tile fills 57.8% of its core (limit 58%, run T9).
+
+=============
 2  Pins
-===================
+=============
 
-The pin groups of the top and their sides are listed below.
+2.1  Top
+========
 
-=========================================  ======  =====  ==============================================
-Pins                                       Edge    Count  Position
-=========================================  ======  =====  ==============================================
-``s_axis_*``                               west    259    at the spine's height
-``m_axis_*``                               east    130    at the spine's height
-``clk``, ``rst_n``, ``ctrl_rst_n``,        south   106    southwest corner, in the head column
-``s_axil_*``, ``ctrl_clk_o``
-``scan_en``, ``test_mode``, ``scan_in``,   south   74     east of the AXI4-Lite pins
-``scan_out``
-=========================================  ======  =====  ==============================================
+Every signal pin of the top lies on the west, east or south edge. The pin
+order file ``pins/esker_trf.pins`` gives the side, layer and region of each
+group, and the pin stage places the pins of a group in any order within
+their region. Pins on the west and east edges are on M4, within the band of
+the spine between the two tile rows (y = 128.8 to 188.7 um), and pins on the
+south edge are on M5. The groups and their places in run P9 are listed
+below.
 
-Signals route on M1 to M7 inside the block, and M8 and M9 carry its power
-mesh. The pin order of both levels is a deliverable (section 7).
+=====================================================  ===========  =====  ==========================================
+Pins                                                   Edge, layer  Count  Place (run P9)
+=====================================================  ===========  =====  ==========================================
+``s_axis_*``                                           west, M4     259    y = 129.9 to 187.6 um
+``m_axis_*``                                           east, M4     130    y = 129.9 to 187.6 um
+``clk``                                                south, M5    1      head column, x = 11.4 um
+``rst_n``, ``ctrl_rst_n``, ``ctrl_clk_o``              south, M5    3      head column, x = 23.8 to 24.0 um
+``s_axil_*``                                           south, M5    102    head column, x = 1.0 to 23.7 um
+``scan_en``, ``test_mode``                             south, M5    2      head column, x = 13.3 to 14.3 um
+``scan_in``, ``scan_out``                              south, M5    72     head column and channel mouths
+=====================================================  ===========  =====  ==========================================
 
-==============
+The pins of each tile chain go to the mouth nearest that chain's pins on its
+tile, and the top's own chains take the mouths in turn from west to east.
+The mouths of run P9 and their chains are given below.
+
+===============  ======================  ==========================================
+Mouth            x (um, run P9)          Chains
+===============  ======================  ==========================================
+head column      1.4 to 14.2             0, 1, 16, 17, 32
+channel 1        162.2 to 172.1          2 to 5, 18 to 21, 33
+channel 2        310.4 to 320.3          6 to 9, 22 to 25, 34
+channel 3        458.6 to 468.4          10 to 15, 26 to 31, 35
+===============  ======================  ==========================================
+
+The supply pins are the M9 straps of the power mesh (section 6.1).
+
+2.2  Tile
+=========
+
+The tile has 772 signal pins, all on M5 on its south edge, which is
+136.188 um long. The top places tiles 0 to 3 in the upper row (R0) and tiles
+4 to 7 in the lower row (MX), so the pin edge of every tile faces the spine
+and the order from west to east is the same in both rows. The pin order file
+``pins/refit_tile.pins`` divides the edge into the segments below, given as
+shares of the edge from its west corner. Each segment holds its ports west
+to east in the order given, every bus from bit 0 up.
+
+===============  =================================================================
+Share of edge    Ports
+===============  =================================================================
+0.010 to 0.030   ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]``, ``scan_out[1]``
+0.035 to 0.485   ``cfg_*``, ``tload_*``, ``trk_*``
+0.490 to 0.510   ``rst_n``, ``scan_en``, ``clk``, ``test_mode``
+0.520 to 0.655   ``res_valid``, ``res_data``
+0.665 to 0.965   ``bank_*``, ``mtab_*``
+0.970 to 0.990   ``scan_in[2]``, ``scan_out[2]``, ``scan_in[3]``, ``scan_out[3]``
+===============  =================================================================
+
+The tile's supply pins are M6 straps (section 6.1).
+
+=============
 3  Clocks
+=============
+
+The clocks at the block's pins are listed below. The block has no
+asynchronous crossing.
+
+================  =====  ===========================  ==========================
+Clock             Dir    ``func``                     ``shift``
+================  =====  ===========================  ==========================
+``clk``           in     1.125 GHz (888.8 ps)         100 MHz (10 ns)
+``ctrl_clk_o``    out    562.5 MHz, ``clk`` / 2       ``clk``, forwarded
+================  =====  ===========================  ==========================
+
+The block divides ``clk`` by two for its control domain (``ctrl_clk``),
+whose rising edges coincide with rising edges of ``clk``. With
+``test_mode`` = 1 the divider is bypassed and the control domain runs on
+``clk`` itself. ``ctrl_clk_o`` is driven from the control clock tree at the
+insertion of the AXI4-Lite registers, and it stops low while ``ctrl_rst_n``
+is asserted. The AXI4-Lite master must be clocked by ``ctrl_clk_o`` as it
+leaves the block, or by a clock of the same phase at the block's boundary,
+because the AXI4-Lite budgets refer to ``ctrl_clk_o`` at its pin.
+
+3.1  Insertion
 ==============
 
-The clocks seen at the block's pins are listed below.
+``clk`` enters at the southwest corner. A trunk runs up the head column and
+along the spine, and a balanced tree takes it to the eight tile clock pins,
+each in the middle of its tile's pin edge. A tile's registers are clocked at
+the arrival at its clock pin plus the mean insertion of its own tree, which
+the tile's view stage measures over the tile's 11,719 registers and writes
+beside its Liberty views (``build/tile/refit_tile.insertion``). The top
+balances its own registers and the control registers to that arrival. The
+SRAM clock pins join the register tree one level above its leaves, about one
+buffer ahead of the registers, because the SRAMs need 50 ps of hold on their
+inputs and the tiles drive those inputs straight from registers. The divider
+takes its clock from an early tap of the trunk, so that the divided clock
+reaches the control registers at the mean arrival of ``clk``. With
+``test_mode`` = 1 the divider's bypass passes three delay buffers, which
+bring it to the divider's latency at the slow corner.
 
-================  =====  ==============  ====================================================
-Clock             Dir    Frequency       Use
-================  =====  ==============  ====================================================
-``clk``           in     1.125 GHz       core clock, and scan shift at 100 MHz
-``ctrl_clk_o``    out    562.5 MHz       the divided control clock, forwarded
-================  =====  ==============  ====================================================
+The insertion from the ``clk`` pin at the slow corner is given below.
 
-The block divides ``clk`` by two for its control domain and forwards the
-divided clock on ``ctrl_clk_o``. Its rising edges coincide with rising
-edges of ``clk``, and there is no asynchronous crossing. The AXI4-Lite port
-is timed against ``ctrl_clk_o`` at its pin, so the AXI4-Lite master must be
-clocked by ``ctrl_clk_o`` or by a clock of the same phase at the block's
-boundary. ``ctrl_clk_o`` stops low while ``ctrl_rst_n`` is asserted.
+==============================================  ========  ==========================  ==========
+Quantity                                        Limit     Measured                    Run
+==============================================  ========  ==========================  ==========
+``clk`` to any core flop or SRAM, flat          595 ps    535.3 ps                    P9
+``ctrl_clk`` to any control flop, flat          714 ps    493.6 ps                    P9
+``clk``, mean at the top's own registers                  463.8 ps                    P9
+``ctrl_clk``, mean at the control registers               453.4 ps                    P9
+``ctrl_clk_o`` at its pin                                 480.1 ps                    P9
+``clk``, mean in a tile from its clock pin                205.8 ps                    T9
+Skew across the hierarchy, flat                 100 ps    97.9 ps                     P9
+Skew inside a tile, flat                        80 ps     33.7 ps                     P9
+Skew inside a tile, the tile alone              80 ps     29.1 ps                     T9
+==============================================  ========  ==========================  ==========
 
-Inside the block ``clk`` reaches the registers and SRAMs about 450 ps after
-the pin, and at most 595 ps. The chip's clock tree should balance the
-block's pin to that insertion.
+The flat insertion and skew figures come from the project's own script on
+the sign-off's extracted views. The skew across the hierarchy lies between
+the earliest SRAM clock (``u_mtab_2``, 437.4 ps) and the latest tile register
+(535.3 ps), 2.1 ps inside the limit. Clocking the SRAMs earlier to save hold
+buffers on their inputs would therefore break it.
 
-With ``test_mode`` = 1 the control domain runs on ``clk`` directly. In
-functional operation ``scan_en`` and ``test_mode`` must be held at 0.
+The stream and scan budgets count from the mean arrival of ``clk`` at the
+block's registers (section 5). The chip's clock tree must therefore deliver
+``clk`` to the block's pin early enough that the chip's registers which
+exchange data with the block see the same edge at that mean, 463.8 ps after
+the pin at the slow corner (run P9).
 
-=============================
+=====================================
 4  Resets and power-up
-=============================
+=====================================
 
 ``rst_n`` resets the core and ``ctrl_rst_n`` the control domain. Both are
-asynchronous, active low, and synchronized inside the block. Each must be
-held low for at least 16 ``clk`` cycles with ``clk`` running. The AXI4-Lite
-master must be reset together with ``ctrl_rst_n``, because a transaction in
-progress at a control reset is abandoned without a response.
+asynchronous, active-low inputs, and each enters a two-flop synchronizer on
+``clk``, so either can be driven from any clock domain. The logic behind the
+synchronizers has synchronous resets, so ``clk`` must run during a reset.
+The minimum length and release of each reset are given below.
 
-At power-up both resets are asserted together and released in either order.
-The control registers then hold their reset values with CTRL.PAUSE = 1, so
-no track is accepted until software clears PAUSE (section 8). A core reset
-alone loses the tracks in flight and keeps the control registers. Track
-acceptance resumes after it without software action if PAUSE was 0. A
-control reset alone sets PAUSE again and restores the configuration
-registers to their reset values. The material tables are not reset.
+================  ============  ==============================================  =========================================
+Reset             Minimum low   Outputs during the reset                        Release
+================  ============  ==============================================  =========================================
+``rst_n``         16 ``clk``    ``s_axis_tready`` and ``m_axis_tvalid`` low     The core leaves reset by the 3rd ``clk``
+                  cycles        from the 3rd ``clk`` edge after the fall        edge after the rise.
+``ctrl_rst_n``    16 ``clk``    AXI4-Lite ready and valid outputs low within    The divider restarts, and the control
+                  cycles        3 ``clk`` cycles, ``ctrl_clk_o`` stopped low    domain stays in reset for two more
+                                                                                ``ctrl_clk`` edges.
+================  ============  ==============================================  =========================================
+
+At power-up both resets are asserted together for at least 16 cycles with
+``clk`` running, and released in either order. The control registers then
+hold their reset values with CTRL.PAUSE = 1, so no track is accepted until
+software clears PAUSE (section 11). No port accepts a transfer while the
+logic behind it is in reset.
+
+A core reset alone loses the tracks in flight, clears the counters and keeps
+the control registers. A control reset alone returns the control registers
+to their reset values, sets PAUSE and lets the tracks in flight finish with
+the configuration that they started with. It abandons an AXI4-Lite
+transaction in progress without a response, so the AXI4-Lite master must be
+reset together with ``ctrl_rst_n``. The material tables are not reset. The
+Specification, section 5.2, gives every effect.
+
+Inside the block the path from each reset pin to its synchronizer is bounded
+to one ``clk`` period (888.8 ps) without clock latency, and has no hold
+check.
 
 =====================
 5  Port budgets
 =====================
 
-The budgets outside the block are given below. They count from the mean
-clock arrival at the block's registers, so a common insertion delay inside
-the block does not reduce them.
+5.1  Top
+========
 
-===========================  ======  ===========================  ==============  ==============
-Ports                        Mode    Clock                        Outside block   Inside block
-===========================  ======  ===========================  ==============  ==============
-``s_axis_*``, in and out     func    ``clk``, 888.8 ps            445 ps          443.8 ps
-``m_axis_*``                 func    ``clk``, 888.8 ps            355 ps          533.8 ps
-``s_axil_*``, in and out     func    ``ctrl_clk_o``, 1777.6 ps    800 ps          977.6 ps
-``scan_*``, ``test_mode``    func    ``clk``, 888.8 ps            40% of period   60% of period
-every port                   shift   ``clk``, 10 ns               4 ns            6 ns
-===========================  ======  ===========================  ==============  ==============
+The budgets of the stream and scan ports count from the edge of ``clk`` at
+the mean insertion of the block's registers. The constraints take a register
+clocked at that mean as the reference pin of every input and output delay,
+so a common insertion inside the block does not reduce the budget outside
+it. The AXI4-Lite budgets count from ``ctrl_clk_o`` at its pin. The budgets
+at the top's pins are given below.
 
-Every input is modelled as driven by a ``BUFx4_ASAP7_75t_R`` and every output
-as loading 5 fF. The paths from ``rst_n`` and ``ctrl_rst_n`` to their
-synchronizers are bounded to one ``clk`` period (888.8 ps).
+=========================================  ======  ===============================  ============  ============
+Ports                                      Mode    Clock, period                    Outside       Inside
+=========================================  ======  ===============================  ============  ============
+``s_axis_*`` in, ``s_axis_tready`` out     func    ``clk``, 888.8 ps                445 ps        443.8 ps
+``m_axis_*``                               func    ``clk``, 888.8 ps                355 ps        533.8 ps
+``s_axil_*``, in and out                   func    ``ctrl_clk_o``, 1777.6 ps        800 ps        977.6 ps
+``scan_*``, ``test_mode``                  func    ``clk``, 888.8 ps                355.5 ps      533.3 ps
+every port                                 shift   ``clk``, 10 ns                   4 ns          6 ns
+``rst_n``, ``ctrl_rst_n``                  both    asynchronous                                   888.8 ps
+=========================================  ======  ===============================  ============  ============
 
+Hold is checked with no delay outside the block (minimum input and output
+delays of 0). Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every
+output loads 5 fF. Timing takes 27 ps of setup and 8 ps of hold uncertainty
+and 5% OCV. In run P9 the port registers lie within 34.3 ps (``clk``, 374
+registers) and 9.1 ps (``ctrl_clk``, 97 registers) of their mean arrival
+at the slow corner, against the sign-off's limits of 44.4 ps and 88.9 ps.
+
+5.2  Tile
+=========
+
+The tile's budgets are referred to the tile's mean clock arrival in the
+same way. The top's feeders, capture registers and SRAMs keep the outside
+share, as given below.
+
+=========================================================  ===============  ============
+Ports                                                      Outside (top)    Inside
+=========================================================  ===============  ============
+``trk_*``, ``res_*``, ``cfg_*``, ``tload_*``, ``rst_n``    533.3 ps (60%)   355.5 ps
+``bank_*`` and ``mtab_*`` outputs                          533.3 ps (60%)   355.5 ps
+``bank_rdata``, ``mtab_rdata``                             400.0 ps (45%)   488.8 ps
+``scan_*``, ``test_mode``                                  355.5 ps (40%)   533.3 ps
+every port, ``shift``                                      4 ns (40%)       6 ns
+=========================================================  ===============  ============
+
+The read data budget covers the SRAMs' clock-to-output of 218 ps (240 ps
+with the derate of section 7) and the wire to the tile pin. It rests on the
+typical-only SRAM views and is an estimate.
+
+=============
+6  Power
+=============
+
+6.1  Supply pins and feed points
+================================
+
+The block has one supply (VDD, VSS) and no power domains. The top's supply
+pins are its vertical M9 straps, which run the height of the core
+(y = 5.1 to 312.4 um). The chip's bumps of each net stand on a square grid of
+40 um, and the grids of the two nets are offset by 20 um in x and in y. Each
+bump column lies over a 3.2 um strap of its own net, and between the
+columns each net has a further 1.6 um strap. The pattern starts half a bump
+pitch from the core's west edge, which puts a bump column of each net
+within 10 um of the east material tables. The straps of run P9 are listed
+below.
+
+=====  ========  ==========================  ==========  =====
+Net    Width     Centres, x (um)             Pitch       Count
+=====  ========  ==========================  ==========  =====
+VSS    3.2 um    23.4 to 583.4               40 um       15
+VSS    1.6 um    34.2 to 594.2               40 um       15
+VDD    3.2 um    43.4 to 603.4               40 um       15
+VDD    1.6 um    54.2 to 574.2               40 um       14
+=====  ========  ==========================  ==========  =====
+
+The top's grid is taken to be fed by 16 um bump pads, each centred on a
+3.2 um strap of its own net and feeding it over the whole 16 um. The pad
+size is an assumption of the top and must be confirmed by the chip's bump
+plan. Sign-off gives each pad as points one strap width apart along the
+strap, 540 for VDD and 600 for VSS on 15 columns of each net.
+``flow/top/feed_points.py`` writes them from the placed layout into the
+top's sign-off configuration. The bump columns are placed from the outline,
+so a change of the tile's width moves them and the drop must be checked
+again. The Specification, section 9, lists the grid by layer.
+
+The tile's supply pins are horizontal M6 straps, 0.288 um wide and 5.4 um
+apart for each net, across the width of the core, with VDD and VSS 2.7 um
+apart (22 VDD and 23 VSS straps in run T9). The top joins them from its M7
+straps. Under them the tile has M5 straps at a 10.8 um pitch and rails on
+M1 and M2.
+
+6.2  IR-drop shares
 ===================
-6  Scan
-===================
+
+The specification limits the static IR drop to 3% per rail and shares it
+between the levels, because their drops add. The shares and the measured
+figures are given below, at the sign-off's supply of 0.7 V.
+
+=======  ==========================================  =======  ======================  ======================  ======
+Level    From, to                                    Share    VDD                     VSS                     Run
+=======  ==========================================  =======  ======================  ======================  ======
+top      bump pads to the top's cells, SRAMs and     2%       1.62% (11.3 mV)         1.57% (11.0 mV)         P9
+         tile power pins
+tile     M6 pins to the tile's cells                 1%       0.90% (6.3 mV)          0.46% (3.2 mV)          T9
+=======  ==========================================  =======  ======================  ======================  ======
+
+The drop of the chip's grid above the bump pads belongs to the chip and is
+not part of these shares. The top's worst points are material tables
+(``u_mtab_4`` on VDD, ``u_mtab_6`` on VSS). Run P9 counted no current in the
+tiles, because its levels check found no run of the tile that had judged the
+tile's GDS (section 12). The same grid, built on the routed layout of run P7
+with each tile drawing 21.2 mW, read the same 1.62% and 1.57%. The top's
+figures rest on the SRAM power of section 6.3 and are estimates.
+
+6.3  Power figures
+==================
+
+The specification counts each SRAM at a fixed power, as given below, and
+the logic from the activity of the testbench's sustained workload.
+
+======================  ==========  ==========  ==========
+Macro                   Per macro   Instances   Total
+======================  ==========  ==========  ==========
+``fakeram_256x64``      2.5 mW      8           20.0 mW
+``fakeram7_64x28``      0.6 mW      8           4.8 mW
+======================  ==========  ==========  ==========
+
+The sign-off adds this fixed power to the internal power of each macro's
+Liberty view, about 3.2 mW a macro, so it counts each bank at about 5.7 mW
+and each table at about 3.8 mW. The power figures below and the top's IR
+drop rest on that count and on SRAM views that are typical only, and are
+therefore estimates. The sign-off's power over the workload at the typical
+corner is given below.
+
+=================================================  ============  ======
+Figure                                             Power         Run
+=================================================  ============  ======
+Tile                                               21.2 mW       T9
+Top with its SRAMs, the tiles counted at 0 mW      88.8 mW       P9
+The sixteen SRAMs                                  75.5 mW       P9
+The top's own cells                                13.3 mW       P9
+=================================================  ============  ======
+
+No run has measured the block with the tiles' power and the final top
+together. Run P7 counted each tile at 21.2 mW and read 258.2 mW.
+The activity comes from a simulation without cell delays, so glitch power
+is left out.
+
+====================
+7  SRAM macros
+====================
+
+Each tile has one stub bank and one material table in the spine, driven
+only by that tile through a wrapper. Both macros are the example memories of
+the ASAP7 platform, with every signal pin on one side edge on M4. They stand
+R0 or MY with their pin edge facing a gap under their own tile's memory
+pins, and are listed below.
+
+================  ==================  ================  ==========================
+Memory            Macro               Size              Instances
+================  ==================  ================  ==========================
+stub bank         ``fakeram_256x64``  16.72 x 42.00 um  ``u_bank_0.u_ram`` to
+                                                        ``u_bank_7.u_ram``
+material table    ``fakeram7_64x28``  14.63 x 6.00 um   ``u_mtab_0.u_ram`` to
+                                                        ``u_mtab_7.u_ram``
+================  ==================  ================  ==========================
+
+The views of the macros are given below.
+
+==================  ====================================================================
+View                Source and content
+==================  ====================================================================
+LEF                 platform, pins and obstructions
+Liberty             platform, typical corner only (0.7 V, 25 C)
+Simulation model    ``sim/fakeram_256x64.sv``, ``sim/fakeram7_64x28.sv``, written for the
+                    project. Read data follow in the cycle after ``ce``, a write returns
+                    the old word, and the output holds between accesses.
+Layout              none, so the macros stay empty cells in the top's GDS and the checks
+                    take them by their LEF
+Power               the Liberty view's internal power plus the specification's fixed
+                    figures (section 6.3)
+==================  ====================================================================
+
+Because only a typical view exists, the constraints derate the macros' own
+delays by 10% instead of 5% at every corner. Every figure that rests on
+timing or power at the SRAM pins is an estimate: the tile's read data
+budget, the hold repair on the SRAM inputs at the fast corner, the top's
+slack on paths through the macros, the block's power and the top's IR drop.
+A chip built from these views needs memories of the same pins and size with
+their own views at every corner, and the block's timing and IR drop must
+then be checked again.
+
+==============
+8  Scan
+==============
 
 The block has full scan with 36 chains, shifted at 100 MHz with
-``scan_en`` = 1 and ``test_mode`` = 1. Each tile has 4 chains and the top 4
-of its own. The chains are stitched by location after placement. Their
-owners and lengths are listed below.
+``scan_en`` = 1 and ``test_mode`` = 1. Chains 4k to 4k + 3 belong to tile k
+and chains 32 to 35 to the top. The flops are swapped to SDFH scan flops
+after the floorplan and stitched by location after global placement. The
+chain lengths are given below.
 
-===========  ==============  ===================================================
-Chains       Owner           Length
-===========  ==============  ===================================================
-4k to 4k+3   tile k          2,929 to 2,930 flops (run T3)
-32 to 35     top             766 to 767 flops (run P2)
-===========  ==============  ===================================================
+=========================  ========================================  ======
+Chains                     Flops                                     Run
+=========================  ========================================  ======
+4k to 4k + 3, tile k       2,930, 2,930, 2,930 and 2,929             T9
+32                         572, the control registers alone          P9
+33 to 35                   831, 831 and 832                          P9
+=========================  ========================================  ======
 
-Capture is done with ``test_mode`` = 1 and ``scan_en`` = 0, with ``clk`` at
-10 ns. The clock gates are transparent while ``scan_en`` is high.
+Chain 32 holds every register on ``ctrl_clk``, so that no chain links a
+control register to a core register. Capture runs with ``test_mode`` = 1,
+``scan_en`` = 0 and ``clk`` at 10 ns. The clock gates are transparent while
+``scan_en`` is high. In functional operation ``scan_en`` and ``test_mode``
+must be held at 0.
 
-==================
-7  Hand-off views
-==================
+==============================
+9  Views and rebuild
+==============================
 
-The views handed to chip integration are listed below. The Makefile builds
-each of them from a clean checkout, for both levels.
+The views handed to chip integration are listed below. ``make handoff``
+copies them into ``build/handoff/``, one folder for each level, and lists
+every file with its size and SHA-256 sum in ``build/handoff/manifest.tsv``.
 
-=======================  ==============================================================
-View                     Content
-=======================  ==============================================================
-GDS                      layout of the tile and of the top with the tiles merged
-LEF                      abstract of the tile and of the top
-Liberty                  timing model of each level, one per corner (slow and fast)
-netlist                  final Verilog netlist of each level
-SPEF                     extracted parasitics of each level, per corner
-SDC                      constraints of each level, one file per mode (``func``,
-                         ``shift``)
-placement script         the slice placement script of the tile's datapath
-pin order                the pin scripts of the tile and the top (``flow/tile/pins.tcl``
-                         holds the tile's)
-=======================  ==============================================================
+==========  ==================================  ============================================
+View        Tile                                Top
+==========  ==================================  ============================================
+GDS         routed tile                         routed top with the tiles merged and the
+                                                SRAMs as empty cells
+LEF         abstract of the routed tile         abstract of the routed top
+Liberty     one per corner (SS, TT, FF), from   one per corner (SS, TT, FF), from the
+            the routed tile                     routed top
+Netlist     final routed netlist                final routed netlist, tiles as instances
+SPEF        one per corner (SS, TT, FF)         one per corner (SS, TT, FF)
+SDC         ``func`` and ``shift``              ``func`` and ``shift``
+Pin order   ``refit_tile.pins``                 ``esker_trf.pins``
+Placement   slice placement script and its
+            layout stage (section 10)
+==========  ==================================  ============================================
 
-Timing figures at the SRAM pins rest on typical-only views of the macros and
-are estimates. The constraints derate those instances by 10% instead of
-5%.
+The views are built from a clean checkout by the targets below. A stage
+reruns only when the content of its inputs changes.
 
-=============
-8  Power
-=============
+=====================  ==============================================================
+Target                 Builds
+=====================  ==============================================================
+``make tile-final``    routed tile, its GDS, its LEF and Liberty views, and the mean
+                       insertion of its registers
+``make top-gds``       routed top (final DEF and netlist) and the GDS with the tiles
+                       merged, after the tile
+``make top-views``     the top's LEF and Liberty views, from the routed top
+``make signoff``       both levels to GDS, the whole sign-off run of each level, which
+                       extracts the SPEF of each corner, and the project's checks
+``make handoff``       the views above, copied into ``build/handoff/``
+=====================  ==============================================================
 
-The block is fed on M9, where a 40 um grid of feed points stands for the
-chip's bumps during sign-off. The static IR-drop limit of 3% per
-rail is split between the levels, because their drops add. The top takes
-2%, from its feed points to the tile power pins, and each tile 1%, from its
-pins on M6 to its cells. The drop of the chip's grid above M9 is not part
-of these figures.
+Each Liberty view is written in a session of its own with only that
+corner's libraries loaded, because with several corners loaded the fast
+view takes the slow clock-to-output. The views are written from the
+functional constraints without the driving cell on the inputs. The top's
+Liberty views give ``ctrl_clk_o`` as a clock output with no arc from
+``clk``, so the chip's constraints must define it as a clock generated at
+that pin, as the block's own SDC does.
 
-The macros are counted at 2.5 mW for each ``fakeram_256x64`` and 0.6 mW for
-each ``fakeram7_64x28``, 24.8 mW for the sixteen. The power of the logic is
-taken from the activity of the testbench's sustained workload.
+The tile's views are taken from the routed tile by default. CI builds them
+from the placed tile instead, and ``make handoff`` refuses such views. The
+SPEF files come only from the whole sign-off run of each level, so
+``make handoff`` stops when one is missing or older than its level's final
+DEF. The top's floorplan reads the tile's LEF and its clock balance reads the
+tile's mean insertion, so every change of the tile rebuilds the top.
 
-=====================
-9  Software
-=====================
+The SDC files are handed over as they stand in ``constraints/``. They call a
+helper of the sign-off installation to find the reference register of the
+port budgets (section 5.1), so they can be read only where that
+installation is present.
 
-The configuration and the material tables may change only while the block
+==================================
+10  Slice placement
+==================================
+
+The registers of the covariance engine and the state pipeline are placed
+in bit-sliced columns by ``flow/slice_place.py`` before global placement.
+The tile's slice placement stage runs it on the database after the scan
+swap, and gives it the core box, the rows, the fixed cells (taps) and every
+register with its cell and width. The script matches the registers by name
+to a plan of 34 columns, listed below from west to east.
+
+============================================  ==============================================  =======
+Column names                                  Registers                                       Count
+============================================  ==============================================  =======
+``seed0`` to ``seed4``                        seed track word in the state ring               5
+``chi20``, ``chi21``                          chi-square sums in the ring                     2
+``dx0`` to ``dx4``                            corrections in the ring                         5
+``file_hp0`` to ``file_ms``                   slot register file (HP, reciprocals, MS)        8
+``cov0`` to ``cov8``                          covariance terms in the ring                    9
+``lane0`` to ``lane4``                        covariance lane registers, two flops wide       5
+============================================  ==============================================  =======
+
+Each column holds one block of 18 rows for each stage or slot, up to 14,
+with the bits in order from the bottom. The 252 rows (68.04 um) end four
+rows below the top of the core. The ring columns are folded, so that stage
+13 sits next to stage 0 and each stage two blocks from the next. A wide gap
+in the middle of the array is left for the residual, gain and reciprocal
+logic, and each lane stands between the two covariance terms that it
+updates. A column that would cover a tap moves to the nearest clear place.
+The script stops when a column matches no register, a register matches two
+columns, or the columns do not fit the core.
+
+It writes a ``place_inst`` command with status LOCKED for every matched
+register, the slot table ``slice_slots.tsv`` (register, x, y, orientation)
+and a column report. In run T9 it placed 7,849 of the tile's 11,719
+registers. The registers stay locked through global placement, and are
+released for legalization and repair. They are locked again for the
+repairs after the clock tree and for routing, and released after routing.
+
+The slice check (``flow/checks/slice_check.py``, ``make check-slice``) reads
+the slot table and the routed DEF, and measures the distance from the lower
+left corner of every register to its slot. A register that is missing from
+the layout counts as outside. At least 98% must lie within 1 um. The result
+on the routed tile is given below.
+
+===================================  ========  ===============
+Figure                               Limit     Run T9
+===================================  ========  ===============
+Slots                                          7,849
+Registers not found in the layout              0
+Registers beyond 1 um                          2
+Largest distance                               1.350 um
+Registers within 1 um of their slot  98%       100.0%
+===================================  ========  ===============
+
+=================
+11  Software
+=================
+
+The configuration and the material tables can change only while the block
 is paused and empty. Writes at any other time complete with SLVERR and
-change nothing, so software must check every write response. The sequence
-after power-up or a control reset is as follows:
+change nothing, so software must check every write response. After power-up
+or a control reset, software loads the block as follows:
 
-#. Wait until the AXI4-Lite port accepts transfers after the reset.
-#. With CTRL.PAUSE = 1 (its reset value), load the material tables. For each
-   of the 64 entries, write TABLE_ADDR with BROADCAST = 1 and the entry, then
-   write the 28-bit value to TABLE_DATA.
-#. Write BEAMSPOT_X, BEAMSPOT_Y, BL_VAR, INIT_COV[0..8] and BIN_THR[0..6].
+#. Wait until the AXI4-Lite port accepts transfers.
+#. With CTRL.PAUSE = 1 (its reset value), load the 64 material table
+   entries. For each entry, write TABLE_ADDR with BROADCAST = 1 and the
+   entry, then write the 28-bit value to TABLE_DATA.
+#. Write BEAMSPOT_X, BEAMSPOT_Y, BL_VAR, INIT_COV[0] to INIT_COV[8] and
+   BIN_THR[0] to BIN_THR[6].
 #. Read STATUS until EMPTY = 1 and TABLE_BUSY = 0.
 #. Write CTRL.PAUSE = 0.
 
@@ -190,4 +570,81 @@ registers are back at their reset values and must be written again. To
 change the configuration in operation, software sets PAUSE, reads STATUS
 until EMPTY = 1, writes the new values and clears PAUSE. The tracks in
 flight when PAUSE is set are refit with the old values. Note that EMPTY
-stays low while the link has sent only the first beat of a packet.
+stays low while the link has sent only the first beat of a packet. The
+registers are specified in the Interface specification, section 6.
+
+====================
+12  Open items
+====================
+
+The block is not signed off. The verdicts of the whole sign-off runs are
+given below.
+
+=======  =====  ================  ==================================================
+Level    Run    Verdict           Checks left open
+=======  =====  ================  ==================================================
+tile     T9     SIGNOFF OPEN      ``rtl``, 26 passed
+top      P9     SIGNOFF OPEN      ``levels``, 28 passed
+=======  =====  ================  ==================================================
+
+The open items are listed below with their best figures and the run that
+gave each.
+
+=======  ========================  ==================================================  ======
+Level    Item                      Figure                                              Run
+=======  ========================  ==================================================  ======
+tile     match with the RTL        805 of 3,520 paired registers differ and 8,199      T9
+                                   are unpaired. The check names a register by its
+                                   output net one level up, where synthesis keeps
+                                   the register's own name. All 256 outputs are
+                                   proved equal to the RTL, and the equivalence
+                                   check passes.
+top      levels                    open while the tile's run is open                   P9
+block    flat timing               setup -10.2 ps at ``func`` SS, ``s_axis_tvalid``    P9
+                                   into ``u_stream_parser.tready_q``
+block    cell count                58,859 cells in a routed tile against 30,000        T9, P9
+                                   planned, and about 495,000 in the flat block
+                                   against about 256,000
+=======  ========================  ==================================================  ======
+
+The budget of the input stream counts from the mean arrival of all
+registers, which the tiles' 93,752 registers set. In run P7, balanced to the
+middle of the tile view's clock paths, the same path class missed by 6.6 ps
+(``s_axis_tlast``).
+
+In run P9 the top met setup at +12.7 ps (``func``, SS) and hold at +7.7 ps
+(FF) in the sign-off. Every other check passed, among them the match with
+the RTL, gate-level simulation of the routed netlist, IR drop, DRC (0
+violations) and LVS (no open in 26,948 nets, all 571 port labels on their
+pins). The tile of run T9 met setup at +19.6 ps and hold at
++5.4 ps, and passed every check but the match with the RTL.
+
+The project's own checks on the routed design are given below. Their
+insertion and skew figures are in section 3.1 and the slice figures in
+section 10.
+
+=================================  ==========================================  ========  ======
+Check                              Figure                                      Limit     Run
+=================================  ==========================================  ========  ======
+SLVT share, tile and top           22.5% and 12.9%                             32%       T9, P9
+Channels between tiles             11.988 um                                   12 um     P9
+Flat setup, ``func`` SS            -10.2 ps                                    0         P9
+Flat hold, ``func`` FF             +5.4 ps                                     0         P9
+Capture, setup SS and hold FF      +770.4 ps and +5.4 ps                       0         P9
+Clock slew, SS and FF              209.9 ps and 200.2 ps at ``clk_memory_12``  none      P9
+Scan shift, tile and top chains    0 unchained flops, 0 mismatches                       P9
+Four-state reset, RTL and netlist  0 unknown samples                                     P9
+=================================  ==========================================  ========  ======
+
+The constraints set no slew limit on clock paths, so the clock slew script
+reports its figure without a verdict. The worst pin is the input of a
+buffer in the SRAM clock tree. The sign-off's own check of the slew at the
+register clock pins reads 37.2 ps at TT against its limit of 60 ps (run
+P9).
+
+Some checks are weaker than their names suggest. The kit has no LVS deck,
+so LVS traces the metal and vias of the GDS to the cells' pins without
+extracting devices, and takes the SRAMs by their LEF pins and the tiles by
+their pins. DRC runs the flow's deck on 397 of the top's 1,984 windows and
+37 of the tile's 182, and the markers of the rules that stock blocks break
+too are not judged. The kit has no antenna rules.
