@@ -317,18 +317,16 @@ figures are given below, at the sign-off's supply of 0.7 V.
 =======  ==========================================  =======  ======================  ======================  ======
 Level    From, to                                    Share    VDD                     VSS                     Run
 =======  ==========================================  =======  ======================  ======================  ======
-top      bump pads to the top's cells, SRAMs and     2%       1.62% (11.3 mV)         1.57% (11.0 mV)         P9
+top      bump pads to the top's cells, SRAMs and     2%       1.62% (11.4 mV)         1.57% (11.0 mV)         P9
          tile power pins
 tile     M6 pins to the tile's cells                 1%       0.90% (6.3 mV)          0.46% (3.2 mV)          T9
 =======  ==========================================  =======  ======================  ======================  ======
 
 The drop of the chip's grid above the bump pads belongs to the chip and is
 not part of these shares. The top's worst points are material tables
-(``u_mtab_4`` on VDD, ``u_mtab_6`` on VSS). Run P9 counted no current in the
-tiles, because its levels check found no run of the tile that had judged the
-tile's GDS (section 12). The same grid, built on the routed layout of run P7
-with each tile drawing 21.2 mW, read the same 1.62% and 1.57%. The top's
-figures rest on the SRAM power of section 6.3 and are estimates.
+(``u_mtab_4`` on VDD, ``u_mtab_6`` on VSS), with each tile drawing the
+21.2 mW of its own run. The top's figures rest on the SRAM power of section
+6.3 and are estimates.
 
 6.3  Power figures
 ==================
@@ -354,13 +352,11 @@ corner is given below.
 Figure                                             Power         Run
 =================================================  ============  ======
 Tile                                               21.2 mW       T9
-Top with its SRAMs, the tiles counted at 0 mW      88.8 mW       P9
+Block, the eight tiles at 21.2 mW each             258.3 mW      P9
 The sixteen SRAMs                                  75.5 mW       P9
 The top's own cells                                13.3 mW       P9
 =================================================  ============  ======
 
-No run has measured the block with the tiles' power and the final top
-together. Run P7 counted each tile at 21.2 mW and read 258.2 mW.
 The activity comes from a simulation without cell delays, so glitch power
 is left out.
 

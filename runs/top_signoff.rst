@@ -90,3 +90,20 @@ level above the register tree's leaves. The constraints set no clock-path
 slew limit, so the script gives no verdict, and the sign-off's clock slew at
 the registers reads 37.2 ps. The SRAM clock branches are worth a look in the
 closure of the timing class.
+
+3  Run P9, repeated
+===================
+
+The top's whole run was repeated on the same layout once the tile's run had
+ended (63 min). It reads::
+
+    SIGNOFF OPEN esker_trf (not signed off): 28 passed; open: levels
+    fail refit_tile: build/signoff/refit_tile/report.json says OPEN
+
+Every check of the top passes, and the levels check is open only because
+the tile's run is open on its RTL match. With each tile at the 21.19 mW of
+its own run, the block draws 258.3 mW over the workload at TT, and the
+static drop reads VDD 1.62% (11.4 mV at ``u_mtab_4``) and VSS 1.57%
+(11.0 mV at ``u_mtab_6``) against the top's 2%. Setup (+12.7 ps), hold
+(+7.7 ps), DRC (0 violations over 397 windows) and LVS are as in the first
+run. Both runs wrote their main figures to ``runs/signoff.csv``.

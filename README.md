@@ -13,57 +13,73 @@ top `esker_trf` with sixteen SRAM macros.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports,
 formats, arithmetic and registers are in [doc/interface.rst](doc/interface.rst),
-and the integration notes in [doc/integration.rst](doc/integration.rst).
+and the integration notes in [doc/integration.rst](doc/integration.rst). The RTL
+is frozen at commit 44186b9.
 
 ## Status
 
-The block is **not signed off**. RTL, model, testbench and the flow through
-global placement are in place at both levels. Each figure below names its run;
-[runs/index.rst](runs/index.rst) records the runs and the commit of the flow
-that made them. "bench" rows come from the sign-off command's testbench,
-coverage and mutant checks at commit 6b6dc25.
+The block is **not signed off**. The whole sign-off run of the tile reads
+SIGNOFF OPEN, open on its RTL match alone, and that of the top reads
+SIGNOFF OPEN, open only on its levels check, which follows the tile. The figures below come from the tile's run T9 and the top's run
+P9, built by the flow of commit 251bbce and judged by `signoff run`
+whole at each level and by `make checks`; [runs/index.rst](runs/index.rst)
+records every run. "bench" rows come from the sign-off command's testbench,
+coverage and mutant checks of the same runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, tile | 1.125 GHz, setup and hold at SS and FF | +20.8 ps setup, +5.2 ps hold (partial sign-off) | T8 |
-| Core clock, top | 1.125 GHz | setup +8.3 ps at SS, hold -0.8 ps in shift at FF (open) | P4 |
+| Core clock, tile | 1.125 GHz, setup at SS, hold at FF | setup +19.6 ps, hold +5.4 ps (sign-off) | T9 |
+| Core clock, top | 1.125 GHz, setup at SS, hold at FF | setup +12.7 ps, hold +7.7 ps (sign-off, tiles by their views) | P9 |
+| Flat timing across the hierarchy | setup and hold met in `func` and `shift`, SS and FF | hold +5.4 ps; setup -10.2 ps at func SS on `s_axis_tvalid` (open) | P9 |
+| Capture timing (scan) | setup and hold met at SS and FF | setup +770.4 ps, hold +5.4 ps | P9 |
 | Sustained rate | one track per 2 cycles | 2.0 cycles per track (bench workload) | bench |
 | Latency, last beat to output | at most 209 cycles | 207 cycles, every track | bench |
 | Covariance loop | at most 14 cycles | 14 cycles (14-stage barrel) | bench |
-| Insertion delay | at most 595 ps (714 ps divided) | 531 ps core, 484 ps divided, flat (own script on a filtered arrival list) | P4 |
-| Skew | 100 ps across levels, 80 ps in a tile | 68.5 ps across levels, 32.4 ps in a tile (same run) | P4 |
-| Tile utilization | at most 58% | 55.6% | T8 |
-| Channels between tiles | at most 12 um | 11.988 um | P2 |
-| SLVT share | at most 32% per level | tile 16.7%, top 12.4% (placed) | T3, P2 |
-| Static IR drop | 3% per rail (1% tile, 2% top) | top VDD 4.64%, VSS 3.28% (open); tile not measured | P4 |
-| Slice placement | 98% within 1 um after detailed placement | 100.0% on the routed tile | T8 |
-| Cells | about 30,000 a tile, 16,000 top | 58,928 a tile (ceiling 60,000), 25,824 top | T8, P4 |
-| Coverage | 90% of lines and branches | passes (sign-off coverage check) | bench |
-| Mutants | 26 of 30 and 14 of 20 caught | passes; two survivors that no test within the specification reaches (doc/verification.rst) | bench |
+| Insertion delay | at most 595 ps (714 ps divided) | 535.3 ps core, 493.6 ps divided (flat, SS, `func`; 484.8 ps divided in `shift`) | P9 |
+| Skew | 100 ps across levels, 80 ps in a tile | 97.9 ps and 33.7 ps (flat, SS, `func` and `shift`) | P9 |
+| Tile utilization | 58% | 57.8% | T9 |
+| Outline | goals 16,850 um2 tile, 194,500 um2 top | 16,841 um2 (136.188 x 123.660 um), 193,956 um2 (610.848 x 317.520 um) | T9, P9 |
+| Channels between tiles | at most 12 um | 11.988 um | P9 |
+| SLVT share | at most 32% per level | tile 22.5%, top 12.9% | T9, P9 |
+| Static IR drop | 3% per rail, shared 1% tile and 2% top | tile VDD 0.90%, VSS 0.46%; top VDD 1.62%, VSS 1.57% (estimates, see below) | T9, P9 |
+| Power, workload at TT | none | tile 21.2 mW; block 258.3 mW with the tiles (estimate) | T9, P9 |
+| Slice placement | 98% within 1 um after detailed placement | 100.0% (largest distance 1.35 um) on the routed tile | T9 |
+| DRC, LVS | no class of error beyond a stock block's | 0 DRC violations, LVS passes at both levels | T9, P9 |
+| Scan shift | every chain | 4 tile chains and 36 top chains shift with 0 mismatches on the routed netlists | T9, P9 |
+| Four-state reset | no control output unknown after reset | 0 unknown samples on the RTL and on the routed netlists | P9 |
+| Cells | about 30,000 a tile and 16,000 top | tile 52,653 synthesized (52,568 logic cells against the sign-off's bound of 1.5 x the locked 60,000) and 58,859 routed (ceiling 60,000); top 9,571 synthesized and 23,775 routed (ceiling 32,000); flat about 495,000 against about 256,000 (open) | T9, P9 |
+| Coverage | 90% of lines and branches | 100% of lines and branches | bench |
+| Mutants | 26 of 30 and 14 of 20 caught | top 100% and 90% (control); tile 90% and 90%, with every survivor argued equivalent in doc/verification.rst | bench |
 
-Open items stand in [signoff/pending](signoff/pending) with their figures.
+Open items stand in [signoff/pending](signoff/pending) with their figures:
 
-Open:
-
-- Neither level has had a whole sign-off run. The tile passes a partial run of
-  the timing and layout groups; the routed top misses hold in shift by
-  0.8 ps and its 2% IR-drop share (4.64% on VDD), and its DRC run was not
-  finished. LVS of the merged top GDS passes.
-- Gate-level simulation, and power, IR drop, DRC and LVS of the tile, have
-  not been run on the routed views.
-- Flat timing, insertion and skew across the hierarchy, the scan shift of the
-  routed netlists, the capture-mode timing and the four-state reset run on the
-  routed netlists are written (`flow/checks/`) but not yet run on the routed
-  design.
-- The tile holds 11,719 registers against the 7,200 planned, so it is 58,928
-  cells (138.7 x 126.4 um) and the top 620.9 x 322.9 um, not 500 x 270 um.
-- RTL is not frozen.
+- The tile's whole run is open on its RTL match alone: the check pairs a
+  register by an output net one level up, where synthesis keeps the
+  register's own name, and leaves 8,199 registers unpaired. All outputs are
+  proved equal to the RTL and the equivalence check passes. The top's
+  levels check stays open with it, so neither level is signed off.
+- Flat timing misses setup by 10.2 ps at func SS on `s_axis_tvalid` into the
+  parser, because the input budget counts from the mean arrival of all
+  registers, which the tiles set, while the top's input registers are
+  clocked about 80 ps earlier. The top's own sign-off meets it (+12.7 ps).
+- The flat block is about 495,000 cells against the specification's about
+  256,000, because the tile holds 11,719 registers against 7,200 planned.
+- The static drop figures rest on the typical-only SRAM views, and the
+  sign-off adds the locked fixed power of each SRAM to the views' own
+  internal power, so each SRAM counts at 3.8 to 5.7 mW against the
+  specification's 0.6 and 2.5 mW. The bump pads of 16 um on a 40 um grid
+  are the top's assumption for the chip's bump plan.
+- The clock tree's worst slew is 209.9 ps at SS, at an SRAM clock buffer's
+  input. The constraints set no clock-path slew limit, so it is not judged.
+- `make signoff` ran on this checkout with the stages whose inputs were
+  unchanged taken from the build cache; a run from an empty `build/` has
+  not been made. Release 1.0 is not made, because closure has not ended.
 
 Closed: the specification and review table, the bit-exact model and its
-cases, the RTL of both levels, the testbench (all twelve runs pass, with
-coverage and mutants), both flows through global placement in CI with their
-floorplan checks, early sign-off and the equivalence proof of the placed
-tile, and a routed, filled tile with its GDS and views.
+cases, the RTL of both levels (frozen), the testbench (twelve runs, coverage
+and mutants with every survivor argued), both flows from RTL to a routed,
+filled and merged GDS with their views, the top's ECO stage, the own checks
+on the routed design, `make signoff` and `make handoff`, and CI.
 
 ## Tools
 
@@ -78,15 +94,22 @@ Python 3 with pytest. The ASAP7 platform is read from `$FLOW_HOME`.
 
 `make ci` runs the model's tests, the sign-off command on both levels for the
 lock, the design description and the testbench (`signoff run --only
-lock,design,bench`), the tile flow through global placement with its
-floorplan and scan check and its early sign-off, the equivalence proof of the
-placed tile netlist against the RTL, the tile abstract, and the top flow
-through global placement with its check and early sign-off. `.ci/run`
-installs what it needs and calls it.
+lock,design,bench`, with coverage and mutants at the top), the tile flow
+through global placement with its floorplan and scan check and its early
+sign-off, the equivalence proof of the placed tile netlist against the RTL,
+the tile abstract, and the top flow through global placement with its check
+and early sign-off. `.ci/run` installs what it needs and calls it.
 
-Other targets: `make tile-place`, `make tile-final`, `make tile-gds`, `make top-place`, `make top-route`, `make top-gds`,
-`make top-images` for the layout pictures, `make handoff`, which gathers the hand-off views of both levels with a
-manifest in `build/handoff/`, and the project's own checks in `flow/checks/checks.mk`. `build/` holds every output.
+`make signoff` rebuilds both levels to GDS and their views, runs `signoff run`
+whole on the tile and then on the top, and then `make checks`, the project's
+own checks on the routed views (flat timing, clock insertion, skew and slew,
+capture timing, utilization, channels, SLVT share, the slice check, scan
+shift through every chain and the four-state reset run). It fails unless both
+levels read SIGNOFF PASS and every check passes. A stage or run is repeated
+only when the content of its inputs changed. `make handoff` gathers GDS, LEF,
+Liberty per corner, netlists, SPEF per corner and the SDC of each mode of both
+levels, with a manifest, in `build/handoff/`. Other targets: `make tile-final`,
+`make top-gds`, `make top-views`, `make top-images`. `build/` holds every output.
 
 ## Layout of the repository
 
@@ -98,9 +121,10 @@ manifest in `build/handoff/`, and the project's own checks in `flow/checks/check
 | `model/` | the bit-exact reference model, the slot schedule model and the case writer |
 | `tests/cases/` | cases written by `model/write_cases.py` |
 | `constraints/` | SDC by level and mode |
+| `pins/` | the pin order of each level, read by the flow's pin stages |
 | `flow/` | stage scripts of the tile, the top and the checks |
 | `tools/` | tool-specific scripts and the make include |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | design descriptions read by the sign-off command |
 | `doc/` | specification, interface, integration, verification and review |
-| `runs/` | the run table and the records of runs that decided something |
+| `runs/` | the run table, the records of runs that decided something, and `signoff.csv` |
