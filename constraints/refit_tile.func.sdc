@@ -27,6 +27,10 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
+# Clock edges stay in the lower part of the characterized range of the
+# register and SRAM clock pins.
+set_max_transition -clock_path 100 [all_clocks]
+
 # -----------------------------------------------------------------------------
 # Boundary
 # -----------------------------------------------------------------------------
