@@ -23,15 +23,17 @@ tracks in a 14-stage covariance loop. The block is implemented on ASAP7 at
 1.125 GHz at the slow corner (SS, 0.63 V, 100 C) as two hardened levels.
 
 The levels and their fixed names are listed below. Sign-off configurations,
-design files, modes and clocks use exactly these names.
+design files, modes and clocks use exactly these names. The estimate is the
+cell count that the block was first budgeted at, and the planned count comes
+from the first synthesis at full size (runs T2 and P1, section 10.4).
 
-==========  ===============  =============================  ==========  ===========
-Level       Module           Instances                      Planned     Ceiling
-                                                            own cells   own cells
-==========  ===============  =============================  ==========  ===========
-tile        ``refit_tile``   ``u_tile_0`` to ``u_tile_7``   30,000      60,000
-top         ``esker_trf``    1                              16,000      32,000
-==========  ===============  =============================  ==========  ===========
+==========  ===============  =============================  ==========  ==========  ===========
+Level       Module           Instances                      Estimate    Planned     Ceiling
+                                                            own cells   own cells   own cells
+==========  ===============  =============================  ==========  ==========  ===========
+tile        ``refit_tile``   ``u_tile_0`` to ``u_tile_7``   30,000      52,700      60,000
+top         ``esker_trf``    1                              16,000      9,600       32,000
+==========  ===============  =============================  ==========  ==========  ===========
 
 The main figures of the block are given in the following table.
 
@@ -759,18 +761,31 @@ outline goal of 194,500 um2.
 10.4  Cell counts and sizing
 ============================
 
-Cell counts and the built sizing come from the runs. The planned top count
-includes about 1,800 hold buffers on the SRAM inputs at the fast corner,
-which rests on the typical-only SRAM views and is an estimate. The figures
-are recorded in the following table.
+The block is built at the planned sizing of 5, the lowest sizing that keeps
+one track every two cycles (section 2.4). At that sizing the tile holds
+11,719 registers (run T2), where the estimate of section 10.2 counts 7,200
+stage registers. The difference comes from the 14-stage ring, which carries
+397 bits a stage with the seed word (5,558 registers), the slot register
+file of HP, 1/S and the scattering terms (1,904), about 2,040 registers in
+the gain and reciprocal pipeline, where every product is split from its
+rounding and saturation, and about 1,040 in the sequencer. With scan flops,
+clock tree, repair and hold buffers the routed tile has 58,859 cells, and
+the flat block about 495,000 against the estimate of about 256,000. The
+planned counts are therefore taken from the first synthesis, and the
+difference from the estimate stays listed as an open item. The top's count
+after routing includes its hold buffers on the SRAM inputs at the fast
+corner, which rest on the typical-only SRAM views and are an estimate. The
+figures are recorded in the following table.
 
-=========================================  ==========  ==============================
-Quantity                                   Planned     Measured
-=========================================  ==========  ==============================
-Tile own cells                             30,000      52,653 synthesized (run T2),
-                                                       58,859 routed (run T9)
-Top own cells                              16,000      9,572 synthesized (run P1),
-                                                       16,240 placed (run P2)
-``COV_TERMS_PER_PASS`` as built            5           5, the sizing of 5 to 9 that
-                                                       comes nearest 30,000 cells
-=========================================  ==========  ==============================
+=========================================  ==========  ==========  ==============================
+Quantity                                   Estimate    Planned     Measured
+=========================================  ==========  ==========  ==============================
+Tile registers                             7,200       11,719      11,719 (run T2)
+Tile own cells                             30,000      52,700      52,653 synthesized (run T2),
+                                                                   58,859 routed (run T9)
+Top own cells                              16,000      9,600       9,572 synthesized (run P1),
+                                                                   23,775 routed (run P9)
+Flat block cells                           256,000     431,000     about 495,000 routed
+                                                                   (runs T9 and P9)
+``COV_TERMS_PER_PASS`` as built            5           5           5
+=========================================  ==========  ==========  ==============================
