@@ -400,6 +400,26 @@ cell gives ``ctrl_clk = test_mode ? clk : divider``, so rising edges of
 shift and capture. ``ctrl_clk`` is a generated clock of ``clk``, and the
 control and core domains form one synchronous domain for crossing checks.
 
+Every pin of both clock trees, from the clock port to the register, clock
+gate and SRAM clock pins, is limited to a transition of 100 ps at every
+corner and in both modes, at the tile and at the top. The limit follows from
+the characterized ranges of the clock pins, which are listed below. The
+register and clock gate tables end at 320 ps, and the SRAM clock pin is
+characterized only up to 227 ps. A limit of 100 ps keeps every clock edge in
+the lower half of the SRAM's range and between the register tables' 80 ps
+and 160 ps points, with margin for the difference between the extraction of
+the flow and that of sign-off. It is 11% of the core clock period. The limit
+is set in each mode's constraints with ``set_max_transition -clock_path``.
+
+================================  ===================  ==========================
+Clock pin                         Characterized        Used up to
+================================  ===================  ==========================
+Register and ICG ``CLK``          5 to 320 ps          100 ps
+Buffers and inverters of a tree   5 to 320 ps          100 ps
+``fakeram_256x64`` ``clk``        9 to 227 ps          100 ps
+``fakeram7_64x28`` ``clk``        9 to 227 ps          100 ps
+================================  ===================  ==========================
+
 5.2  Resets
 ===========
 
