@@ -38,6 +38,20 @@ LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -threads $(TOOL_THREADS) -no_splash 
 endef
 
 # -----------------------------------------------------------------------------
+# Hand-off constraints
+# -----------------------------------------------------------------------------
+# $(call run_handoff_session,SCRIPT,LOG): one timing session, set up by the
+# HANDOFF_* variables in the environment. A Tcl error ends the tool with 1.
+define run_handoff_session
+$(LAYOUT_TOOL) -threads $(TOOL_THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
+# Warnings that may be raised while the constraints are read. STA-3793 says
+# that the case analysis of scan_en at the top stops at the tile's timing
+# model, which keeps the arcs of both modes timed.
+HANDOFF_ACCEPTED := STA-3793
+
+# -----------------------------------------------------------------------------
 # Equivalence
 # -----------------------------------------------------------------------------
 # The checker refuses paths through a link and inputs in its own folder, so it
