@@ -265,6 +265,124 @@ The read data budget covers the SRAMs' clock-to-output of 218 ps (240 ps
 with the derate of section 7) and the wire to the tile pin. It rests on the
 typical-only SRAM views and is an estimate.
 
+5.3  Written constraints
+========================
+
+The files in ``constraints/`` place every budget on ``clk`` with the
+procedure ``at_mean_arrival`` of the sign-off installation, which takes the
+register nearest the mean clock arrival as the reference pin of the input
+and output delays. Chip integration has no such procedure, so
+``make handoff`` has the timer write one constraint file for each level,
+mode and corner (``LEVEL.MODE.CORNER.sdc``, such as
+``esker_trf.func.slow.sdc``). Each file is written from the routed design
+with the SPEF of its corner, the project's constraints and propagated
+clocks, and every budget on ``clk`` is resolved to a plain delay from the
+ideal clock edge. The other constraints are written as the timer holds
+them. The project's own files are handed over too, for the reasons that
+their comments give, but they can be read only where the sign-off is
+installed.
+
+The header of each written file gives the clock arrivals that its delays
+were resolved with. They count from the ideal edge at the input of the
+``BUFx4_ASAP7_75t_R`` that the constraints place on ``clk`` as on every
+input, and early and late differ by the 5% derate of the clock path. The
+mean is taken over the level's own registers, so the tiles' registers,
+which lie inside their timing views, do not count at the top. The reference
+register's midway arrival matches that mean within 0.1 ps at every corner.
+The arrivals of the ``func`` files (runs T9 and P9) are given below.
+
+======================================  ===============  ===============  ===============
+Rising edge of the clock, ps            SS early, late   TT early, late   FF early, late
+======================================  ===============  ===============  ===============
+``esker_trf``, ``clk`` at reference     432.8, 494.5     337.4, 386.0     285.4, 326.1
+``esker_trf``, ``clk`` mean (midway)    463.7            361.7            305.7
+``esker_trf``, ``ctrl_clk_o`` at pin    447.7, 511.2     340.7, 388.1     279.9, 318.4
+``refit_tile``, ``clk`` at reference    197.2, 232.4     143.4, 169.2     114.0, 134.1
+``refit_tile``, ``clk`` mean (midway)   214.8            156.3            124.1
+======================================  ===============  ===============  ===============
+
+The ``shift`` files of the tile hold the same figures. Those of the top
+differ by up to 9 ps, and each file's header gives its own.
+
+A delay with a reference pin counts from the clock's arrival at that pin.
+The written delays therefore take that arrival as follows.
+
+==================  ============================================================
+Delay               Written value
+==================  ============================================================
+input, maximum      budget plus the late arrival of the reference
+input, minimum      0 plus the early arrival of the reference
+output, maximum     budget less the early arrival of the reference, less the
+                    port's reconvergence credit
+output, minimum     0 less the late arrival of the reference, plus the port's
+                    reconvergence credit
+==================  ============================================================
+
+An output check against a reference register gets back the pessimism of
+the clock path that the port's own register shares with it, and a plain
+delay cannot carry that credit. The credit of each port's worst path is
+therefore written into its output delays. It is 16.1 to 61.0 ps on the
+top's outputs and 7.8 to 23.1 ps on the tile's at SS in ``func``, and each
+file's header gives its range. Input delays get no such credit. For
+example, the top's ``func`` file at SS gives ``s_axis_tvalid`` input delays
+of 939.5 ps (445 + 494.5) and 432.8 ps, and ``m_axis_tlast`` output delays
+of -130.2 ps (355 - 432.8 - 52.4) and -442.1 ps (0 - 494.5 + 52.4).
+
+The top's stream and scan budgets thus start at the edge of ``clk`` as it
+reaches the top's registers on average, 463.7 ps after the ``clk`` pin at
+SS. A chip register that sends to ``s_axis_*`` has 445 ps from its own
+clock edge to the pin only if that edge comes no later than the block's
+mean arrival, and a register that receives from ``m_axis_*`` keeps its
+355 ps only if its edge comes no earlier. The minimum delays of 0 assume
+the same edge, so a chip edge earlier than the mean takes hold margin from
+the inputs and a later one from the outputs. The chip's registers that
+exchange data with the block must therefore be clocked at the block's mean
+arrival (section 3.1).
+
+The AXI4-Lite budgets are not resolved, because they count from
+``ctrl_clk_o`` at its pin and not from a register. ``ctrl_clk`` is
+generated at the divider's select cell as ``clk`` divided by two, so its
+rising edges fall on every other rising edge of ``clk``, and ``ctrl_clk_o``
+is generated at the output pin as a copy of ``ctrl_clk``. Its edges
+therefore leave the block at the latency of the divider and the control
+clock tree, 447.7 to 511.2 ps after the ``clk`` edge at SS. In ``shift``
+the divider is bypassed and ``ctrl_clk_o`` is ``clk`` itself, forwarded.
+The written files keep both generated clocks, and the timer takes the
+latency of ``ctrl_clk_o`` from the netlist and SPEF. Because
+``ctrl_clk_o`` and the control registers share the divider and the top of
+the control tree, the timer also credits the pessimism of that shared path
+on the AXI4-Lite checks, under both sets of constraints alike. The 800 ps
+budgets and the hold checks at 0 count from the ``ctrl_clk_o`` edge at the
+block's pin, so the AXI4-Lite master must be clocked by that edge or by a
+clock of the same phase at the boundary (section 3). The Liberty view of
+the top has no arc from ``clk`` to ``ctrl_clk_o``, so a chip timer that
+uses the view must give ``ctrl_clk_o`` the latency of the table above.
+
+Each written file is read back in a new timer session on the hand-off
+netlist and SPEF of its corner, without the sign-off's procedures, and
+compared with the project's own constraints in the same session setup.
+The worst setup and hold slack of every port must agree within 1 ps. A
+query that matches nothing, a line that the timer cannot read, a warning
+while the file is read (other than the one on ``scan_en`` reaching the
+tiles' timing views) and a clock left ideal each stop the session. The
+results on the hand-off of runs T9 and P9 are given below.
+
+============  ======  =====  ================  =================================
+Level         Mode    Ports  Slacks compared   Worst difference, SS, TT and FF
+============  ======  =====  ================  =================================
+refit_tile    func    772    1,540             0.0001 ps
+refit_tile    shift   772    1,540             0.0010 ps
+esker_trf     func    569    1,078             0.0001 ps
+esker_trf     shift   569    1,078             0.0010 ps
+============  ======  =====  ================  =================================
+
+Every run of ``make handoff`` also moves the maximum output delay of one
+port (``bank_addr[0]`` in the tile's ``func`` file at SS) by 2 ps and
+requires the comparison to fail on exactly that port. It did, with a
+difference of 2.0000 ps. A port name that does not exist, a misspelt
+command and a driving cell that no library holds were each seen to stop
+the session once.
+
 =============
 6  Power
 =============
@@ -433,8 +551,9 @@ must be held at 0.
 ==============================
 
 The views handed to chip integration are listed below. ``make handoff``
-copies them into ``build/handoff/``, one folder for each level, and lists
-every file with its size and SHA-256 sum in ``build/handoff/manifest.tsv``.
+copies or writes them into ``build/handoff/``, one folder for each level,
+and lists every file with its size and SHA-256 sum in
+``build/handoff/manifest.tsv``.
 
 ==========  ==================================  ============================================
 View        Tile                                Top
@@ -446,7 +565,9 @@ Liberty     one per corner (SS, TT, FF), from   one per corner (SS, TT, FF), fro
             the routed tile                     routed top
 Netlist     final routed netlist                final routed netlist, tiles as instances
 SPEF        one per corner (SS, TT, FF)         one per corner (SS, TT, FF)
-SDC         ``func`` and ``shift``              ``func`` and ``shift``
+SDC         ``func`` and ``shift`` per corner,  ``func`` and ``shift`` per corner, written
+            written (section 5.3), and the      (section 5.3), and the project's own
+            project's own
 Pin order   ``refit_tile.pins``                 ``esker_trf.pins``
 Placement   slice placement script and its
             layout stage (section 10)
@@ -465,7 +586,8 @@ Target                 Builds
 ``make top-views``     the top's LEF and Liberty views, from the routed top
 ``make signoff``       both levels to GDS, the whole sign-off run of each level, which
                        extracts the SPEF of each corner, and the project's checks
-``make handoff``       the views above, copied into ``build/handoff/``
+``make handoff``       the views above in ``build/handoff/``, with the written
+                       constraints and their comparison (section 5.3)
 =====================  ==============================================================
 
 Each Liberty view is written in a session of its own with only that
@@ -483,10 +605,13 @@ SPEF files come only from the whole sign-off run of each level, so
 DEF. The top's floorplan reads the tile's LEF and its clock balance reads the
 tile's mean insertion, so every change of the tile rebuilds the top.
 
-The SDC files are handed over as they stand in ``constraints/``. They call a
-helper of the sign-off installation to find the reference register of the
-port budgets (section 5.1), so they can be read only where that
-installation is present.
+The project's own SDC files are handed over as they stand in
+``constraints/``. They call a procedure of the sign-off installation to
+find the reference register of the port budgets (section 5.1), so they can
+be read only where that installation is present. The written files of
+section 5.3 need nothing beyond the views above, and ``make handoff`` lists
+the views in the manifest only after every written file has passed its
+comparison.
 
 ==================================
 10  Slice placement

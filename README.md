@@ -62,10 +62,8 @@ Open items stand in [signoff/pending](signoff/pending) with their figures:
   parser, because the input budget counts from the mean arrival of all
   registers, which the tiles set, while the top's input registers are
   clocked about 80 ps earlier. The top's own sign-off meets it (+12.7 ps).
-- The flat block is about 495,000 cells against the estimate of about
-  256,000, because the tile holds 11,719 registers where the estimate
-  counted 7,200. The specification now plans the sizes from the first
-  synthesis (52,700 a tile, 9,600 at the top).
+- The flat block is about 495,000 cells against the specification's about
+  256,000, because the tile holds 11,719 registers against 7,200 planned.
 - The static drop figures rest on the typical-only SRAM views, and the
   sign-off adds the locked fixed power of each SRAM to the views' own
   internal power, so each SRAM counts at 3.8 to 5.7 mW against the
@@ -110,7 +108,9 @@ shift through every chain and the four-state reset run). It fails unless both
 levels read SIGNOFF PASS and every check passes. A stage or run is repeated
 only when the content of its inputs changed. `make handoff` gathers GDS, LEF,
 Liberty per corner, netlists, SPEF per corner and the SDC of each mode of both
-levels, with a manifest, in `build/handoff/`. Other targets: `make tile-final`,
+levels, with a manifest, in `build/handoff/`, and has the timer write the SDC
+of each mode and corner with plain port delays, which must give every port the
+slack of the project's own SDC within 1 ps. Other targets: `make tile-final`,
 `make top-gds`, `make top-views`, `make top-images`. `build/` holds every output.
 
 ## Layout of the repository
