@@ -62,8 +62,10 @@ Open items stand in [signoff/pending](signoff/pending) with their figures:
   parser, because the input budget counts from the mean arrival of all
   registers, which the tiles set, while the top's input registers are
   clocked about 80 ps earlier. The top's own sign-off meets it (+12.7 ps).
-- The flat block is about 495,000 cells against the specification's about
-  256,000, because the tile holds 11,719 registers against 7,200 planned.
+- The flat block is about 495,000 cells against the estimate of about
+  256,000, because the tile holds 11,719 registers where the estimate
+  counted 7,200. The specification now plans the sizes from the first
+  synthesis (52,700 a tile, 9,600 at the top).
 - The static drop figures rest on the typical-only SRAM views, and the
   sign-off adds the locked fixed power of each SRAM to the views' own
   internal power, so each SRAM counts at 3.8 to 5.7 mW against the
