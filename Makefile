@@ -73,9 +73,16 @@ TILE_NETLIST      := $(TILE_SYNTH_DIR)/$(TILE_DESIGN).v
 TILE_PLACED       := $(TILE_BUILD)/$(TILE_DESIGN).placed.def
 TILE_SYNTH_EFFORT ?= high
 
+# Register names of a flat Yosys read of the RTL, which the synthesis keeps
+# and the slice placement reads back through their other names
+TILE_NAMES_DIR        := $(TILE_BUILD)/names
+TILE_REGISTER_LIST    := $(TILE_NAMES_DIR)/$(TILE_DESIGN).registers.list
+TILE_REGISTER_ALIASES := $(TILE_NAMES_DIR)/$(TILE_DESIGN).register_aliases.tsv
+
 TILE_FLOW_COMMON := $(wildcard flow/common/*.tcl) flow/tile/settings.tcl $(TILE_FUNC_SDC)
 
 export TILE_DESIGN TILE_BUILD TILE_SYNTH_DIR TILE_NETLIST TILE_SYNTH_EFFORT
+export TILE_REGISTER_LIST TILE_REGISTER_ALIASES
 export TILE_SDC := $(TILE_FUNC_SDC)
 
 .PHONY: tile-synth tile-floorplan tile-place tile-check tile-early tile-equiv tile-clean
@@ -83,13 +90,15 @@ export TILE_SDC := $(TILE_FUNC_SDC)
 # Synthesis
 $(TILE_STAMPS)/synth.hash: FORCE
 	@test -f $(TILE_JSON) || { echo "$(TILE_JSON) is missing"; exit 1; }
-	$(call hash_inputs,$(TILE_RTL_FILES) $(TILE_SYNTH_SCRIPT) $(TILE_FUNC_SDC) \
-	    tools/tools.mk flow/cell_mix.py,$(SYNTH_DONT_USE) $(TILE_SYNTH_EFFORT))
+	$(call hash_inputs,$(TILE_RTL_FILES) $(TILE_JSON) $(TILE_SYNTH_SCRIPT) $(TILE_FUNC_SDC) \
+	    tools/tools.mk flow/cell_mix.py flow/register_names.py,$(SYNTH_DONT_USE) $(TILE_SYNTH_EFFORT))
 
-$(TILE_NETLIST): $(TILE_STAMPS)/synth.hash
+$(TILE_NETLIST) $(TILE_REGISTER_LIST) $(TILE_REGISTER_ALIASES) &: $(TILE_STAMPS)/synth.hash
 	@mkdir -p $(TILE_SYNTH_DIR)/stages
+	$(PYTHON) flow/register_names.py --design $(TILE_JSON) --work $(TILE_NAMES_DIR)/work \
+	    --out $(TILE_REGISTER_LIST) --aliases $(TILE_REGISTER_ALIASES)
 	TILE_RTL_FILES="$(TILE_RTL_FILES)" $(call run_synthesis,$(TILE_SYNTH_SCRIPT),$(TILE_SYNTH_DIR)/synth)
-	$(PYTHON) flow/cell_mix.py --max-slvt 32 $@ | tee $(TILE_SYNTH_DIR)/cell_mix.rpt
+	$(PYTHON) flow/cell_mix.py --max-slvt 32 $(TILE_NETLIST) | tee $(TILE_SYNTH_DIR)/cell_mix.rpt
 
 tile-synth: $(TILE_NETLIST)
 
@@ -110,7 +119,7 @@ $(eval $(call tile_stage,floorplan,$(TILE_NETLIST)))
 $(eval $(call tile_stage,pins,$(TILE_BUILD)/floorplan.odb pins/$(TILE_DESIGN).pins))
 $(eval $(call tile_stage,power_grid,$(TILE_BUILD)/pins.odb))
 $(eval $(call tile_stage,scan_swap,$(TILE_BUILD)/power_grid.odb))
-$(eval $(call tile_stage,slice_place,$(TILE_BUILD)/scan_swap.odb flow/slice_place.py))
+$(eval $(call tile_stage,slice_place,$(TILE_BUILD)/scan_swap.odb flow/slice_place.py $(TILE_REGISTER_ALIASES)))
 $(eval $(call tile_stage,global_place,$(TILE_BUILD)/slice_place.odb))
 $(eval $(call tile_stage,scan_stitch,$(TILE_BUILD)/global_place.odb))
 $(eval $(call tile_stage,clock_tree,$(TILE_BUILD)/scan_stitch.odb))

@@ -569,8 +569,9 @@ SDC         ``func`` and ``shift`` per corner,  ``func`` and ``shift`` per corne
             written (section 5.3), and the      (section 5.3), and the project's own
             project's own
 Pin order   ``refit_tile.pins``                 ``esker_trf.pins``
-Placement   slice placement script and its
-            layout stage (section 10)
+Placement   slice placement script, its
+            layout stage and the register
+            name table (section 10)
 ==========  ==================================  ============================================
 
 The views are built from a clean checkout by the targets below. A stage
@@ -623,6 +624,15 @@ The tile's slice placement stage runs it on the database after the scan
 swap, and gives it the core box, the rows, the fixed cells (taps) and every
 register with its cell and width. The script matches the registers by name
 to a plan of 34 columns, listed below from west to east.
+
+Synthesis names each register as a flat Yosys read of the RTL does, so that
+the sign-off RTL comparison can pair it. An unpacked array is then counted
+over its whole width with element 0 in the top bits (``u_state.stage[3].cov[149]``
+for bit 5 of term 0), and a register may take the name of a wire that
+copies it (``cov_stage12[0]`` for ``u_state.stage[12].cov[0]``). The name
+table ``refit_tile.register_aliases.tsv``, written before synthesis by
+``flow/register_names.py``, lists every other name of each register, and the
+script tries its patterns on all of them.
 
 ============================================  ==============================================  =======
 Column names                                  Registers                                       Count

@@ -63,6 +63,7 @@ $(eval $(call handoff_view,$(TILE_SHIFT_SDC),$(TILE_DESIGN)/$(notdir $(TILE_SHIF
 $(eval $(call handoff_view,pins/$(TILE_DESIGN).pins,$(TILE_DESIGN)/$(TILE_DESIGN).pins))
 $(eval $(call handoff_view,flow/tile/slice_place.tcl,$(TILE_DESIGN)/slice_place.tcl))
 $(eval $(call handoff_view,flow/slice_place.py,$(TILE_DESIGN)/slice_place.py))
+$(eval $(call handoff_view,$(TILE_REGISTER_ALIASES),$(TILE_DESIGN)/$(notdir $(TILE_REGISTER_ALIASES))))
 
 # -----------------------------------------------------------------------------
 # Top level

@@ -16,14 +16,22 @@ BLOCK_ROWS = 18
 # fold puts stage 13 next to stage 0 and every stage two blocks from the next.
 FOLDED_RING = [0, 13, 1, 12, 2, 11, 3, 10, 4, 9, 5, 8, 6, 7]
 
-# Registers of the state ring: stage[k].<word>[index][bit]
-RING = r"(?:^|\.)stage\[(?P<block>\d+)\]\.{word}\[{index}\]\[(?P<bit>\d+)\]"
+# Registers go by the names of a flat Yosys read, which count over a whole
+# unpacked array with element 0 in the top bits. Each pattern is tried on
+# every name of a register, so that a ring register named after a view such
+# as cov_stage12 is still found under u_state.stage[12].cov.
 
-# Slot file entries: file_entry[s].<word>[index][bit], or <word>[bit] for MS
-FILE = r"(?:^|\.)file_entry\[(?P<block>\d+)\]\.(?:recip_file\.)?{word}{index}\[(?P<bit>\d+)\]"
+# Registers of the state ring: stage[k].<word>[flat bit]
+RING = r"(?:^|\.)u_state\.stage\[(?P<block>\d+)\]\.{word}\[(?P<flat>\d+)\]$"
+
+# Slot file entries: file_entry[s].<word>[flat bit]
+FILE = r"(?:^|\.)u_state\.file_entry\[(?P<block>\d+)\]\.(?:recip_file\.)?{word}\[(?P<flat>\d+)\]$"
 
 # Covariance lanes: lane[l].u_lane.s<k>_<word>_q[bit]
-LANE = r"(?:^|\.)lane\[{lane}\]\.u_lane\.(?:with_ms\.)?s(?P<block>\d+)_{word}_q\[(?P<bit>\d+)\]"
+LANE = r"(?:^|\.)lane\[{lane}\]\.u_lane\.(?:with_ms\.)?s(?P<block>\d+)_{word}_q\[(?P<flat>\d+)\]$"
+
+STATE_BITS = 18
+CHI2_BITS = 16
 
 
 @dataclass
@@ -31,27 +39,37 @@ class Column:
     """One column of the array: a name, its width in flops and its words.
 
     Each word is a regular expression whose groups give the block (stage or
-    file entry) and the bit. Within a block the words of the column are
-    packed in order, one flop wide and 18 rows tall each, so that a block of
-    a column two flops wide holds two such stacks side by side.
+    file entry) and the flat bit. A word of an array takes one element of
+    it: element index of count elements, bits wide each. Within a block the
+    words of the column are packed in order, one flop wide and 18 rows tall
+    each, so that a block of a column two flops wide holds two such stacks
+    side by side.
     """
 
     name: str
     words: list
+    element: tuple = None
     width: int = 1
     gap: float = 1.0
     folded: bool = True
     registers: dict = field(default_factory=dict)
 
+    def bit(self, flat):
+        if self.element is None:
+            return flat
+        index, count, bits = self.element
+        low = (count - 1 - index) * bits
+        return flat - low if low <= flat < low + bits else None
 
-def ring_column(word, index, gap):
-    return Column(f"{word}{index}", [RING.format(word=word, index=index)], gap=gap)
+
+def ring_column(word, index, count, gap, bits=STATE_BITS):
+    return Column(f"{word}{index}", [RING.format(word=word)], element=(index, count, bits), gap=gap)
 
 
-def file_column(word, index, gap):
-    suffix = f"\\[{index}\\]" if index is not None else ""
+def file_column(word, index, count, gap):
+    element = (index, count, STATE_BITS) if index is not None else None
     name = f"file_{word}{index if index is not None else ''}"
-    return Column(name, [FILE.format(word=word, index=suffix)], gap=gap, folded=False)
+    return Column(name, [FILE.format(word=word)], element=element, gap=gap, folded=False)
 
 
 def lane_column(lane, gap):
@@ -73,19 +91,19 @@ def lane_column(lane, gap):
 MIDDLE_GAP = 14.0
 
 PLAN = (
-    [ring_column("seed", i, 0.3) for i in range(5)]
-    + [ring_column("chi2", b, 0.8) for b in range(2)]
-    + [ring_column("dx", i, 1.2) for i in range(4)]
-    + [ring_column("dx", 4, MIDDLE_GAP)]
-    + [file_column("hp", i, 0.8) for i in range(5)]
-    + [file_column("recip", b, 0.8) for b in range(2)]
-    + [file_column("ms", None, 2.0)]
+    [ring_column("seed", i, 5, 0.3) for i in range(5)]
+    + [ring_column("chi2", b, 2, 0.8, CHI2_BITS) for b in range(2)]
+    + [ring_column("dx", i, 5, 1.2) for i in range(4)]
+    + [ring_column("dx", 4, 5, MIDDLE_GAP)]
+    + [file_column("hp", i, 5, 0.8) for i in range(5)]
+    + [file_column("recip", b, 2, 0.8) for b in range(2)]
+    + [file_column("ms", None, 1, 2.0)]
 )
 for lane in range(5):
-    PLAN.append(ring_column("cov", lane, 0.8))
+    PLAN.append(ring_column("cov", lane, 9, 0.8))
     PLAN.append(lane_column(lane, 0.8))
     if lane + 5 < 9:
-        PLAN.append(ring_column("cov", lane + 5, 2.5))
+        PLAN.append(ring_column("cov", lane + 5, 9, 2.5))
 PLAN[-1].gap = 0.0
 
 
@@ -122,26 +140,49 @@ def read_inputs(path):
     return core, rows, fixed, registers
 
 
+def read_aliases(path):
+    """Every name of each register, under each of those names."""
+    aliases = {}
+    with open(path) as handle:
+        next(handle)
+        for line in handle:
+            name, _, others = line.rstrip("\n").partition("\t")
+            names = [name] + others.split()
+            for alias in names:
+                aliases[alias] = names
+    if not aliases:
+        sys.exit(f"{path} lists no register")
+    return aliases
+
+
+def register_name(instance):
+    """Register name of a flop instance: escapes and the cell tag go."""
+    return re.sub(r"\$_\w+_$", "", instance.replace("\\", ""))
+
+
 # -----------------------------------------------------------------------------
 # Matching
 # -----------------------------------------------------------------------------
-def assign_registers(plan, registers):
+def assign_registers(plan, registers, aliases):
     """Fill each column's blocks with (name, width) by block and row."""
     patterns = [(column, order, re.compile(word))
                 for column in plan for order, word in enumerate(column.words)]
     taken = set()
-    for name, (_, width) in registers.items():
-        plain = name.replace("\\", "")
+    for instance, (_, width) in registers.items():
+        plain = register_name(instance)
         for column, order, pattern in patterns:
-            match = pattern.search(plain)
-            if not match:
+            for name in aliases.get(plain, [plain]):
+                match = pattern.search(name)
+                bit = column.bit(int(match.group("flat"))) if match else None
+                if bit is not None:
+                    break
+            if bit is None:
                 continue
-            if name in taken:
-                sys.exit(f"{name} matches two columns")
-            taken.add(name)
+            if instance in taken:
+                sys.exit(f"{instance} matches two columns")
+            taken.add(instance)
             block = int(match.group("block"))
-            bit = int(match.group("bit"))
-            column.registers.setdefault(block, []).append((order, bit, name, width))
+            column.registers.setdefault(block, []).append((order, bit, instance, width))
     for column in plan:
         if not column.registers:
             sys.exit(f"column {column.name} matches no register")
@@ -253,10 +294,12 @@ def main():
     parser.add_argument("--commands", required=True, help="placement commands to write")
     parser.add_argument("--slots", required=True, help="slot table to write")
     parser.add_argument("--report", required=True, help="column report to write")
+    parser.add_argument("--aliases", required=True, help="other names of each register")
     args = parser.parse_args()
 
     core, rows, fixed, registers = read_inputs(args.inputs)
-    taken = assign_registers(PLAN, registers)
+    aliases = read_aliases(args.aliases)
+    taken = assign_registers(PLAN, registers, aliases)
     column_rows, row_height, origins, widths = place_columns(PLAN, core, rows, fixed)
     placed = slots(PLAN, column_rows, origins)
 

@@ -31,6 +31,7 @@ P3      top      routed, filled      -0.5     -0.5      -31.9   0         0     
 P4      top      routed, filled      +8.3     0         -0.8    0         n/a    n/a          25,824    top_routing.rst
 P4G     top      grid on P4, P7      n/a      n/a       n/a     n/a       n/a    n/a          n/a       top_power_grid.rst
 T9      tile     routed, whole s/o   +19.6    0         5.4     0         0      9,355.5      58,859    tile_outline.rst
+T10     tile     routed, rtl, equiv  +16.3    0         6.1     0         0      9,359        58,361    tile_register_names.rst
 P5      top      routed, filled      0.0      0         4.6     0         n/a    n/a          22,109    top_buffers.rst
 P6      top      routed, filled      +2.6     0         5.3     0         n/a    n/a          n/a       top_buffers.rst
 P7      top      routed, filled      -2.0     -2.0      5.4     0         n/a    n/a          21,250    top_buffers.rst

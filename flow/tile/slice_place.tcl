@@ -47,6 +47,7 @@ close $out
 # -----------------------------------------------------------------------------
 set plan_commands $build_dir/slice_commands.tcl
 exec $::env(PYTHON) flow/slice_place.py --inputs $plan_inputs \
+    --aliases $::env(TILE_REGISTER_ALIASES) \
     --commands $plan_commands --slots $build_dir/slice_slots.tsv \
     --report $report_dir/slice_plan.rpt >@ stdout 2>@ stderr
 source $plan_commands
