@@ -26,11 +26,13 @@ set_dont_use $::env(SYNTH_DONT_USE)
 # -----------------------------------------------------------------------------
 # Sources
 # -----------------------------------------------------------------------------
-read_rtl -top $design {*}$::env(TILE_RTL_FILES)
+# Bits of unpacked arrays are counted over the whole array as Yosys with
+# slang does (cov[149] for cov[0][5] of nine 18-bit words).
+read_rtl -top $design -arrays bits {*}$::env(TILE_RTL_FILES)
 
-# Registers keep their source names and polarity, so that the scan swap, the
-# slice placement and the sign-off RTL comparison can pair them with the source.
-set_register_policy keep
+# Registers keep their polarity and take the names of a flat Yosys read of
+# the RTL, which the sign-off RTL comparison pairs by.
+set_register_policy -like $::env(TILE_REGISTER_LIST) keep
 set_keep_registers
 set_design_rules -same_polarity
 

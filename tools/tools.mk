@@ -63,14 +63,15 @@ space := $(eval) $(eval)
 EQUIV_LIBS = [$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(SLOW_LIBS)))]
 
 # Word-level reference of the RTL: $(call run_reference_KIND,TOP,FILES,OUT).
-# The placed netlist's scan outputs are left out of the comparison.
+# Array bits are named as the synthesis reads them (-arrays bits), and the
+# placed netlist's scan outputs are left out of the comparison.
 define run_reference_synth
-$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --findings $(3).found \
+$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --names slang --findings $(3).found \
     -o $(3) $(2) > $(3).log 2>&1 || { tail -30 $(3).log; exit 1; }
 endef
 
 define run_reference_placed
-$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --findings $(3).found \
+$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --names slang --findings $(3).found \
     --remove-port scan_out -o $(3) $(2) > $(3).log 2>&1 || { tail -30 $(3).log; exit 1; }
 endef
 
