@@ -137,10 +137,11 @@ each in the middle of its tile's pin edge. A tile's registers are clocked at
 the arrival at its clock pin plus the mean insertion of its own tree, which
 the tile's view stage measures over the tile's 11,719 registers and writes
 beside its Liberty views (``build/tile/refit_tile.insertion``). The top
-balances its own registers and the control registers to that arrival. The
-SRAM clock pins join the register tree one level above its leaves, about one
-buffer ahead of the registers, because the SRAMs need 50 ps of hold on their
-inputs and the tiles drive those inputs straight from registers. The divider
+clocks its register groups, the control registers and the SRAMs from a
+second tree of the same shape, each at its own target against that arrival
+(specification, section 8.2). The SRAMs are clocked 40 ps ahead of the
+tiles' registers, because they need 50 ps of hold on their inputs and the
+tiles drive those inputs straight from registers. The divider
 takes its clock from an early tap of the trunk, so that the divided clock
 reaches the control registers at the mean arrival of ``clk``. With
 ``test_mode`` = 1 the divider's bypass passes three delay buffers, which

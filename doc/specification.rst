@@ -592,35 +592,99 @@ to M7. M8 and M9 carry the top's power mesh.
 8  Clock distribution
 ===========================
 
-The ``clk`` trunk runs from the southwest pin up the head column to the
-spine, east along the spine, and then as a balanced tree to the eight tile
-clock pins, each in the middle of its tile's pin edge. The top's own flops
-and the SRAM clock pins are balanced to the tiles' internal insertion.
+8.1  Trunk and trees
+====================
 
-The targets and limits are given below.
+The ``clk`` trunk runs from the southwest pin up the head column to the
+spine and east along the spine to the middle of the tile columns, with a
+buffer at least every 120 um. Two trees of one shape leave the trunk's end
+along the middle of the spine. The tile tree drives the eight tile clock
+pins alone, two from each column tap, so that every tap carries the same
+load and the pins arrive together. The spine tree ends in taps at the same
+four columns, and the SRAMs and the top's register groups are clocked from
+these taps. A branch longer than 100 um gets repeaters at even spacing,
+which keeps the clock-path slew under its limit of 100 ps at the slow corner.
+
+Each register group is split at the columns, and each part gets a root on
+its column's spine tap, from which the tree builder grows a local tree. The
+four SRAMs of a column share one buffer on the column's spine tap, and each
+SRAM clock pin has a buffer of its own beside it. Delay buffers ahead of
+every root bring its mean arrival to the target of its group. The divider
+takes its clock from an early tap of the trunk, and the divided tree is
+delayed to its target in the same way.
+
+8.2  Group targets
+==================
+
+The targets below are mean arrivals at the slow corner, counted from the
+mean arrival T at the tiles' registers. T is the arrival at the tile clock
+pins plus the tile's own mean insertion of 205.8 ps. A register belongs to
+the first group, in the order of the table, whose instance pattern matches
+its name.
+
+============  ===========================================  =======  ============================================
+Group         Instances                                    Target   Bound by
+============  ===========================================  =======  ============================================
+Framing       ``u_stream_parser.state_q``, ``tready_q``    T + 10   input budget against the framing logic
+Input         rest of ``u_stream_parser``                  T - 20   hold from the input ports
+Feeder        ``u_track_dispatcher``, ``u_spine_feeder``   T - 20   setup into the far tiles, hold into the near
+Collector     ``u_result_collector``                       T        capture from the tiles' result registers
+Output        ``u_output_repacker``                        T        none, the output budget leaves over 400 ps
+Control       all other ``clk`` registers                  T        paths to and from the tiles and ``ctrl_clk``
+``ctrl_clk``  ``u_register_block``                         T + 30   hold into the core bridge at the fast corner
+SRAMs         ``u_bank_*``, ``u_mtab_*``                   T - 40   SRAM input hold against the skew limit
+============  ===========================================  =======  ============================================
+
+The framing registers take ``s_axis_tvalid`` and ``s_axis_tlast`` through
+the ready and state logic, about 320 ps from the port, and the input budget
+counts 445 ps from T. With 27 ps of uncertainty, 37 ps of setup and about
+69 ps of OCV on the two clock paths of some 500 ps, the capture edge must
+satisfy::
+
+    888.8 - 445 - 27 - 37 - 69 + (C - T) >= 320
+                                   C - T >= 10 ps
+
+The registers that take the stream data without logic are held from the
+ports, whose minimum delay is 0 ps from T, so they are clocked ahead of T,
+at the target of the feeder that they drive.
+
+The divided tree is built mostly of cells and the core tree mostly of
+long wires, so from the slow corner to the fast one the divided tree gains
+about 40 ps on the core tree. The control registers are therefore clocked
+30 ps behind T at the slow corner, which leaves them about 25 ps ahead of the
+core bridge at the fast corner, where the bridge's copies of the control
+registers need their hold. Their paths into the bridge keep a whole core
+period for setup, and the latest control register stays below the latest
+tile register.
+
+The SRAMs hold their inputs 50 ps past the clock, and the tiles drive those
+inputs from their registers at T, so the SRAMs are clocked as early as the
+skew limit allows::
+
+    latest tile register               T + 17   (spread of 33.7 ps inside the tile)
+    spread of the tile pins                 10
+    spread of the SRAM clock pins           10
+    margin                                  23
+    earliest SRAM clock                 T - 40   (100 - 17 - 10 - 10 - 23)
+
+The targets and limits of the whole tree are given below.
 
 ===============================================  ==========  =========
 Quantity                                         Target      Limit
 ===============================================  ==========  =========
-Insertion of ``clk`` to any core flop or SRAM    450 ps      595 ps
-Insertion of ``ctrl_clk`` to any control flop    at the      714 ps
-                                                 ``clk``
-                                                 mean
-Skew across the hierarchy                                    100 ps
-Skew inside a tile                                           80 ps
+Insertion of ``clk`` to any core flop or SRAM    T + 17      595 ps
+Insertion of ``ctrl_clk`` to any control flop    T + 30      714 ps
+Skew across the hierarchy                        77 ps       100 ps
+Skew inside a tile                               33.7 ps     80 ps
+Clock-path slew at the slow corner                           100 ps
 ===============================================  ==========  =========
 
-The divider is the one exception to the balanced tree. It takes its clock
-from an early tap of the trunk, and the divided tree is balanced so that the
-control registers land at the core clock's mean arrival. Clocked from the
-balanced trunk at about 450 ps, the control registers would land near
-600 ps, about 150 ps apart from the core registers on every path between the
-domains. ``ctrl_clk_o`` is driven from the control tree at the insertion of
-the AXI4-Lite registers, and the AXI4-Lite port delays refer to it at its
-port.
-
-Port budgets count from the mean clock arrival at the registers, so the port
-registers sit at that mean like every other register.
+Without its early tap, clocked from the balanced trunk, the divided tree
+would land about 150 ps behind the core registers on every path between the
+domains. ``ctrl_clk_o`` leaves from buffers beside the control tree's leaf
+nearest its port, at the insertion of the AXI4-Lite registers, and the
+AXI4-Lite port delays refer to it at its port. Port budgets count from the
+mean clock arrival at the registers.
 
 =============
 9  Power

@@ -24,16 +24,12 @@ estimate_parasitics -placement
 set tile_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $tile_master} {
-        lappend tile_pins [$inst findITerm clk]
+        lappend tile_pins $inst
     }
 }
-set register_root [$block findInst clk_registers_root]
-if {$register_root eq "NULL"} {
-    error "no register tree root"
-}
-set register_net [[$register_root findITerm Y] getNet]
-set control_net  [[[$block findInst [get_full_name [get_cells -of_objects \
-                      [get_pins u_clock_divider.u_select/Y]]]] findITerm Y] getNet]
+set tile_clock_pins [lmap inst $tile_pins { get_pins [$inst getName]/clk }]
+set control_net [[[$block findInst [get_full_name [get_cells -of_objects \
+                     [get_pins u_clock_divider.u_select/Y]]]] findITerm Y] getNet]
 
 proc mean_arrival {pins} {
     set sum 0.0
@@ -55,7 +51,32 @@ proc register_clock_pins {net} {
     return $pins
 }
 
-set tile_clock_pins [lmap iterm $tile_pins { get_pins [[$iterm getInst] getName]/clk }]
+# Roots that clock_tree.tcl built for the SRAMs and for each part of a
+# register group, with the clock pins behind them
+set roots {}
+foreach inst [$block getInsts] {
+    if {![regexp {^clk_([a-z]+)_([0-9]+)$} [$inst getName] -> group index]} continue
+    if {![dict exists $group_offsets $group]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$group eq "memory"} {
+        set pins {}
+        foreach leaf [$net getITerms] {
+            if {[$leaf isOutputSignal]} continue
+            foreach iterm [[[[$leaf getInst] findITerm Y] getNet] getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                }
+            }
+        }
+    } else {
+        set pins [register_clock_pins $net]
+    }
+    dict set roots [$inst getName] [list $group $net $pins]
+}
+if {![dict size $roots]} {
+    error "no group roots on the spine tree"
+}
+
 # The tile flow writes its registers' mean arrival from the clock pin at the
 # slow corner. The timing view's clock tree paths give only the earliest and
 # the latest register, whose middle lay 35 ps short of the mean and clocked
@@ -66,23 +87,31 @@ close $handle
 if {![string is double -strict $tile_insertion]} {
     error "no mean insertion in $::env(TILE_BUILD)/$::env(TILE_DESIGN).insertion"
 }
-set register_clock_pins [register_clock_pins $register_net]
-set control_clock_pins  [register_clock_pins $control_net]
+set control_clock_pins [register_clock_pins $control_net]
+
+proc tile_registers {} {
+    return [expr {[mean_arrival $::tile_clock_pins] + $::tile_insertion}]
+}
 
 proc report_balance {when} {
-    puts [format "%s: tile pins %.1f ps, tile registers %.1f ps, top registers %.1f ps, control registers %.1f ps" \
-              $when [mean_arrival $::tile_clock_pins] \
-              [expr {[mean_arrival $::tile_clock_pins] + $::tile_insertion}] \
-              [mean_arrival $::register_clock_pins] [mean_arrival $::control_clock_pins]]
+    set pins [lmap pin $::tile_clock_pins { get_property $pin arrival_max_rise }]
+    puts [format "%s: tile pins %.1f to %.1f ps, tile registers %.1f ps, control registers %.1f ps" \
+              $when [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] [tile_registers] \
+              [mean_arrival $::control_clock_pins]]
+    dict for {root entry} $::roots {
+        lassign $entry group net pins
+        puts [format "  %-18s %4d sinks, mean %.1f ps, target %.1f ps" $root [llength $pins] \
+                  [mean_arrival $pins] [expr {[tile_registers] + [dict get $::group_offsets $group]}]]
+    }
 }
 report_balance "tree built"
 
 # Delay buffers go in one at a time, after a net's driver or ahead of given
 # pins, until the mean arrival at the sinks is within half a buffer's delay
-# of the target.
+# of the target. The first buffer's delay is taken from the settings.
 proc pad_clock {name sinks target offset where} {
     set before [expr {[mean_arrival $sinks] + $offset}]
-    set step 0.0
+    set step $::padding_step
     for {set count 0} {$count < $::padding_limit} {incr count} {
         set mean [expr {[mean_arrival $sinks] + $offset}]
         if {$target - $mean < max($step / 2, 5.0)} break
@@ -95,19 +124,27 @@ proc pad_clock {name sinks target offset where} {
               $name $count $before [expr {[mean_arrival $sinks] + $offset}] $target]
 }
 
-# The earlier of the top's registers and the tiles' registers is delayed
-# to the later, the tiles at the root of their tree.
-set tile_registers [expr {[mean_arrival $tile_clock_pins] + $tile_insertion}]
-set top_registers  [mean_arrival $register_clock_pins]
-if {$top_registers < $tile_registers} {
-    pad_clock clk_registers $register_clock_pins $tile_registers 0.0 \
-        [list -net [$register_net getName]]
-} else {
-    set centre_pin [get_pins clk_tiles_/A]
-    pad_clock clk_tiles $tile_clock_pins $top_registers $tile_insertion \
-        [list -load_pins $centre_pin]
+# Where a root lands later than its target, the tiles are delayed at the
+# root of their tree by the largest such excess.
+set excess 0.0
+dict for {root entry} $roots {
+    lassign $entry group net pins
+    set late [expr {[mean_arrival $pins] - [tile_registers] - [dict get $group_offsets $group]}]
+    set excess [expr {max($excess, $late)}]
 }
-pad_clock ctrl_clk $control_clock_pins [mean_arrival $register_clock_pins] 0.0 \
+if {$excess > 5.0} {
+    pad_clock clk_tiles $tile_clock_pins [expr {[tile_registers] + $excess}] $tile_insertion \
+        [list -load_pins [get_pins clk_tiles_/A]]
+}
+
+# Each root is delayed ahead of its own buffer, on the spine tap, so that
+# the buffer keeps driving the tree or the SRAMs.
+dict for {root entry} $roots {
+    lassign $entry group net pins
+    pad_clock $root $pins [expr {[tile_registers] + [dict get $group_offsets $group]}] 0.0 \
+        [list -load_pins [get_pins $root/A]]
+}
+pad_clock ctrl_clk $control_clock_pins [expr {[tile_registers] + [dict get $group_offsets divided]}] 0.0 \
     [list -net [$control_net getName]]
 report_balance "balanced"
 
@@ -124,10 +161,10 @@ pad_clock bypass $control_clock_pins $divided_mean 0.0 \
     [list -load_pins [get_pins u_clock_divider.u_select/A1]]
 set_case_analysis 0 [get_ports test_mode]
 
-# The trunk, the tile tree and the bypass delay stay as they are through the
-# repairs.
+# The trunk, the tile and spine trees and the bypass delay stay as they are
+# through the repairs.
 foreach inst [$block getInsts] {
-    if {![regexp {^(clk_(trunk|tiles)_|bypass_delay)} [$inst getName]]} continue
+    if {![regexp {^(clk_(trunk|tiles|spine)_|bypass_delay)} [$inst getName]]} continue
     set_dont_touch [get_cells [$inst getName]]
     set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
 }

@@ -1,5 +1,5 @@
 # =============================================================================
-# clock_tree.tcl : top clock trunk, tile tree, register trees, repair
+# clock_tree.tcl : top clock trunk, tile and spine trees, group trees
 # =============================================================================
 
 source flow/top/setup.tcl
@@ -59,7 +59,7 @@ foreach iterm [concat $tile_pins $memory_pins $divider_pins $register_pins] {
 }
 
 # -----------------------------------------------------------------------------
-# Trunk and tile tree
+# Trunk
 # -----------------------------------------------------------------------------
 # Each buffer of the hand-built tree is placed at its point and drives a new
 # net of the clock. Nets and cells take different names, because a netlist
@@ -97,6 +97,16 @@ foreach iterm $tile_pins {
 set columns [lsort -real [array names column_pins]]
 set spine_middle [expr {round($spine_middle / $row_height) * $row_height}]
 
+proc nearest_column {x} {
+    set best [lindex $::columns 0]
+    foreach column $::columns {
+        if {abs($column - $x) < abs($best - $x)} {
+            set best $column
+        }
+    }
+    return $best
+}
+
 # Trunk from the clock pin up the head column to the spine, then east along
 # the spine to the middle of the tile columns, one buffer a trunk step.
 lassign [pin_centre [lindex [[$block findBTerm clk] getBPins] 0]] pin_x pin_y
@@ -124,29 +134,110 @@ foreach point $points {
 }
 set centre_input $net
 
-# Balanced tree from the middle of the columns: each level halves the
-# columns, and a tap in the middle of the spine drives both tiles of one.
-proc tile_branch {name columns input} {
+# -----------------------------------------------------------------------------
+# Tile tree and spine tree
+# -----------------------------------------------------------------------------
+# Two trees of one shape leave the trunk's end. The tile tree drives the tile
+# pins alone, so that every column tap carries the same load and the eight
+# pins arrive together. The spine tree ends in taps at the same columns, from
+# which the SRAMs and the top's register groups are clocked. Each level
+# halves the columns, and a branch longer than a branch step gets repeaters
+# at even spacing, to keep the slew at its far end low.
+proc spine_branch {name columns input from_x leaf_action} {
     set x [expr {([lindex $columns 0] + [lindex $columns end]) / 2}]
+    set repeaters [expr {int(ceil(abs($x - $from_x) / $::branch_step)) - 1}]
+    for {set index 1} {$index <= $repeaters} {incr index} {
+        set repeater_x [expr {$from_x + ($x - $from_x) * $index / ($repeaters + 1)}]
+        set input [clock_buffer ${name}r$index $::trunk_cell $repeater_x $::spine_middle $input]
+    }
     set output [clock_buffer $name $::trunk_cell $x $::spine_middle $input]
     if {[llength $columns] == 1} {
-        foreach iterm $::column_pins([lindex $columns 0]) {
-            $iterm connect $output
-        }
+        $leaf_action [lindex $columns 0] $output
         return
     }
     set half [expr {[llength $columns] / 2}]
-    tile_branch ${name}0 [lrange $columns 0 [expr {$half - 1}]] $output
-    tile_branch ${name}1 [lrange $columns $half end] $output
+    spine_branch ${name}0 [lrange $columns 0 [expr {$half - 1}]] $output $x $leaf_action
+    spine_branch ${name}1 [lrange $columns $half end] $output $x $leaf_action
 }
-tile_branch clk_tiles_ $columns $centre_input
+
+proc tile_tap {column net} {
+    foreach iterm $::column_pins($column) {
+        $iterm connect $net
+    }
+}
+
+proc spine_tap {column net} {
+    set ::spine_taps($column) $net
+}
+
+spine_branch clk_tiles_ $columns $centre_input $trunk_end tile_tap
+spine_branch clk_spine_ $columns $centre_input $trunk_end spine_tap
+
+# -----------------------------------------------------------------------------
+# SRAMs
+# -----------------------------------------------------------------------------
+# The four SRAMs beside a column share one buffer on its spine tap, which
+# clock_repair delays to their target ahead of the tiles' registers. Each
+# SRAM clock pin has a buffer of its own beside it, because one buffer
+# driving the four pins gave edges of over 300 ps.
+array set column_memories {}
+foreach iterm $memory_pins {
+    lassign [pin_centre $iterm] x y
+    lappend column_memories([nearest_column $x]) $iterm
+}
+set index 0
+foreach column $columns {
+    set net [clock_buffer clk_memory_$index $trunk_cell $column $spine_middle $spine_taps($column)]
+    set count 0
+    foreach iterm $column_memories($column) {
+        $iterm connect [clock_buffer clk_memory_${index}_$count $trunk_cell {*}[pin_centre $iterm] $net]
+        incr count
+    }
+    puts "clk_memory_$index: $count SRAMs"
+    incr index
+}
+
+# -----------------------------------------------------------------------------
+# Register groups
+# -----------------------------------------------------------------------------
+# A register belongs to the first group with a matching instance pattern.
+# Each group is split at the columns, and each part gets a root on its
+# column's spine tap, from which the tree builder grows a local tree.
+proc register_group {name} {
+    foreach {group patterns} $::clock_groups {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                return $group
+            }
+        }
+    }
+    error "register $name is in no clock group"
+}
+
+array set group_pins {}
+foreach iterm $register_pins {
+    lassign [pin_centre $iterm] x y
+    set index [lsearch -exact $columns [nearest_column $x]]
+    lappend group_pins([register_group [[$iterm getInst] getName]],$index) $iterm
+}
+set group_roots {}
+foreach key [lsort [array names group_pins]] {
+    lassign [split $key ,] group index
+    set column [lindex $columns $index]
+    set net [clock_buffer clk_${group}_$index $trunk_cell $column $spine_middle $spine_taps($column)]
+    foreach iterm $group_pins($key) {
+        $iterm connect $net
+    }
+    lappend group_roots $net
+    puts "clk_${group}_$index: [llength $group_pins($key)] registers"
+}
 
 # -----------------------------------------------------------------------------
 # Divider on an early tap
 # -----------------------------------------------------------------------------
 # The divider register and the divider's bypass input take the trunk net
-# nearest to them, so that the control registers can land at the core
-# clock's mean arrival behind the divided clock's own tree.
+# nearest to them, so that the control registers can land at their target
+# behind the divider and the divided clock's own tree.
 proc nearest_net {nets x y} {
     set best ""
     foreach net $nets {
@@ -171,22 +262,14 @@ foreach iterm $divider_pins {
     $iterm connect $divider_tap
 }
 puts "divider tapped from [$divider_trunk getName]"
+set control_net [[[$block findInst $divider_cell] findITerm Y] getNet]
 
 # -----------------------------------------------------------------------------
 # Register trees
 # -----------------------------------------------------------------------------
-# The top's registers hang on a root beside the trunk's end. The SRAM clock
-# pins stay off the tree builder, which would put them on a tree of their
-# own, and join the register tree's leaves afterwards.
-set register_net [clock_buffer clk_registers_root $trunk_cell $trunk_end $spine_middle $centre_input]
-foreach iterm $register_pins {
-    $iterm connect $register_net
-}
-set control_net [[[$block findInst $divider_cell] findITerm Y] getNet]
-
 # The trunk's wires between its buffers are drawn at twice the width and
 # spacing, which takes about a third off their delay. The short nets into
-# the tiles' pins keep the default rule.
+# the tiles' pins and the SRAMs keep the default rule.
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach inst $hand_built {
     set output [[$inst findITerm Y] getNet]
@@ -203,42 +286,15 @@ foreach inst $hand_built {
 
 global_connect
 detailed_placement
-clock_tree_synthesis -clk_nets [list [$register_net getName] [$control_net getName]] \
-    -root_buf $clock_root -buf_list $clock_buffers -max_skew $clock_max_skew
+set tree_nets [lmap net [concat $group_roots [list $control_net]] { $net getName }]
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root -buf_list $clock_buffers \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew
 report_cts -out_file $report_dir/clock_tree.rpt
 
-# A pin joins a tree beside the leaf buffer nearest to it: a copy of that
-# buffer, on the same parent net, drives the pin alone, so that the pin is
-# clocked with the leaf's registers and the leaf keeps its slew.
-proc hang_on_tree {iterm leaves name} {
-    lassign [pin_centre $iterm] x y
-    set leaf [leaf_driver [nearest_net $leaves $x $y]]
-    set parent [[$leaf findITerm A] getNet]
-    set output [clock_buffer $name [[$leaf getMaster] getName] $x $y $parent]
-    $iterm connect $output
-}
-
-# The SRAMs hold their inputs 50 ps past the clock at every corner, and the
-# tiles drive those inputs straight from their registers. The SRAM clock pins
-# therefore join the tree one level above its leaves, about one buffer ahead
-# of the registers, so that the hold time is met without delay buffers on
-# every address and data input.
-set register_leaves [leaf_nets $register_net]
-set memory_parents {}
-foreach leaf $register_leaves {
-    lappend memory_parents [[[leaf_driver $leaf] findITerm A] getNet]
-}
-set memory_parents [lsort -unique $memory_parents]
-puts "SRAM clock pins join [llength $memory_parents] nets above [llength $register_leaves] leaves"
-
-set index 0
-foreach iterm $memory_pins {
-    hang_on_tree $iterm $memory_parents clk_memory_$index
-    incr index
-}
-
 # The forwarded control clock leaves beside the control tree's leaf nearest
-# its port, at the insertion of the AXI4-Lite registers.
+# its port, at the insertion of the AXI4-Lite registers. Strong buffers at
+# most a branch step apart, not the leaf's parent net, drive the wire to the
+# port's buffer.
 set forward_port [$block findBTerm ctrl_clk_o]
 set forward_driver [leaf_driver [$forward_port getNet]]
 if {![string match BUF* [[$forward_driver getMaster] getName]]} {
@@ -247,8 +303,18 @@ if {![string match BUF* [[$forward_driver getMaster] getName]]} {
 lassign [pin_centre [lindex [$forward_port getBPins] 0]] port_x port_y
 set forward_leaf [leaf_driver [nearest_net [leaf_nets $control_net] $port_x $port_y]]
 set forward_input [$forward_driver findITerm A]
+lassign [pin_centre [$forward_leaf findITerm A]] leaf_x leaf_y
+lassign [pin_centre $forward_input] end_x end_y
+set length [expr {abs($end_x - $leaf_x) + abs($end_y - $leaf_y)}]
+set count [expr {max(1, int(ceil($length / $branch_step)))}]
+set net [[$forward_leaf findITerm A] getNet]
+for {set index 0} {$index < $count} {incr index} {
+    set x [expr {$leaf_x + ($end_x - $leaf_x) * $index / $count}]
+    set y [expr {$leaf_y + ($end_y - $leaf_y) * $index / $count}]
+    set net [clock_buffer clk_forward_$index $trunk_cell $x $y $net]
+}
 $forward_input disconnect
-$forward_input connect [[$forward_leaf findITerm A] getNet]
+$forward_input connect $net
 puts "ctrl_clk_o beside [$forward_leaf getName]"
 
 global_connect

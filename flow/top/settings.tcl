@@ -91,13 +91,38 @@ set place_density    0.60
 set clock_min_layer  M6
 set clock_wire_layer M5
 set trunk_cell       BUFx16f_ASAP7_75t_SL
-set trunk_step       160.0
+set trunk_step       120.0
+set branch_step      100.0
 set divider_tap_cell BUFx4_ASAP7_75t_L
 set clock_root       BUFx12_ASAP7_75t_L
 set clock_buffers    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew   30
+set clock_max_slew   80
+
+# Register groups of the core clock, first match wins
+set clock_groups {
+    framing   {u_stream_parser.state_q* u_stream_parser.tready_q*}
+    input     {u_stream_parser.*}
+    feeder    {u_track_dispatcher.* u_spine_feeder.*}
+    collector {u_result_collector.*}
+    output    {u_output_repacker.*}
+    control   {*}
+}
+
+# Mean arrival of each group against the tiles' registers' mean, in ps
+set group_offsets {
+    framing    10
+    input     -20
+    feeder    -20
+    collector   0
+    output      0
+    control     0
+    divided    30
+    memory    -40
+}
 set padding_cell     BUFx4_ASAP7_75t_L
 set padding_limit    16
+set padding_step     28
 set scan_budget      355.5
 set hold_uncertainty 8
 set shift_hold_margin 15
