@@ -291,9 +291,11 @@ The products q, g and c of HP and the residuals are formed in parallel with
 the reciprocal, so that only one multiply follows it. The reciprocal fans out
 to every lane of the pass, so the lanes and their state columns are placed
 around it (section 7.2). The registers of the covariance engine and the state
-pipeline keep stable, regular names (for example
-``u_state.stage_q[k].cov[t]``), which the slice placement script finds by
-query.
+pipeline keep the names that a flat read of the RTL gives them, in which an
+unpacked array counts its bits over all its elements (``cov_stage0[100]``
+for bit 100 of stage 0's terms). Synthesis writes every other name of each
+register into a table, and the slice placement script finds a register by
+any of its names (``u_state.stage[0].cov[100]``).
 
 3.4  Clock gating in the tile
 =============================
