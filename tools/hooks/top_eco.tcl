@@ -2,5 +2,6 @@
 # top_eco.tcl : laypnr repair of the routed top for the ECO
 # =============================================================================
 
+# Hold buffers only for ends under the margin, as in the routing stage
 repair_routed_timing -setup_margin $::eco_setup_margin -hold_margin $::hold_margin \
-    -extract_args $::extraction
+    -hold_args {-hold_missed_only} -extract_args $::extraction
