@@ -40,11 +40,12 @@ P9      top      ECO, whole s/o      +12.7    0         7.7     0         0     
 P10     top      ECO, partial s/o    +23.4    0         7.1     n/a       0      n/a          24,867    top_clock_groups.rst
 P11     top      ECO, partial s/o    +17.3    0         7.1     n/a       0      n/a          25,011    top_clock_groups.rst
 P12     top      ECO, partial s/o    +23.9    0         6.0     n/a       0      n/a          23,844    top_clock_groups.rst
+P13     top      ECO, partial s/o    +28.1    0         1.9     n/a       0      n/a          20,175    top_hold_repair.rst
 ======  =======  ==================  =======  ========  ======  ========  =====  ===========  ========  ==================================
 
 (1) Cell area after the scan swap, before placement repair.
 (2) The top's own standard cells, with a tile abstract written from the placed tile.
-(3) The top's cells of runs P5 to P12 are counted without fill, taps and end
+(3) The top's cells of runs P5 to P13 are counted without fill, taps and end
     caps by ``flow/cell_kinds.py``, and their slacks are the flow's own final
     report; those of runs T9 and P9 are from their whole sign-off runs, and
-    those of runs P10 to P12 from the sign-off's slack check alone.
+    those of runs P10 to P13 from the sign-off's slack check alone.
