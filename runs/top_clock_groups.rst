@@ -120,9 +120,9 @@ the divided tree to T + 30 cut the bridge's hold buffers from 2,560 to
 
 In every run the routed repair on extracted wires inserted far more
 buffers than it had endpoints (P9: 3,190 for 236, P12: 4,303 for 299),
-after a repair of slew and load on the nets over the tiles. Why it needs
-about 14 buffers an endpoint was not found, and the final hold slack of
-the buffered paths was not read.
+after a repair of slew and load on the nets over the tiles. Run P13
+(``top_hold_repair.rst``) found that the repair went on padding ends that
+already met the margin.
 
 5  Not checked
 ==============
