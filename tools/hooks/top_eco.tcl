@@ -2,6 +2,5 @@
 # top_eco.tcl : laypnr repair of the routed top for the ECO
 # =============================================================================
 
-# Hold buffers only for ends under the margin, as in the routing stage
 repair_routed_timing -setup_margin $::eco_setup_margin -hold_margin $::hold_margin \
-    -hold_args {-hold_missed_only} -extract_args $::extraction
+    -extract_args $::extraction

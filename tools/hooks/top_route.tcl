@@ -5,7 +5,5 @@
 # Hold at the fast corner reads up to 12 ps worse on extracted wires than on
 # the global routes, on the scan inputs into the tiles and on the control
 # registers, so the routed top is repaired once more with a small margin.
-# Only ends under the margin get buffers. Without -hold_missed_only the
-# repair goes on padding ends that already meet it, up to 30 ps and more.
-repair_routed_timing -hold_margin $::hold_margin -hold_args {-hold_missed_only} \
+repair_routed_timing -hold_margin $::hold_margin \
     -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules]
