@@ -190,6 +190,14 @@ global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 buffer_ports
 repair_design -case_ports
+
+# The timer gives a constant net no slew, so test_mode, which is held in
+# both modes, would keep one long unbuffered wire to the tiles and the
+# divider. It is freed for one more repair, which gives that wire its
+# repeaters.
+unset_case_analysis [get_ports test_mode]
+repair_design -case_ports
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
