@@ -23,11 +23,16 @@ clock generator, its west edge towards the link receiver and its east edge
 towards the scouting packer. It routes its signals on M1 to M7. M8 and M9
 carry its power mesh, and the chip's bumps feed it on M9 (section 6).
 
-Every figure in these notes names the run that it comes from. Run T9 is the
-final tile and run P9 the final top, whose routed layout also passed the
-top's ECO stage (setup and hold repair before the fill). Run P7, the top's
-previous whole sign-off run, had the same tile and outline with the earlier
-power grid and clock balance, and is named where a figure comes from it.
+Every figure in these notes names the run that it comes from. Most come
+from runs T9 and P9, the tile and the top of the previous whole sign-off
+runs, whose routed top also passed the top's ECO stage. Run P7 had the same
+tile and outline with the earlier power grid and clock balance, and is named
+where a figure comes from it. The block was then rebuilt from an empty build
+folder with the tile's registers named as in the RTL and the top's clock
+tree built by register groups (runs T11 and P16). Outlines, pin order, power
+grid and interfaces are the same. The sign-off figures of those runs, which
+replace the slacks, clock arrivals and cell counts given here for T9 and P9,
+are in the README and in the run record ``runs/signoff_from_empty.rst``.
 The outlines are given below.
 
 =======  ======================  ============  ============  =====

@@ -173,3 +173,12 @@ buffers for 316 endpoints in its last run. It was left as it is, because
 the tile was not rerun. The slew and load repair inside the routed repair
 still speeds the core bridge paths by up to 22 ps and adds about 1,200
 buffers, and the kit's delay cells were not tried.
+
+6  Outcome
+==========
+
+The change was not kept. Built on the tile with the RTL's register names
+(run P14, ``signoff_from_empty.rst``), the top needed 1,454 hold buffers in
+all with the repair as it stood, and the missed-only repair had left the
+sign-off's hold at +1.9 ps. The routed hooks were returned to their former
+form, and the top's hold margin was raised to 10 ps instead (run P16).
