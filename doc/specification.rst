@@ -855,8 +855,9 @@ stage registers. The difference comes from the 14-stage ring, which carries
 file of HP, 1/S and the scattering terms (1,904), about 2,040 registers in
 the gain and reciprocal pipeline, where every product is split from its
 rounding and saturation, and about 1,040 in the sequencer. With scan flops,
-clock tree, repair and hold buffers the routed tile has 58,859 cells, and
-the flat block about 495,000 against the estimate of about 256,000. The
+clock tree, repair and hold buffers the routed tile has 58,361 cells (run
+T11), and the flat block about 491,000 against the estimate of about
+256,000. The
 planned counts are therefore taken from the first synthesis, and the
 difference from the estimate stays listed as an open item. The top's count
 after routing includes its hold buffers on the SRAM inputs at the fast
@@ -868,10 +869,10 @@ Quantity                                   Estimate    Planned     Measured
 =========================================  ==========  ==========  ==============================
 Tile registers                             7,200       11,719      11,719 (run T2)
 Tile own cells                             30,000      52,700      52,653 synthesized (run T2),
-                                                                   58,859 routed (run T9)
+                                                                   58,361 routed (run T11)
 Top own cells                              16,000      9,600       9,572 synthesized (run P1),
-                                                                   23,775 routed (run P9)
-Flat block cells                           256,000     431,000     about 495,000 routed
-                                                                   (runs T9 and P9)
+                                                                   24,420 routed (run P16)
+Flat block cells                           256,000     431,000     about 491,000 routed
+                                                                   (runs T11 and P16)
 ``COV_TERMS_PER_PASS`` as built            5           5           5
 =========================================  ==========  ==========  ==============================

@@ -41,11 +41,18 @@ P10     top      ECO, partial s/o    +23.4    0         7.1     n/a       0     
 P11     top      ECO, partial s/o    +17.3    0         7.1     n/a       0      n/a          25,011    top_clock_groups.rst
 P12     top      ECO, partial s/o    +23.9    0         6.0     n/a       0      n/a          23,844    top_clock_groups.rst
 P13     top      ECO, partial s/o    +28.1    0         1.9     n/a       0      n/a          20,175    top_hold_repair.rst
+T12     tile     routed, s/o slack   +22.6    0         6.5     n/a       0      9,353        58,284    hold_margins.rst
+P15     top      ECO, partial s/o    +19.4    0         8.6     n/a       0      n/a          20,248    hold_margins.rst
+T11     tile     whole s/o, empty    +22.5    0         3.5     0         0      9,299.4      58,361    signoff_from_empty.rst
+P14     top      whole s/o, empty    +49.1    0         -3.4    0         0      2,642.4      17,958    signoff_from_empty.rst
+P16     top      whole s/o, empty    +26.0    0         10.8    0         0      3,137.8      24,444    signoff_from_empty.rst
 ======  =======  ==================  =======  ========  ======  ========  =====  ===========  ========  ==================================
 
 (1) Cell area after the scan swap, before placement repair.
 (2) The top's own standard cells, with a tile abstract written from the placed tile.
-(3) The top's cells of runs P5 to P13 are counted without fill, taps and end
-    caps by ``flow/cell_kinds.py``, and their slacks are the flow's own final
-    report; those of runs T9 and P9 are from their whole sign-off runs, and
-    those of runs P10 to P13 from the sign-off's slack check alone.
+(3) The top's cells of runs P5 to P16 and the tile's of run T12 are counted
+    without fill, taps and end caps by ``flow/cell_kinds.py``, and their
+    slacks are the flow's own final report; those of runs T9, T11, P9, P14
+    and P16 are from their whole sign-off runs, and those of runs P10 to P13,
+    P15 and T12 from the sign-off's slack check alone. T10 was built at 8
+    threads, and the runs from P13 on at 6.
