@@ -114,6 +114,12 @@ every own check passed. Its last lines read::
     SIGNOFF PASS refit_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS esker_trf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+``make handoff`` then wrote the 39 views of the hand-off with its manifest in
+3 minutes. All 12 constraint files that the timer wrote (two levels, two
+modes, three corners) gave every port the slack of the project's own
+constraints within 0.001 ps, and the file with one budget moved by 2 ps
+failed its comparison, as it must.
+
 The figures of both levels are listed below. Slacks, drop, power and DRC
 are the sign-off's, the rest the own checks' (``build/checks/figures.tsv``).
 
