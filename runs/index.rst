@@ -46,13 +46,16 @@ P15     top      ECO, partial s/o    +19.4    0         8.6     n/a       0     
 T11     tile     whole s/o, empty    +22.5    0         3.5     0         0      9,299.4      58,361    signoff_from_empty.rst
 P14     top      whole s/o, empty    +49.1    0         -3.4    0         0      2,642.4      17,958    signoff_from_empty.rst
 P16     top      whole s/o, empty    +26.0    0         10.8    0         0      3,137.8      24,444    signoff_from_empty.rst
+T13     tile     release, empty      +22.5    0         3.5     0         0      9,299.4      58,361    release_1_0.rst
+P17     top      release, empty      +26.0    0         10.8    0         0      3,137.8      24,444    release_1_0.rst
 ======  =======  ==================  =======  ========  ======  ========  =====  ===========  ========  ==================================
 
 (1) Cell area after the scan swap, before placement repair.
 (2) The top's own standard cells, with a tile abstract written from the placed tile.
 (3) The top's cells of runs P5 to P16 and the tile's of run T12 are counted
     without fill, taps and end caps by ``flow/cell_kinds.py``, and their
-    slacks are the flow's own final report; those of runs T9, T11, P9, P14
-    and P16 are from their whole sign-off runs, and those of runs P10 to P13,
+    slacks are the flow's own final report; those of runs T9, T11, T13, P9,
+    P14, P16 and P17 are from their whole sign-off runs, and those of runs P10 to P13,
     P15 and T12 from the sign-off's slack check alone. T10 was built at 8
-    threads, and the runs from P13 on at 6.
+    threads, and the runs from P13 on at 6. T13 and P17 are the release run
+    of release 1.0; their layouts are those of T11 and P16, bit for bit.

@@ -1,0 +1,264 @@
+.. ===========================================================================
+.. release.rst : release notes of ESKER-TRF
+.. ===========================================================================
+
+####################################
+ESKER-TRF Release 1.0
+####################################
+
+=============
+1  Release
+=============
+
+Release 1.0 of ESKER-TRF is built from commit 283627a. Its RTL,
+constraints, flow and sign-off configuration are those of commit 5e2bcbc,
+which was first signed off by ``make signoff`` from an empty build folder
+(runs T11 and P16, ``runs/signoff_from_empty.rst``). The commits between
+5e2bcbc and the release commit changed only documents, run records, layout
+pictures, the sign-off record ``runs/signoff.csv`` (to the figures of T11
+and P16) and the wording of the cell count row of ``signoff/pending``,
+which names no sign-off check.
+
+The commits after the release commit change only documents, run records
+and a generator of figures for them, and no file that the build reads:
+
+- f7fed53 adds ``doc/integration_figures.py``, which reads the figures of
+  the integration notes from a build folder, and b48b01d gives its output
+  a header line and clean reStructuredText;
+- the commit that follows them brings these notes, the integration notes,
+  the README, the run table and the records ``runs/release_1_0.rst`` and
+  ``runs/release_1_0_figures.rst`` to the figures of the release run.
+
+The layouts of the release run are the same, bit for bit, as those of runs
+T11 and P16: the routed tile and top gave final DEF files and netlists with
+the same SHA-256 sums. The release run is recorded as runs T13 (tile) and
+P17 (top) in ``runs/release_1_0.rst``.
+
+=====================
+2  What was run
+=====================
+
+The release run was made in a fresh clone of the release commit, with
+``build/`` an empty folder under ``/var/cache``. One background command ran
+the steps below in order, each with its own log. The flow's stages ran at 6
+threads (``TOOL_THREADS``), the sign-off runs at 8 cores (``-j 8``), on a
+machine of 15 cores and 47 GB.
+
+======================================================  ===============  ========  ===========================================
+Step                                                    Started (UTC)    Time      Result
+======================================================  ===============  ========  ===========================================
+``make signoff SIGNOFF_JOBS=8 SIGNOFF_RECORD=1``        21:10, Dec 24    128 min   exit 0: SIGNOFF PASS on both levels, 12 of
+                                                                                   12 own checks passed
+``make handoff``                                        23:19            3 min     exit 0: 39 views, 12 written constraint
+                                                                                   files within 0.001 ps, the changed budget
+                                                                                   failing as it must
+``signoff run signoff/refit_tile.toml -j 8 --release``  23:22            36 min    exit 0: SIGNOFF PASS, 28 passed
+``signoff run signoff/esker_trf.toml -j 8 --release``   23:59            65 min    exit 0: SIGNOFF PASS, 30 passed
+======================================================  ===============  ========  ===========================================
+
+Within ``make signoff`` the tile's flow took 5 minutes from the RTL to its
+GDS and views, the top's 6 minutes to its GDS, the tile's sign-off run 40
+minutes, the top's 69 and ``make checks`` 9.
+
+The two ``--release`` steps were first started with ``--record`` as well,
+which the command refused before any check ran (``SIGNOFF ERROR: CI and
+releases compare figures with the record; write it in a run of your
+own``). They were started again at once without it, in the same clone and
+build folder. The record ``runs/signoff.csv`` had been written by ``make
+signoff`` in that clone and was the same as the committed one.
+
+``make signoff`` built both levels from the RTL to GDS with their views,
+ran ``signoff run`` whole on the tile and then on the top, and ran ``make
+checks``, the project's own checks on the routed design. ``make handoff``
+gathered the hand-off (section 6), had the timer write the stand-alone
+constraint files and compared them with the project's own. The two
+``--release`` runs judged each level again, whole, at the sign-off's release
+bars, under which an open item fails the run. The top's run reads the
+tile's report for its ``levels`` check, so the tile's ran first.
+
+=====================
+3  Verdicts
+=====================
+
+The last lines of the four sign-off runs read::
+
+    make signoff, tile:    SIGNOFF PASS refit_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    make signoff, top:     SIGNOFF PASS esker_trf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    --release, tile:       SIGNOFF PASS refit_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    --release, top:        SIGNOFF PASS esker_trf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The ``--release`` runs judge one item more than the runs of ``make
+signoff``: the ``record`` check, which compared 16 figures of the tile and
+18 of the top with ``runs/signoff.csv`` and passed. The top's ``levels``
+check read the tile's report of its ``--release`` run, which said PASS.
+The whole release run took 235 minutes.
+
+Every own check of ``make checks`` passed (12 of 12 checks), and all twelve
+written constraint files gave every port the slack of the project's own
+constraints within 0.001 ps, while the file with one budget moved by
+2 ps failed its comparison, as it must.
+
+=====================
+4  Signed off
+=====================
+
+Both levels are signed off: the release run gave SIGNOFF PASS on the tile
+and on the top at the release bars. The targets of the specification and
+the figures of the release run are given below. Slacks, drop, power, DRC
+and LVS are the sign-off's; insertion, skew, slew, flat timing, utilization,
+channels, SLVT share, the slice check, scan shift and the four-state reset
+run are the project's own checks, because the sign-off does not measure
+them.
+
+=================================  ========================================  ==============================================  ========
+Target                             Specification                             Measured                                        Run
+=================================  ========================================  ==============================================  ========
+Core clock, tile                   1.125 GHz, setup at SS, hold at FF        setup +22.5 ps, hold +3.5 ps                    T13
+Core clock, top                    1.125 GHz, setup at SS, hold at FF        setup +26.0 ps, hold +10.8 ps, the tiles by     P17
+                                                                             their timing views
+Flat timing across the levels      setup and hold met in both modes          setup +8.4 ps (``func`` SS), hold +5.8 ps (FF)  P17
+Capture timing (scan)              setup and hold met at SS and FF           setup +799.4 ps, hold +5.8 ps                   P17
+Insertion delay                    595 ps, 714 ps divided                    571.8 ps, 587.9 ps divided (flat, SS)           P17
+Skew                               100 ps across levels, 80 ps in a tile     87.4 ps (``func``), 79.1 ps (``shift``),        P17
+                                                                             32.3 ps in a tile
+Clock-path slew                    100 ps                                    95.6 ps at SS, 87.9 ps at FF                    P17
+Tile utilization                   58%                                       57.5%                                           T13
+Outline                            16,850 um2 tile, 194,500 um2 top          16,841 um2, 193,956 um2                         T13, P17
+Channels between tiles             12 um                                     11.988 um                                       P17
+SLVT share                         32% per level                             22.2% tile, 12.6% top                           T13, P17
+Static IR drop                     1% tile, 2% top, per rail                 tile 0.76% VDD, 0.50% VSS; top 1.62% VDD,       T13, P17
+                                                                             1.57% VSS (estimate)
+Power, workload at TT                                                        tile 21.0 mW, block 258.2 mW (estimate)         T13, P17
+Slice placement                    98% within 1 um                           100.0% (largest distance 1.026 um)              T13
+RTL match                          every register paired                     11,719 of 11,719 tile registers paired, none    T13, P17
+                                                                             differing; 3,069 of 3,069 at the top
+DRC, LVS                           no error beyond a stock block's           0 violations; LVS passes at both levels         T13, P17
+Scan shift                         every chain                               4 tile and 36 top chains, 0 mismatches          T13, P17
+Four-state reset                   no control output unknown                 0 unknown samples, RTL and routed netlists      P17
+Sustained rate                     one track per 2 cycles                    2.0 cycles per track                            bench
+Latency                            at most 209 cycles                        207 cycles                                      bench
+Coverage                           90% of lines and branches                 100% and 100%                                   bench
+=================================  ========================================  ==============================================  ========
+
+The ``func`` mode runs at 1.125 GHz and the ``shift`` mode at 100 MHz.
+Timing is signed off at SS (0.63 V, 100 C) for setup and at FF for hold,
+with 5% OCV, 27 ps of setup and 8 ps of hold uncertainty, and the SRAMs
+derated by 10% because their views are typical only.
+
+=============================
+5  Open and weak items
+=============================
+
+One item of the specification is not met. It stands in the project's
+pending list (``signoff/pending``) and is not a sign-off check:
+
+- **Cell count.** The routed tile has 58,361 cells against the estimate of
+  30,000, and the flat block about 491,000 (24,420 at the top) against about
+  256,000 (runs T13 and P17). The tile holds 11,719 registers where the
+  estimate counted 7,200: the 14-stage ring carries the seed word as well
+  (5,558 registers), the slot register file holds 1,904, the gain and
+  reciprocal pipeline about 2,040, where every product is split from its
+  rounding and saturation, and the sequencer about 1,040 (specification,
+  section 10.4). Scan flops, the clock trees, repair and hold buffers come
+  on top. The specification plans the sizes from the first synthesis
+  (52,700 a tile and 9,600 at the top).
+
+The items below pass their limits, but with little margin or on
+assumptions:
+
+- **Hold buffers at the top.** The top's routed repair pads every path end
+  under its hold margin of 10 ps, which inserts 6,838 hold buffers (run
+  P17). Buffering only the ends that miss the margin needed about 1,700 in
+  partial runs (P13, P15), but has had no whole run and is not released.
+- **Root of the divided tree.** The divider takes its clock from a tap that
+  follows the tile's mean insertion, while the root of the divided tree does
+  not move with it. With a tile of another insertion (run P15) this left a
+  long wire between them, and skew rose to 194 ps and clock slew to 209 ps.
+  The release is not affected, but a change of the tile needs both moved
+  together.
+- **Tile hold.** The tile's own hold at FF is +3.5 ps (run T13), while flat
+  timing, which reads the tiles in place, can read hold inside a tile 4 to 6
+  ps worse than the tile alone. The block's flat hold is +5.8 ps at FF (run
+  P17).
+- **Clock slew.** The worst clock-path transition is 95.6 ps at SS against
+  the 100 ps that the constraints set (run P17), at a leaf buffer of a
+  register group's tree.
+- **SRAM power.** The sign-off adds the specification's fixed power of each
+  SRAM (2.5 and 0.6 mW) to the internal power of the macro's own typical
+  view, about 3.2 mW, so it counts each SRAM at 3.8 to 5.7 mW. The block's
+  power of 258.2 mW and the top's IR drop rest on that count and on views
+  that are typical only, and are estimates.
+- **RTL match of the tile.** The sign-off pairs all 11,719 tile registers
+  with the RTL and finds none differing, but it proves the next state of
+  10,692 of them and leaves 1,027 compare points, the products and sums of
+  the chi-square accumulator among them, to 64 random runs of 20,000 cycles,
+  which showed no difference ("not a full proof", run T13). The routed
+  netlist is proved equal to the synthesized one for all 11,719 registers.
+- **Bump pads.** The top's IR drop assumes 16 um bump pads on a 40 um grid,
+  each over an M9 strap of its own net. The chip's bump plan must confirm
+  them.
+
+The release has no SRAM views beyond the platform's typical example
+memories; a chip built from it needs memories of the same pins and size
+with views at every corner, and its timing and IR drop checked again
+(``doc/integration.rst``, section 7).
+
+=====================
+6  Hand-off
+=====================
+
+``make handoff`` wrote the views below into ``build/handoff/``, with their
+sizes and SHA-256 sums in ``build/handoff/manifest.tsv``. The sums are those
+of the release run. ``doc/integration.rst`` describes each view and the
+constraints.
+
+==============================================  ===========  ================================================================
+File                                                  Bytes  SHA-256
+==============================================  ===========  ================================================================
+``refit_tile/refit_tile.gds``                    82,509,410  8631aae3856e8216edd25d20a89914291315eb3f7a9a0405ce16b83e2cb61572
+``refit_tile/refit_tile.lef``                       120,130  032fdc7c4b1b8a71dd58490ce3d13305dc03c948b36dd1499edf4d5cc583911f
+``refit_tile/refit_tile.v``                       7,497,217  fd47c39ac0d828d3ebd367b95fc957f5aa8570f6d3aa17d898b3354fd14ea3c0
+``refit_tile/refit_tile.slow.lib``                2,093,062  8b1839670ec8cbbf362c3962af7e2822ce47eed495f3f2cea691262f81384bf2
+``refit_tile/refit_tile.typical.lib``             2,070,244  f0d29657aeb9c73a016cbe98a9f06519e36d9cacf13bbc8a861da6781cddb5e4
+``refit_tile/refit_tile.fast.lib``                2,069,145  9318150fd6e75b89368b951831e319caadca0b3848d77c5471a6bf4f5d9500f4
+``refit_tile/refit_tile.slow.spef``             104,973,150  cf2df4cae3eb3408dca546b32561dc2c25e359d36af2f4ed8250f8479c8309e0
+``refit_tile/refit_tile.typical.spef``          104,973,150  cf2df4cae3eb3408dca546b32561dc2c25e359d36af2f4ed8250f8479c8309e0
+``refit_tile/refit_tile.fast.spef``             104,973,150  cf2df4cae3eb3408dca546b32561dc2c25e359d36af2f4ed8250f8479c8309e0
+``refit_tile/refit_tile.func.sdc``                    5,509  bd5d8c7962dea8f20c5f61e624fea9cf025c6341a7eb9d077beb9871ae6bce66
+``refit_tile/refit_tile.shift.sdc``                   2,313  48d38f5328434a38a2633ca19c1d0389a9c812ae86ff6055dfd98e683db6a000
+``refit_tile/refit_tile.pins``                        1,211  1e4717e9a1cd3a243b839b814aca66d3dc692a64a3e639016e7523a0e30194ca
+``refit_tile/slice_place.tcl``                        2,261  b286680ea31cb3d788615c36f48b079ffcc601d17490b078bc1595f73a8a2d2a
+``refit_tile/slice_place.py``                        13,084  d4457e77d4e82df742587eb0516f5906c6535c87138e3369c5ec13137de6d614
+``refit_tile/refit_tile.register_aliases.tsv``      831,655  25444f2cd974cbcaafd5f27736d35db6b87d555e51b8053d3bcde66472879806
+``esker_trf/esker_trf.gds``                     139,724,468  63d93afa35c827a78faa38aa4d251a900fce8d982df02d541823d100d10a954e
+``esker_trf/esker_trf.v``                         2,692,110  45c43f0eb82ee48a1d18fbb4982b54afa9e50fe0b4a26e925b6b553473af5221
+``esker_trf/esker_trf.lef``                          94,464  8d691b4e7b8767d39cdde3fb9aca53dbb8e1496b8da82178503367df41bfedcd
+``esker_trf/esker_trf.slow.lib``                  1,432,236  9e3b6d6b8254b56a438b5e39dc69047171ea917a25c4348a28969a41e3fe25da
+``esker_trf/esker_trf.typical.lib``               1,451,546  f10d2f367971d6bceffab2c674cb42859853d02449b113ad2aaba08a407491a8
+``esker_trf/esker_trf.fast.lib``                  1,469,716  1ef76b84abc8c494cf9be8510a0472962892f89aa2d6906928243ecf9f6da04b
+``esker_trf/esker_trf.slow.spef``                61,590,277  d3ae2ba75d1c291fe1e54c22ee58b3f006d8b5c6feca0dd938d6ca38c1c92535
+``esker_trf/esker_trf.typical.spef``             61,590,277  d3ae2ba75d1c291fe1e54c22ee58b3f006d8b5c6feca0dd938d6ca38c1c92535
+``esker_trf/esker_trf.fast.spef``                61,590,277  d3ae2ba75d1c291fe1e54c22ee58b3f006d8b5c6feca0dd938d6ca38c1c92535
+``esker_trf/esker_trf.func.sdc``                      6,393  d6ea2b683543ef744e14836127a248c5f729973c872759652cc3c1fcb766816b
+``esker_trf/esker_trf.shift.sdc``                     5,073  fe0c997e4ceb16554efa204f0aa80a4d228cd70c791b24d1f387bdc504a81a1e
+``esker_trf/esker_trf.pins``                          1,737  da58df157819ceae25d7307f92c6c893c9172f604d63d7b07dee19e37102102e
+``refit_tile/refit_tile.func.slow.sdc``             242,865  fe9fe28790530911b08811803f5ce51f47faca0faeddaf9a1868833ffb07452d
+``refit_tile/refit_tile.func.typical.sdc``          242,862  ac9f06fb47cd02c2491e102d10eed0e77217d18d82013c5e030e6da7ef8134f6
+``refit_tile/refit_tile.func.fast.sdc``             242,865  9ab86419451332d229c0d7a444cd94a334c5c52862ae6c3ee52e3864d606b061
+``refit_tile/refit_tile.shift.slow.sdc``            243,638  2ddf813569d3fe56f3038e1e0cd3f452f168f9b5092540ee5904aac792ec648e
+``refit_tile/refit_tile.shift.typical.sdc``         243,635  2cf00a6535f9e03079c6cf67ae0d7a2924defe23d12e950628a01baf0f0360fa
+``refit_tile/refit_tile.shift.fast.sdc``            243,638  6ace9ee1e6c28d967dcbabd1f5a987b87a069ba9ccd4494790b03e6aa6fdcfd6
+``esker_trf/esker_trf.func.slow.sdc``               184,332  2402bfe5b04b7c8ca79ae70c8d89ef7d7a6cf9a7271d8e8e2ae60ea6e0a8c444
+``esker_trf/esker_trf.func.typical.sdc``            184,171  3ff1c22f87411324f4260bdf5003595f578d1417ea5c3259a86ad1770b4a5bcb
+``esker_trf/esker_trf.func.fast.sdc``               184,000  03d2a112f11b3a2aeb202a1e57b9a9247ea750dd8e1aff1325e3c86397673fc1
+``esker_trf/esker_trf.shift.slow.sdc``              184,000  63df0f148019250f108baa1c9004d3e96eca18020216329142f6276623effd3e
+``esker_trf/esker_trf.shift.typical.sdc``           183,990  5dbe13577f4c5007017d4c58c1a9a4ca2579b3fc86245dee2e4338d5b0a80813
+``esker_trf/esker_trf.shift.fast.sdc``              184,000  7c6903a1f75491fb3c70c6bf3b3c074abbe95080221e9f91aba35f7b94ec3b7a
+==============================================  ===========  ================================================================
+
+The GDS and SPEF files differ in their bytes from those of runs T11 and P16
+only by the dates that their writers put in the headers: the layouts read
+the same by a geometric comparison, and the SPEF files differ in their
+``*DATE`` line alone. The three SPEF files of each level are the same,
+because the kit has one set of extraction rules, which serves every corner.
+

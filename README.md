@@ -13,43 +13,50 @@ top `esker_trf` with sixteen SRAM macros.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports,
 formats, arithmetic and registers are in [doc/interface.rst](doc/interface.rst),
-and the integration notes in [doc/integration.rst](doc/integration.rst). The RTL
-is frozen at commit 44186b9.
+the integration notes in [doc/integration.rst](doc/integration.rst) and the
+release notes in [doc/release.rst](doc/release.rst). The RTL is frozen at
+commit 44186b9.
 
 ## Status
 
-The block is **signed off** at commit 5e2bcbc. `make signoff`, run from an empty
-`build/` in a fresh clone of that commit, gave SIGNOFF PASS on the tile (run
-T11) and on the top (run P16), and every own check passed
-([runs/signoff_from_empty.rst](runs/signoff_from_empty.rst)). The figures below come from that run
-and its `make checks`; [runs/index.rst](runs/index.rst) records every run.
-"bench" rows come from the sign-off command's testbench, coverage and mutant
-checks of the same runs. Release 1.0 has not been made yet.
+**Release 1.0** is built from commit 283627a, whose RTL, constraints and
+flow are those of commit 5e2bcbc. **Both levels are signed off.** In a fresh
+clone of the release commit with an empty `build/`, `make signoff` gave
+SIGNOFF PASS on the tile (run T13) and on the top (run P17) with every own
+check passed, `make handoff` passed, and `signoff run --release` then gave
+SIGNOFF PASS on the tile and on the top at the release bars
+([runs/release_1_0.rst](runs/release_1_0.rst)). The layouts of that run are
+the same, bit for bit, as those of runs T11 and P16. The figures below come
+from the release run and its `make checks`; [runs/index.rst](runs/index.rst)
+records every run. "bench" rows come from the sign-off command's testbench,
+coverage and mutant checks of the same runs. The commits after the release
+commit change only documents, run records and the generator of the
+integration figures, and the release notes name them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, tile | 1.125 GHz, setup at SS, hold at FF | setup +22.5 ps, hold +3.5 ps (sign-off) | T11 |
-| Core clock, top | 1.125 GHz, setup at SS, hold at FF | setup +26.0 ps, hold +10.8 ps (sign-off, tiles by their views) | P16 |
-| Flat timing across the hierarchy | setup and hold met in `func` and `shift`, SS and FF | setup +8.4 ps (func SS), hold +5.8 ps (FF) | P16 |
-| Capture timing (scan) | setup and hold met at SS and FF | setup +799.4 ps, hold +5.8 ps | P16 |
+| Core clock, tile | 1.125 GHz, setup at SS, hold at FF | setup +22.5 ps, hold +3.5 ps (sign-off) | T13 |
+| Core clock, top | 1.125 GHz, setup at SS, hold at FF | setup +26.0 ps, hold +10.8 ps (sign-off, tiles by their views) | P17 |
+| Flat timing across the hierarchy | setup and hold met in `func` and `shift`, SS and FF | setup +8.4 ps (func SS), hold +5.8 ps (FF) | P17 |
+| Capture timing (scan) | setup and hold met at SS and FF | setup +799.4 ps, hold +5.8 ps | P17 |
 | Sustained rate | one track per 2 cycles | 2.0 cycles per track (bench workload) | bench |
 | Latency, last beat to output | at most 209 cycles | 207 cycles, every track | bench |
 | Covariance loop | at most 14 cycles | 14 cycles (14-stage barrel) | bench |
-| Insertion delay | at most 595 ps (714 ps divided) | 571.8 ps core, 587.9 ps divided (flat, SS, `func`) | P16 |
-| Skew | 100 ps across levels, 80 ps in a tile | 87.4 ps (`func`), 79.1 ps (`shift`), 32.3 ps in a tile (flat, SS) | P16 |
-| Clock-path slew | 100 ps (set in the SDC of each mode) | 95.6 ps at SS, 87.9 ps at FF, every tree pin in both modes | P16 |
-| Tile utilization | 58% | 57.5% | T11 |
-| Outline | goals 16,850 um2 tile, 194,500 um2 top | 16,841 um2 (136.188 x 123.660 um), 193,956 um2 (610.848 x 317.520 um) | T11, P16 |
-| Channels between tiles | at most 12 um | 11.988 um | P16 |
-| SLVT share | at most 32% per level | tile 22.2%, top 12.6% | T11, P16 |
-| Static IR drop | 3% per rail, shared 1% tile and 2% top | tile VDD 0.76%, VSS 0.50%; top VDD 1.62%, VSS 1.57% (estimates, see below) | T11, P16 |
-| Power, workload at TT | none | tile 21.0 mW; block 258.2 mW with the tiles (estimate) | T11, P16 |
-| Slice placement | 98% within 1 um after detailed placement | 100.0% on the routed tile | T11 |
-| RTL match | every register paired with the RTL | 11,719 of 11,719 tile registers paired, none differs; `rtl` and `equiv` pass at both levels | T11, P16 |
-| DRC, LVS | no class of error beyond a stock block's | 0 DRC violations and LVS passes at both levels | T11, P16 |
-| Scan shift | every chain | 4 tile chains and 36 top chains shift with 0 mismatches on the routed netlists | T11, P16 |
-| Four-state reset | no control output unknown after reset | 0 unknown samples on the RTL and on the routed netlists | P16 |
-| Cells | about 30,000 a tile and 16,000 top (estimate) | tile 52,790 synthesized and 58,361 placed; top 9,571 synthesized and 24,420 placed; flat about 491,000 against about 256,000 (open) | T11, P16 |
+| Insertion delay | at most 595 ps (714 ps divided) | 571.8 ps core, 587.9 ps divided (flat, SS, `func`) | P17 |
+| Skew | 100 ps across levels, 80 ps in a tile | 87.4 ps (`func`), 79.1 ps (`shift`), 32.3 ps in a tile (flat, SS) | P17 |
+| Clock-path slew | 100 ps (set in the SDC of each mode) | 95.6 ps at SS, 87.9 ps at FF, every tree pin in both modes | P17 |
+| Tile utilization | 58% | 57.5% | T13 |
+| Outline | goals 16,850 um2 tile, 194,500 um2 top | 16,841 um2 (136.188 x 123.660 um), 193,956 um2 (610.848 x 317.520 um) | T13, P17 |
+| Channels between tiles | at most 12 um | 11.988 um | P17 |
+| SLVT share | at most 32% per level | tile 22.2%, top 12.6% | T13, P17 |
+| Static IR drop | 3% per rail, shared 1% tile and 2% top | tile VDD 0.76%, VSS 0.50%; top VDD 1.62%, VSS 1.57% (estimates, see below) | T13, P17 |
+| Power, workload at TT | none | tile 21.0 mW; block 258.2 mW with the tiles (estimate) | T13, P17 |
+| Slice placement | 98% within 1 um after detailed placement | 100.0% on the routed tile | T13 |
+| RTL match | every register paired with the RTL | 11,719 of 11,719 tile registers paired, none differs (10,692 next states proved, 1,027 compare points by random runs); `rtl` and `equiv` pass at both levels | T13, P17 |
+| DRC, LVS | no class of error beyond a stock block's | 0 DRC violations and LVS passes at both levels | T13, P17 |
+| Scan shift | every chain | 4 tile chains and 36 top chains shift with 0 mismatches on the routed netlists | T13, P17 |
+| Four-state reset | no control output unknown after reset | 0 unknown samples on the RTL and on the routed netlists | P17 |
+| Cells | about 30,000 a tile and 16,000 top (estimate) | tile 52,790 synthesized and 58,361 placed; top 9,571 synthesized and 24,420 placed; flat about 491,000 against about 256,000 (open) | T13, P17 |
 | Coverage | 90% of lines and branches | 100% of lines and branches | bench |
 | Mutants | 26 of 30 and 14 of 20 caught | top 100% and 90% (control); tile 90% and 90%, with every survivor argued equivalent in doc/verification.rst | bench |
 
@@ -61,22 +68,24 @@ and weaknesses that pass their limits are listed with them:
   counted 7,200. The specification plans the sizes from the first synthesis
   (52,700 a tile, 9,600 at the top).
 - The top's routed repair pads every end under its 10 ps hold margin, which
-  takes 6,838 hold buffers (run P16). Buffering only the ends that miss the
+  takes 6,838 hold buffers (run P17). Buffering only the ends that miss the
   margin needed about 1,700 (runs P13 and P15), but has had no whole run.
 - The divider's tap follows the tile's mean insertion while the root of the
   divided tree does not move with it. With another tile this left a long
   wire between them and broke skew and clock slew (run P15). The clock slew
-  of P16 is 95.6 ps against 100 ps.
-- The tile's own hold at FF is +3.5 ps (run T11), less than the 4 to 6 ps
-  by which flat timing can read hold inside a tile worse. Flat hold is met.
+  of P17 is 95.6 ps against 100 ps.
+- The tile's own hold at FF is +3.5 ps (run T13), less than the 4 to 6 ps
+  by which flat timing can read hold inside a tile worse. Flat hold is met
+  at +5.8 ps (run P17).
+- The sign-off's RTL comparison of the tile leaves 1,027 of its 35,413
+  compare points, products and sums of the chi-square accumulator among
+  them, to 64 random runs of 20,000 cycles, which found no difference; it
+  is not a full proof of those points.
 - The static drop figures rest on the typical-only SRAM views, and the
   sign-off adds the locked fixed power of each SRAM to the views' own
   internal power, so each SRAM counts at 3.8 to 5.7 mW against the
   specification's 0.6 and 2.5 mW. The bump pads of 16 um on a 40 um grid
   are the top's assumption for the chip's bump plan.
-- Release 1.0 has not been made: the release run (`make signoff`, `make
-  handoff` and `signoff run --release` on each level, from a clean clone)
-  and the release notes are still to come.
 
 Closed: the specification and review table, the bit-exact model and its
 cases, the RTL of both levels (frozen), the testbench (twelve runs, coverage
@@ -84,7 +93,9 @@ and mutants with every survivor argued), both flows from RTL to a routed,
 filled and merged GDS with their views, the top's ECO stage, the register
 names that the RTL match pairs by, the top's clock tree by register groups
 with its slew limit, the own checks on the routed design, `make signoff`
-from an empty build, `make handoff` with stand-alone constraints, and CI.
+from an empty build, `make handoff` with stand-alone constraints, CI, and
+release 1.0 with its release notes and integration notes at the release
+run's figures.
 
 ## Tools
 
