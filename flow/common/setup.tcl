@@ -7,12 +7,12 @@ set platform_dir $::env(PLATFORM_DIR)
 # -----------------------------------------------------------------------------
 # Libraries
 # -----------------------------------------------------------------------------
-proc read_libraries {} {
+proc read_libraries {{corner slow}} {
     read_lef $::env(TECH_LEF)
     foreach lef $::env(CELL_LEFS) {
         read_lef $lef
     }
-    foreach lib $::env(SLOW_LIBS) {
+    foreach lib $::env([string toupper $corner]_LIBS) {
         read_liberty $lib
     }
 }
@@ -105,14 +105,65 @@ proc check_constraints {} {
 # Checkpoints
 # -----------------------------------------------------------------------------
 proc stage_open {stage {corners slow}} {
-    if {$corners eq "slow"} {
-        read_libraries
+    if {[llength $corners] == 1} {
+        read_libraries $corners
     } else {
         read_corner_libraries
     }
     read_db $::build_dir/$stage.odb
     read_constraints $::sdc_file
     source $::platform_dir/setRC.tcl
+}
+
+# Parasitics of the sign-off's extraction for both corners: the routed
+# design goes out as DEF, since OpenROAD can't read this database.
+proc read_signoff_parasitics {name lefs} {
+    set def $::build_dir/extract/$name.def
+    set spef $::build_dir/extract/$name.spef
+    file mkdir $::build_dir/extract
+    write_def $def
+    set ::env(EXTRACT_LEFS) $lefs
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_SPEF) $spef
+    if {[catch {exec openroad -no_splash -no_init -threads 1 -exit flow/common/extract.tcl \
+                    > $::build_dir/extract/$name.log 2>@1} message]} {
+        error "extraction of $def failed, see $::build_dir/extract/$name.log"
+    }
+    set scenes [sta::scenes]
+    if {[llength $scenes] == 1} {
+        read_spef $spef
+    } else {
+        foreach scene $scenes {
+            read_spef -corner [$scene name] $spef
+        }
+    }
+}
+
+# Hold repair on annotated parasitics. The cells that the repair leaves as
+# they were keep their places, and the changed nets are routed again.
+proc repair_hold_on_routes {} {
+    set block [ord::get_db_block]
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+    run_hook hold_repair
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $::min_layer -top_routing_layer $::max_layer
 }
 
 proc stage_close {stage} {

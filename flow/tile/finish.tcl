@@ -7,7 +7,7 @@ source flow/tile/settings.tcl
 
 # Constraints behind the tree
 set ::clock_tree_built 1
-stage_open route {slow fast}
+stage_open hold_shift {slow fast}
 set_propagated_clock [all_clocks]
 
 # -----------------------------------------------------------------------------
@@ -44,5 +44,5 @@ stage_close finish
 # -----------------------------------------------------------------------------
 # Routed timing
 # -----------------------------------------------------------------------------
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_signoff_parasitics final [concat $::env(TECH_LEF) $::env(CELL_LEFS)]
 report_stage_timing $report_dir/final_timing.rpt

@@ -57,8 +57,6 @@ detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer $min_
 # -----------------------------------------------------------------------------
 # Repair on extracted wires
 # -----------------------------------------------------------------------------
-# Hold inside a block reads 4 to 6 ps worse in flat timing with the top than
-# in the block alone, so the routed tile keeps that margin at the fast corner.
 set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
 run_hook route
 

@@ -70,7 +70,13 @@ set clock_max_skew   40
 # Routing
 # -----------------------------------------------------------------------------
 set route_adjustment 0.25
-set hold_margin      6
+set route_hold_margin 0
+
+# -----------------------------------------------------------------------------
+# Hold repair
+# -----------------------------------------------------------------------------
+set hold_margin      7
+set hold_rounds      3
 
 # Fill of each threshold flavour, since a gap takes the implant of the cells
 # beside it

@@ -7,7 +7,7 @@ source flow/top/settings.tcl
 
 # Constraints behind the tree
 set ::clock_tree_built 1
-top_stage_open eco {slow fast}
+top_stage_open hold_shift {slow fast}
 set_propagated_clock [all_clocks]
 
 # -----------------------------------------------------------------------------
@@ -60,5 +60,5 @@ stage_close finish
 # -----------------------------------------------------------------------------
 # Routed timing
 # -----------------------------------------------------------------------------
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_signoff_parasitics final [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(TOP_BLOCK_LEFS)]
 report_stage_timing $report_dir/final_timing.rpt

@@ -131,11 +131,15 @@ set shift_hold_margin 15
 # Routing
 # -----------------------------------------------------------------------------
 set route_adjustment 0.20
-# Sign-off reads hold on the stream inputs up to 4 ps worse than the flow's
-# extraction, so the routed repair keeps 10 ps.
-set hold_margin      10
+set route_hold_margin 0
 set eco_setup_margin 15
 set port_buffer_cell BUFx4_ASAP7_75t_R
+
+# -----------------------------------------------------------------------------
+# Hold repair
+# -----------------------------------------------------------------------------
+set hold_margin      6
+set hold_rounds      3
 
 # Fill of each threshold flavour, since a gap takes the implant of the cells
 # beside it

@@ -9,12 +9,13 @@ source flow/common/setup.tcl
 # -----------------------------------------------------------------------------
 # The standard cells come first, so that their Liberty sets the units before
 # the SRAM views, which are in ns.
-proc read_top_views {} {
-    read_libraries
+proc read_top_views {{corner slow}} {
+    read_libraries $corner
     foreach lef $::env(TOP_BLOCK_LEFS) {
         read_lef $lef
     }
-    foreach lib $::env(TOP_BLOCK_LIBS) {
+    set views [expr {$corner eq "fast" ? "TOP_FAST_BLOCK_LIBS" : "TOP_BLOCK_LIBS"}]
+    foreach lib $::env($views) {
         read_liberty $lib
     }
 }
@@ -35,8 +36,8 @@ proc read_top_corner_views {} {
 }
 
 proc top_stage_open {stage {corners slow}} {
-    if {$corners eq "slow"} {
-        read_top_views
+    if {[llength $corners] == 1} {
+        read_top_views $corners
     } else {
         read_top_corner_views
     }

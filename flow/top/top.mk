@@ -32,7 +32,8 @@ TOP_BLOCK_LEFS   := $(TOP_MACRO_LEFS) $(TILE_ABSTRACT)
 TOP_BLOCK_LIBS   := $(TOP_MACRO_LIBS) $(TILE_SLOW_LIB)
 TOP_FAST_BLOCK_LIBS := $(TOP_MACRO_LIBS) $(TILE_FAST_LIB)
 
-TOP_FLOW_COMMON  := $(wildcard flow/common/*.tcl) flow/top/setup.tcl flow/top/settings.tcl $(TOP_FUNC_SDC)
+TOP_FLOW_COMMON  := $(wildcard flow/common/*.tcl) flow/top/setup.tcl flow/top/settings.tcl $(TOP_FUNC_SDC) \
+                    $(LAYOUT_HOOKS)/hold_repair.tcl
 
 export TOP_BUILD TOP_SYNTH_DIR TOP_NETLIST TOP_MACRO_LEFS TOP_MACRO_LIBS TOP_BLOCK_LEFS TOP_BLOCK_LIBS
 export TOP_FAST_BLOCK_LIBS
@@ -82,7 +83,9 @@ $(eval $(call top_stage,clock_tree,$(TOP_BUILD)/scan_stitch.odb $(TILE_FAST_LIB)
 $(eval $(call top_stage,clock_repair,$(TOP_BUILD)/clock_tree.odb $(TILE_FAST_LIB) $(TILE_INSERTION)))
 $(eval $(call top_stage,route,$(TOP_BUILD)/clock_repair.odb $(TILE_FAST_LIB) tools/hooks/top_route.tcl))
 $(eval $(call top_stage,eco,$(TOP_BUILD)/route.odb $(TILE_FAST_LIB) tools/hooks/top_eco.tcl))
-$(eval $(call top_stage,finish,$(TOP_BUILD)/eco.odb $(TILE_FAST_LIB) tools/hooks/top_finish.tcl))
+$(eval $(call top_stage,hold,$(TOP_BUILD)/eco.odb $(TILE_FAST_LIB)))
+$(eval $(call top_stage,hold_shift,$(TOP_BUILD)/hold.odb $(TILE_FAST_LIB) flow/top/hold.tcl $(TOP_SHIFT_SDC)))
+$(eval $(call top_stage,finish,$(TOP_BUILD)/hold_shift.odb $(TILE_FAST_LIB) tools/hooks/top_finish.tcl))
 
 top-floorplan: $(TOP_BUILD)/scan_swap.odb
 top-place: $(TOP_BUILD)/scan_stitch.odb
