@@ -28,8 +28,8 @@ foreach inst [$block getInsts] {
     }
 }
 set tile_clock_pins [lmap inst $tile_pins { get_pins [$inst getName]/clk }]
-set control_net [[[$block findInst [get_full_name [get_cells -of_objects \
-                     [get_pins u_clock_divider.u_select/Y]]]] findITerm Y] getNet]
+set divider_cell [get_full_name [get_cells -of_objects [get_pins u_clock_divider.u_select/Y]]]
+set control_net [[[$block findInst $divider_cell] findITerm Y] getNet]
 
 proc mean_arrival {pins} {
     set sum 0.0
@@ -81,11 +81,11 @@ if {![dict size $roots]} {
 # slow corner. The timing view's clock tree paths give only the earliest and
 # the latest register, whose middle lay 35 ps short of the mean and clocked
 # the top's registers that much ahead of the tiles'.
-set handle [open $::env(TILE_BUILD)/$::env(TILE_DESIGN).insertion]
+set handle [open $::env(TILE_INSERTION)]
 set tile_insertion [string trim [read $handle]]
 close $handle
 if {![string is double -strict $tile_insertion]} {
-    error "no mean insertion in $::env(TILE_BUILD)/$::env(TILE_DESIGN).insertion"
+    error "no mean insertion in $::env(TILE_INSERTION)"
 }
 set control_clock_pins [register_clock_pins $control_net]
 
@@ -144,8 +144,13 @@ dict for {root entry} $roots {
     pad_clock $root $pins [expr {[tile_registers] + [dict get $group_offsets $group]}] 0.0 \
         [list -load_pins [get_pins $root/A]]
 }
+
+# The divided clock's delay buffers stand at its root, which clock_tree.tcl
+# placed on the divider's tap, so that none of them drives a long wire.
+set divided_root [$block findInst clk_divided_root]
+set divided_point [pin_centre [$divided_root findITerm A]]
 pad_clock ctrl_clk $control_clock_pins [expr {[tile_registers] + [dict get $group_offsets divided]}] 0.0 \
-    [list -net [$control_net getName]]
+    [list -load_pins [get_pins clk_divided_root/A] -location $divided_point]
 report_balance "balanced"
 
 # -----------------------------------------------------------------------------
@@ -171,6 +176,19 @@ foreach inst [$block getInsts] {
 
 detailed_placement
 report_stage_timing $report_dir/clock_tree_balance.rpt
+
+# Distance of the divided clock's delays and root from the divider
+lassign [pin_centre [[$block findInst $divider_cell] findITerm Y]] select_x select_y
+set farthest 0.0
+foreach inst [$block getInsts] {
+    if {![string match ctrl_clk_delay* [$inst getName]]} continue
+    lassign [pin_centre [$inst findITerm A]] x y
+    set farthest [expr {max($farthest, abs($x - $select_x) + abs($y - $select_y))}]
+}
+lassign [pin_centre [$divided_root findITerm A]] root_x root_y
+puts [format "clk_divided_root at (%.1f, %.1f), %.1f um from the divider's output,\
+              its delays within %.1f um" $root_x $root_y \
+          [expr {abs($root_x - $select_x) + abs($root_y - $select_y)}] $farthest]
 
 # -----------------------------------------------------------------------------
 # Constraints behind the tree

@@ -265,6 +265,40 @@ puts "divider tapped from [$divider_trunk getName]"
 set control_net [[[$block findInst $divider_cell] findITerm Y] getNet]
 
 # -----------------------------------------------------------------------------
+# Root of the divided tree
+# -----------------------------------------------------------------------------
+# The buffer of the ctrl_clk_o port leaves the control net until the tree is
+# built. As a sink of the tree it drew a leaf halfway to the port, and the
+# leaf's parent net kept that long wire after the port moved to its own
+# buffers (95.6 ps of slew at SS).
+set forward_port [$block findBTerm ctrl_clk_o]
+set forward_driver [leaf_driver [$forward_port getNet]]
+if {![string match BUF* [[$forward_driver getMaster] getName]]} {
+    error "ctrl_clk_o is not driven by a buffer"
+}
+set forward_input [$forward_driver findITerm A]
+if {[$forward_input getNet] ne $control_net} {
+    error "ctrl_clk_o is not on the divider's output"
+}
+$forward_input disconnect
+
+# The root stands on the divider's tap, and clock_repair puts the divided
+# clock's delay buffers there too, so that the divider, its delays and the
+# root move together when the divider is placed elsewhere.
+set control_loads {}
+foreach iterm [$control_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+        lappend control_loads $iterm
+    }
+}
+set divided_root [clock_buffer clk_divided_root $trunk_cell $divider_x $divider_y $control_net]
+foreach iterm $control_loads {
+    $iterm disconnect
+    $iterm connect $divided_root
+}
+puts "clk_divided_root: [llength $control_loads] registers"
+
+# -----------------------------------------------------------------------------
 # Register trees
 # -----------------------------------------------------------------------------
 # The trunk's wires between its buffers are drawn at twice the width and
@@ -286,7 +320,7 @@ foreach inst $hand_built {
 
 global_connect
 detailed_placement
-set tree_nets [lmap net [concat $group_roots [list $control_net]] { $net getName }]
+set tree_nets [lmap net [concat $group_roots [list $divided_root]] { $net getName }]
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_slew $clock_max_slew
 report_cts -out_file $report_dir/clock_tree.rpt
@@ -295,14 +329,8 @@ report_cts -out_file $report_dir/clock_tree.rpt
 # its port, at the insertion of the AXI4-Lite registers. Strong buffers at
 # most a branch step apart, not the leaf's parent net, drive the wire to the
 # port's buffer.
-set forward_port [$block findBTerm ctrl_clk_o]
-set forward_driver [leaf_driver [$forward_port getNet]]
-if {![string match BUF* [[$forward_driver getMaster] getName]]} {
-    error "ctrl_clk_o is not driven by a buffer"
-}
 lassign [pin_centre [lindex [$forward_port getBPins] 0]] port_x port_y
 set forward_leaf [leaf_driver [nearest_net [leaf_nets $control_net] $port_x $port_y]]
-set forward_input [$forward_driver findITerm A]
 lassign [pin_centre [$forward_leaf findITerm A]] leaf_x leaf_y
 lassign [pin_centre $forward_input] end_x end_y
 set length [expr {abs($end_x - $leaf_x) + abs($end_y - $leaf_y)}]
@@ -313,7 +341,6 @@ for {set index 0} {$index < $count} {incr index} {
     set y [expr {$leaf_y + ($end_y - $leaf_y) * $index / $count}]
     set net [clock_buffer clk_forward_$index $trunk_cell $x $y $net]
 }
-$forward_input disconnect
 $forward_input connect $net
 puts "ctrl_clk_o beside [$forward_leaf getName]"
 

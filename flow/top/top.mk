@@ -36,7 +36,7 @@ TOP_FLOW_COMMON  := $(wildcard flow/common/*.tcl) flow/top/setup.tcl flow/top/se
                     $(LAYOUT_HOOKS)/hold_repair.tcl
 
 export TOP_BUILD TOP_SYNTH_DIR TOP_NETLIST TOP_MACRO_LEFS TOP_MACRO_LIBS TOP_BLOCK_LEFS TOP_BLOCK_LIBS
-export TOP_FAST_BLOCK_LIBS
+export TOP_FAST_BLOCK_LIBS TILE_INSERTION
 export TOP_SDC := $(TOP_FUNC_SDC)
 
 .PHONY: top-synth top-floorplan top-place top-check top-early top-clean
