@@ -98,6 +98,10 @@ set clock_root       BUFx12_ASAP7_75t_L
 set clock_buffers    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew   30
 set clock_max_slew   80
+# Longest wire between two cells of a register tree. The placement estimate
+# reads about 70 ps at the far leaves of a group spread over 250 um, where
+# the routed tree reached 109 ps at SS.
+set clock_buffer_distance 80
 
 # Register groups of the core clock, first match wins
 set clock_groups {
