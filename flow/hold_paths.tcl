@@ -53,18 +53,19 @@ if {$side eq "flow"} {
     set lefs [concat $::env(TECH_LEF) $::env(CELL_LEFS)]
     if {$level eq "tile"} {
         source flow/tile/settings.tcl
-        set sdc_file [file rootname [file rootname $sdc_file]].$mode.sdc
-        stage_open finish fast
+        read_libraries fast
     } else {
         source flow/top/setup.tcl
         source flow/top/settings.tcl
-        set sdc_file [file rootname [file rootname $sdc_file]].$mode.sdc
-        top_stage_open finish fast
+        read_top_views fast
         lappend lefs {*}$::env(TOP_BLOCK_LEFS)
     }
-    set_propagated_clock [all_clocks]
+    read_db $build_dir/finish.odb
+    source $platform_dir/setRC.tcl
     set build_dir [file dirname $output]
     read_signoff_parasitics [file rootname [file tail $output]] $lefs
+    read_constraints [file rootname [file rootname $sdc_file]].$mode.sdc
+    set_propagated_clock [all_clocks]
     set corner_option {}
 } else {
     # The sign-off's session of one mode at the fast corner, from its own

@@ -16,19 +16,29 @@ set stages   {func {eco hold} shift {hold hold_shift}}
 lassign [dict get $stages $hold_mode] source_stage hold_stage
 set sdc_file [file rootname [file rootname $sdc_file]].$hold_mode.sdc
 
+# The port delays count from the register nearest the mean clock arrival,
+# which the constraints find as they are read, so the parasitics come first.
+# Read the other way round, the top's stream inputs read hold 2.6 ps better
+# than the sign-off.
+read_top_views fast
+read_db $build_dir/$source_stage.odb
+source $platform_dir/setRC.tcl
+set lefs [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(TOP_BLOCK_LEFS)]
+read_signoff_parasitics ${hold_stage}_1 $lefs
 set ::clock_tree_built 1
-top_stage_open $source_stage fast
+read_constraints $sdc_file
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_dont_use $::env(LAYOUT_DONT_USE)
-set lefs [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(TOP_BLOCK_LEFS)]
 
 # -----------------------------------------------------------------------------
 # Repair rounds
 # -----------------------------------------------------------------------------
 for {set round 1} {$round <= $hold_rounds} {incr round} {
-    read_signoff_parasitics ${hold_stage}_$round $lefs
+    if {$round > 1} {
+        read_signoff_parasitics ${hold_stage}_$round $lefs
+    }
     report_stage_timing $report_dir/${hold_stage}_round_$round.rpt
     if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $hold_margin} {
         break
