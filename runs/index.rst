@@ -48,6 +48,11 @@ P14     top      whole s/o, empty    +49.1    0         -3.4    0         0     
 P16     top      whole s/o, empty    +26.0    0         10.8    0         0      3,137.8      24,444    signoff_from_empty.rst
 T13     tile     release, empty      +22.5    0         3.5     0         0      9,299.4      58,361    release_1_0.rst
 P17     top      release, empty      +26.0    0         10.8    0         0      3,137.8      24,444    release_1_0.rst
+T14     tile     hold stages, s/o    +22.5    0         6.9     n/a       n/a    n/a          57,940    hold_correlation.rst
+P18     top      hold stages, s/o    +52.4    0         6.1     n/a       n/a    n/a          18,475    hold_correlation.rst
+P19     top      divided root, s/o   +27.2    0         3.5     n/a       n/a    n/a          19,925    hold_correlation.rst
+T15     tile     hold stages, s/o    +22.5    0         7.1     n/a       n/a    n/a          57,859    hold_correlation.rst
+P20     top      divided root, s/o   +33.5    0         6.1     n/a       n/a    n/a          20,473    clock_tree.rst
 ======  =======  ==================  =======  ========  ======  ========  =====  ===========  ========  ==================================
 
 (1) Cell area after the scan swap, before placement repair.
@@ -59,3 +64,6 @@ P17     top      release, empty      +26.0    0         10.8    0         0     
     P15 and T12 from the sign-off's slack check alone. T10 was built at 8
     threads, and the runs from P13 on at 6. T13 and P17 are the release run
     of release 1.0; their layouts are those of T11 and P16, bit for bit.
+(4) Runs T14, T15 and P18 to P20 take their slacks from the sign-off's
+    slack check alone (``--only parasitics,slack,electrical``, with
+    ``clocks`` from P19 on) and their cells from ``flow/cell_kinds.py``.
