@@ -163,6 +163,6 @@ nets. The top's slew and load repair cells fell from 2,670 to 1,517.
 5  Not Checked
 ==============
 
-No whole sign-off run was made on T14, T15 or P18 to P20. The scan, reset,
-power, IR and DRC figures of the candidate come from its whole run
+No whole sign-off run was made on T14, T15 or P18 to P20. The layouts of T15
+and P20 were signed off whole as runs T16 and P21, bit for bit the same
 (``signoff_from_empty_1_1.rst``).

@@ -53,6 +53,8 @@ P18     top      hold stages, s/o    +52.4    0         6.1     n/a       n/a   
 P19     top      divided root, s/o   +27.2    0         3.5     n/a       n/a    n/a          19,925    hold_correlation.rst
 T15     tile     hold stages, s/o    +22.5    0         7.1     n/a       n/a    n/a          57,859    hold_correlation.rst
 P20     top      divided root, s/o   +33.5    0         6.1     n/a       n/a    n/a          20,473    clock_tree.rst
+T16     tile     whole s/o, empty    +22.5    0         7.1     0         0      9,262.9      57,859    signoff_from_empty_1_1.rst
+P21     top      whole s/o, empty    +33.5    0         6.1     0         0      2,772.5      20,449    signoff_from_empty_1_1.rst
 ======  =======  ==================  =======  ========  ======  ========  =====  ===========  ========  ==================================
 
 (1) Cell area after the scan swap, before placement repair.
@@ -67,3 +69,5 @@ P20     top      divided root, s/o   +33.5    0         6.1     n/a       n/a   
 (4) Runs T14, T15 and P18 to P20 take their slacks from the sign-off's
     slack check alone (``--only parasitics,slack,electrical``, with
     ``clocks`` from P19 on) and their cells from ``flow/cell_kinds.py``.
+    T16 and P21 are the whole run of the release 1.1 candidate; their
+    layouts are those of T15 and P20, bit for bit.
