@@ -2,9 +2,94 @@
 .. release.rst : release notes of ESKER-TRF
 .. ===========================================================================
 
-####################################
-ESKER-TRF Release 1.0
-####################################
+#######################
+ESKER-TRF Release Notes
+#######################
+
+***********
+Release 1.1
+***********
+
+=============
+1  Candidate
+=============
+
+Release 1.1 takes back the area that the hold repair of release 1.0 spent
+and moves the divided clock's root with its divider. The RTL, constraints,
+limits, outline and floorplan are those of release 1.0. The candidate is
+commit 347d2aa, whose design and flow are those of commit 325f041 and whose
+record ``runs/signoff.csv`` was written by ``make signoff`` on that commit.
+Between release 1.0 and the candidate the flow changed as follows:
+
+- The routed repair and the top's ECO repair hold only where it misses on
+  the layout tool's own extraction, and the top's routed repair no longer
+  runs the tool's crosstalk cure (``tools/hooks/``).
+- Each level has two hold stages, one for each mode, which time hold at FF
+  alone on parasitics of the sign-off's own extraction, read before the
+  constraints, and buffer only the ends under a margin 1 ps above the
+  target (``flow/tile/hold.tcl``, ``flow/top/hold.tcl``). On the 200 worst
+  endpoints of each level they agree with the sign-off within 0.5 ps,
+  where release 1.0's flow read up to 5.9 ps (tile) and 15.3 ps (top)
+  better (``runs/hold_correlation.rst``).
+- The top places the divided tree's root at the divider's tap, with its
+  delay buffers beside it, keeps the forwarded clock's port buffer out of
+  the tree builder's sinks, and bounds the wire between two cells of a
+  register tree to 80 um (``runs/clock_tree.rst``).
+- The pending list's cell count row gives the new counts.
+
+=====================
+2  What was run
+=====================
+
+In a fresh clone of commit 325f041 with an empty ``build/`` folder, ``make
+signoff SIGNOFF_JOBS=8 SIGNOFF_RECORD=1`` ran for 128 minutes, at 6 threads
+for the flow and 8 cores for the sign-off, and ended with exit 0 (runs T16
+and P21, ``runs/signoff_from_empty_1_1.rst``)::
+
+    SIGNOFF PASS refit_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS esker_trf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    12 of 12 checks passed
+
+The release run of the candidate, a fresh clone of commit 347d2aa with
+``make signoff``, ``make handoff`` and ``signoff run --release`` on both
+levels, has not been made. Until it passes, release 1.1 is not released.
+
+=====================
+3  What was recovered
+=====================
+
+The table of ``runs/release_1_1_recovery.rst`` sets every figure of the
+candidate beside release 1.0. In short, hold buffers fell from 1,567 to
+1,065 in the tile and from 6,838 to 1,303 at the top (19,374 to 9,823
+flat), the top's cells without fill from 24,444 to 20,473 and its cell area
+from 3,137.8 to 2,772.5 um2. Power at TT moved little (tile 21.02 to 20.97
+mW, block 258.2 to 257.5 mW) and static drop not at all. The tile's own
+hold at FF rose from +3.5 to +7.1 ps and the top's fell from +10.8 to
++6.1 ps, flat hold at FF from +5.8 to +4.8 ps, and the clock-path slew at
+SS fell from 95.6 to 83.1 ps. The top's setup repair cells rose from 4,385
+to 7,062 and its SLVT share from 12.6% to 19.2%.
+
+=============================
+4  Open and weak items
+=============================
+
+- **Cell count.** Still pending: 57,859 cells a tile and about 483,000
+  flat (runs T16 and P21), for the reasons given for release 1.0.
+- **Hold stages and setup.** The hold stages time FF alone. Setup at SS is
+  read afterwards by the final report and the sign-off, where it is met at
+  +22.5 ps (tile) and +33.5 ps (top).
+- **Flat hold into the stub banks.** The worst flat hold path at FF, +4.8
+  ps, runs from a tile into its stub bank, which neither level's own
+  sign-off sees.
+- **RTL match, SRAM power, bump pads and DRC sample.** As for release 1.0:
+  1,027 of 35,413 compare points of the tile rest on random runs, the SRAM
+  power and the top's drop are estimates, the bump pads are assumed, and
+  DRC runs on the sign-off's sample of windows (37 of 182 and 397 of
+  1,984).
+
+***********
+Release 1.0
+***********
 
 =============
 1  Release
