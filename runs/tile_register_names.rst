@@ -51,7 +51,7 @@ Hold slack, fast corner                     +6.2 ps             +6.1 ps
 Clock skew, slow corner, rise and fall      66.4 ps, 71.3 ps    67.0 ps, 77.7 ps
 Slice registers within 1 um of slot         100.0%              100.0% (99.97%)
 Slice registers placed                      7,849               7,849
-eqcheck, synthesized and placed netlist     equivalent          equivalent
+Equivalence, synthesized and placed         equivalent          equivalent
 ==========================================  ==================  ==================
 
 2  Cause
