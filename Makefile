@@ -80,7 +80,8 @@ TILE_REGISTER_LIST    := $(TILE_NAMES_DIR)/$(TILE_DESIGN).registers.list
 TILE_REGISTER_ALIASES := $(TILE_NAMES_DIR)/$(TILE_DESIGN).register_aliases.tsv
 
 TILE_FLOW_COMMON := $(wildcard flow/common/*.tcl) flow/tile/settings.tcl $(TILE_FUNC_SDC) \
-                    $(LAYOUT_HOOKS)/hold_repair.tcl
+                    $(LAYOUT_HOOKS)/hold_repair.tcl $(LAYOUT_HOOKS)/hold_missed.tcl \
+                    $(LAYOUT_HOOKS)/routed_parasitics.tcl $(LAYOUT_HOOKS)/routing_check.tcl
 
 export TILE_DESIGN TILE_BUILD TILE_SYNTH_DIR TILE_NETLIST TILE_SYNTH_EFFORT
 export TILE_REGISTER_LIST TILE_REGISTER_ALIASES
@@ -123,7 +124,7 @@ $(eval $(call tile_stage,scan_swap,$(TILE_BUILD)/power_grid.odb))
 $(eval $(call tile_stage,slice_place,$(TILE_BUILD)/scan_swap.odb flow/slice_place.py $(TILE_REGISTER_ALIASES)))
 $(eval $(call tile_stage,global_place,$(TILE_BUILD)/slice_place.odb))
 $(eval $(call tile_stage,scan_stitch,$(TILE_BUILD)/global_place.odb))
-$(eval $(call tile_stage,clock_tree,$(TILE_BUILD)/scan_stitch.odb))
+$(eval $(call tile_stage,clock_tree,$(TILE_BUILD)/scan_stitch.odb $(LAYOUT_HOOKS)/clock_tree_build.tcl))
 $(eval $(call tile_stage,route,$(TILE_BUILD)/clock_tree.odb))
 $(eval $(call tile_stage,hold,$(TILE_BUILD)/route.odb))
 $(eval $(call tile_stage,hold_shift,$(TILE_BUILD)/hold.odb flow/tile/hold.tcl $(TILE_SHIFT_SDC)))

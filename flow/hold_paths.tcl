@@ -3,6 +3,7 @@
 # =============================================================================
 # HOLD_SIDE is flow (the routed repair's session of release 1.0), stage (the
 # hold stages' session) or signoff (a sign-off run's session, from its folder).
+# The flow side extracts in the hook routed_parasitics under LAYOUT_HOOKS.
 
 set side   $::env(HOLD_SIDE)
 set level  $::env(HOLD_LEVEL)
@@ -41,9 +42,13 @@ if {$side eq "flow"} {
         read_spef -corner slow $::env(HOLD_SPEF_SLOW)
         read_spef -corner fast $::env(HOLD_SPEF_FAST)
     } else {
-        extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+        set hook $::env(LAYOUT_HOOKS)/routed_parasitics.tcl
+        if {![file exists $hook]} {
+            error "$hook is missing"
+        }
+        run_hook routed_parasitics
     }
-    set corner_option [list -corner fast]
+    set corner_option [list -scenes fast]
 } elseif {$side eq "stage"} {
     # The hold stages' timing: one mode at the fast corner, on parasitics of
     # the sign-off's extraction of the final database

@@ -206,9 +206,9 @@ proc report_stage_timing {file} {
     set report [open $file w]
     set corners [lmap scene [sta::scenes] { $scene name }]
     foreach corner $corners {
-        foreach command [list "report_clock_latency -corner $corner -digits 1" \
-                              "report_clock_skew -corner $corner -digits 1" \
-                              "report_clock_skew -hold -corner $corner -digits 1"] {
+        foreach command [list "report_clock_latency -scenes $corner -digits 1" \
+                              "report_clock_skew -scenes $corner -digits 1" \
+                              "report_clock_skew -hold -scenes $corner -digits 1"] {
             with_output_to_variable text $command
             puts $report "$corner: $command\n$text"
         }
@@ -226,7 +226,7 @@ proc report_stage_timing {file} {
     foreach corner $corners {
         foreach delay {max min} {
             with_output_to_variable text \
-                "report_checks -path_delay $delay -corner $corner -format slack_only -digits 1"
+                "report_checks -path_delay $delay -scenes $corner -format slack_only -digits 1"
             puts $report "$corner $delay [string trim $text]"
         }
     }

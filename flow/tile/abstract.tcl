@@ -65,7 +65,7 @@ if {$tree_built} {
     set_propagated_clock [all_clocks]
 }
 if {$routed} {
-    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    run_hook routed_parasitics
 } else {
     estimate_parasitics -placement
 }

@@ -21,11 +21,8 @@ set_slice_status $build_dir/slice_slots.tsv LOCKED
 # carries the tree, and a tree built on that figure comes out too deep.
 set_wire_rc -clock -layer $clock_wire_layer
 
-# The tree starts at the clk pin in the middle of the pin edge. Its skew is
-# bounded so that the builder spends none of the tile's 80 ps on data paths,
-# which leaves half of it to routing and to the top.
-clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers \
-    -max_skew $clock_max_skew
+# The tree starts at the clk pin in the middle of the pin edge.
+run_hook clock_tree_build
 report_cts -out_file $report_dir/clock_tree.rpt
 
 # -----------------------------------------------------------------------------
@@ -49,7 +46,7 @@ report_stage_timing $report_dir/clock_tree_before_repair.rpt
 # padding that met hold at every stage left 2,760 hold buffers.
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_missed_only
+run_hook hold_missed
 detailed_placement
 check_placement -verbose
 check_supplies

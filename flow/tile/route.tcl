@@ -29,7 +29,7 @@ report_stage_timing $report_dir/global_route_before_repair.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_missed_only
+run_hook hold_missed
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 check_placement -verbose
@@ -61,8 +61,9 @@ set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
 run_hook route
 
 set antenna_faults [check_antennas -report_file $report_dir/antenna.rpt]
-detailed_route -check_only -output_drc $report_dir/route_drc_check.rpt
-set route_faults   [routing_violations $report_dir/route_drc_check.rpt]
+set drc_report $report_dir/route_drc_check.rpt
+run_hook routing_check
+set route_faults   [routing_violations $drc_report]
 puts "antenna violations $antenna_faults, routing violations $route_faults"
 
 set_slice_status $build_dir/slice_slots.tsv PLACED
@@ -71,5 +72,5 @@ set_slice_status $build_dir/slice_slots.tsv PLACED
 # patches.
 stage_close route
 
-extract_parasitics -for_timing {*}$extraction
+run_hook routed_parasitics
 report_stage_timing $report_dir/route_timing.rpt

@@ -61,7 +61,7 @@ set_propagated_clock [all_clocks]
 # -----------------------------------------------------------------------------
 # Parasitics and views
 # -----------------------------------------------------------------------------
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+run_hook routed_parasitics
 write_timing_model -library_name ${design}_$corner $build_dir/$design.$corner.lib
 
 if {$corner eq "slow"} {

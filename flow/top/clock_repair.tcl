@@ -205,12 +205,12 @@ report_stage_timing $report_dir/clock_tree_before_repair.rpt
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-# The test mode port is held by case analysis, which keeps it from the
-# repair unless asked, and it runs to every tile. Hold buffers on the SRAM
-# inputs go into the gaps between the macros.
-repair_design -case_ports -slew_margin 10
+# The repair takes the test mode port, held by case analysis, which runs to
+# every tile. Hold buffers on the SRAM inputs go into the gaps between the
+# macros.
+run_hook top_tree_repair
 repair_timing -setup
-repair_timing -hold -hold_missed_only
+run_hook hold_missed
 detailed_placement
 check_placement -verbose
 check_supplies

@@ -321,9 +321,7 @@ foreach inst $hand_built {
 global_connect
 detailed_placement
 set tree_nets [lmap net [concat $group_roots [list $divided_root]] { $net getName }]
-clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root -buf_list $clock_buffers \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew \
-    -distance_between_buffers $clock_buffer_distance
+run_hook top_clock_tree_build
 report_cts -out_file $report_dir/clock_tree.rpt
 
 # The forwarded control clock leaves beside the control tree's leaf nearest

@@ -28,8 +28,9 @@ run_hook top_eco
 # -----------------------------------------------------------------------------
 check_placement -verbose
 set antenna_faults [check_antennas -report_file $report_dir/eco_antenna.rpt]
-detailed_route -check_only -output_drc $report_dir/eco_drc.rpt
-set route_faults [routing_violations $report_dir/eco_drc.rpt]
+set drc_report $report_dir/eco_drc.rpt
+run_hook routing_check
+set route_faults [routing_violations $drc_report]
 puts "antenna violations $antenna_faults, routing violations $route_faults"
 if {$route_faults || $antenna_faults} {
     error "the ECO left $route_faults routing violations and $antenna_faults antenna violations"
@@ -37,5 +38,5 @@ if {$route_faults || $antenna_faults} {
 
 stage_close eco
 
-extract_parasitics -for_timing {*}$extraction
+run_hook routed_parasitics
 report_stage_timing $report_dir/eco_timing.rpt

@@ -23,8 +23,9 @@ check_macros
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
-detailed_route -check_only -output_drc $report_dir/finish_drc.rpt
-set route_faults   [routing_violations $report_dir/finish_drc.rpt]
+set drc_report $report_dir/finish_drc.rpt
+run_hook routing_check
+set route_faults   [routing_violations $drc_report]
 set antenna_faults [check_antennas -report_file $report_dir/finish_antenna.rpt]
 puts "routing violations $route_faults, antenna violations $antenna_faults"
 if {$route_faults || $antenna_faults} {

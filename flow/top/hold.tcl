@@ -53,8 +53,9 @@ if {$round > $hold_rounds} {
 # Checks
 # -----------------------------------------------------------------------------
 check_placement -verbose
-detailed_route -check_only -output_drc $report_dir/${hold_stage}_drc.rpt
-set route_faults [routing_violations $report_dir/${hold_stage}_drc.rpt]
+set drc_report $report_dir/${hold_stage}_drc.rpt
+run_hook routing_check
+set route_faults [routing_violations $drc_report]
 if {$route_faults} {
     error "the hold repair left $route_faults routing violations"
 }

@@ -182,21 +182,21 @@ for {set tile 0} {$tile < $tile_count} {incr tile} {
 # -----------------------------------------------------------------------------
 # Repair and legalization
 # -----------------------------------------------------------------------------
-# The scan enable and test mode ports are held by case analysis, which keeps
-# them from the repair unless it is asked to take them, and scan_en reaches
-# every flop of the top and the tiles. Setup is repaired here once, because
-# the spine's long wires leave the placed timing meaningless without it.
+# The repair also takes the scan enable and test mode ports, which are held
+# by case analysis, since scan_en reaches every flop of the top and the
+# tiles. Setup is repaired here once, because the spine's long wires leave
+# the placed timing meaningless without it.
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 buffer_ports
-repair_design -case_ports
+run_hook top_placed_repair
 
 # The timer gives a constant net no slew, so test_mode, which is held in
 # both modes, would keep one long unbuffered wire to the tiles and the
 # divider. It is freed for one more repair, which gives that wire its
 # repeaters.
 unset_case_analysis [get_ports test_mode]
-repair_design -case_ports
+run_hook top_placed_repair
 set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 estimate_parasitics -placement

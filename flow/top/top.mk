@@ -33,7 +33,8 @@ TOP_BLOCK_LIBS   := $(TOP_MACRO_LIBS) $(TILE_SLOW_LIB)
 TOP_FAST_BLOCK_LIBS := $(TOP_MACRO_LIBS) $(TILE_FAST_LIB)
 
 TOP_FLOW_COMMON  := $(wildcard flow/common/*.tcl) flow/top/setup.tcl flow/top/settings.tcl $(TOP_FUNC_SDC) \
-                    $(LAYOUT_HOOKS)/hold_repair.tcl
+                    $(LAYOUT_HOOKS)/hold_repair.tcl $(LAYOUT_HOOKS)/hold_missed.tcl \
+                    $(LAYOUT_HOOKS)/routed_parasitics.tcl $(LAYOUT_HOOKS)/routing_check.tcl
 
 export TOP_BUILD TOP_SYNTH_DIR TOP_NETLIST TOP_MACRO_LEFS TOP_MACRO_LIBS TOP_BLOCK_LEFS TOP_BLOCK_LIBS
 export TOP_FAST_BLOCK_LIBS TILE_INSERTION
@@ -77,10 +78,10 @@ $(eval $(call top_stage,pins,$(TOP_BUILD)/floorplan.odb pins/$(TOP_DESIGN).pins)
 $(eval $(call top_stage,power_grid,$(TOP_BUILD)/pins.odb))
 $(eval $(call top_stage,scan_swap,$(TOP_BUILD)/power_grid.odb))
 $(eval $(call top_stage,global_place,$(TOP_BUILD)/scan_swap.odb))
-$(eval $(call top_stage,scan_stitch,$(TOP_BUILD)/global_place.odb))
+$(eval $(call top_stage,scan_stitch,$(TOP_BUILD)/global_place.odb tools/hooks/top_placed_repair.tcl))
 
-$(eval $(call top_stage,clock_tree,$(TOP_BUILD)/scan_stitch.odb $(TILE_FAST_LIB)))
-$(eval $(call top_stage,clock_repair,$(TOP_BUILD)/clock_tree.odb $(TILE_FAST_LIB) $(TILE_INSERTION)))
+$(eval $(call top_stage,clock_tree,$(TOP_BUILD)/scan_stitch.odb $(TILE_FAST_LIB) tools/hooks/top_clock_tree_build.tcl))
+$(eval $(call top_stage,clock_repair,$(TOP_BUILD)/clock_tree.odb $(TILE_FAST_LIB) $(TILE_INSERTION) tools/hooks/top_tree_repair.tcl))
 $(eval $(call top_stage,route,$(TOP_BUILD)/clock_repair.odb $(TILE_FAST_LIB) tools/hooks/top_route.tcl))
 $(eval $(call top_stage,eco,$(TOP_BUILD)/route.odb $(TILE_FAST_LIB) tools/hooks/top_eco.tcl))
 $(eval $(call top_stage,hold,$(TOP_BUILD)/eco.odb $(TILE_FAST_LIB)))
