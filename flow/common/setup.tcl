@@ -238,6 +238,17 @@ proc report_stage_timing {file} {
     close $report
 }
 
+# Worst setup and hold of each corner in the log, for the run records
+proc print_worst_slacks {label} {
+    set mode [string trimleft [file extension [file rootname $::sdc_file]] .]
+    foreach scene [sta::scenes] {
+        set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+        set hold  [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+        puts [format "%s %s %s: worst setup %+.1f ps, worst hold %+.1f ps" \
+                  $label $mode [$scene name] $setup $hold]
+    }
+}
+
 # -----------------------------------------------------------------------------
 # Physical checks
 # -----------------------------------------------------------------------------

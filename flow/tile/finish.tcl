@@ -45,5 +45,15 @@ stage_close finish
 # -----------------------------------------------------------------------------
 # Routed timing
 # -----------------------------------------------------------------------------
+# The final database is timed in a session of its own, with the parasitics
+# read ahead of the constraints as in the hold stages, because the port
+# delays take the register nearest the mean clock arrival as they are read.
+ord::clear
+read_corner_libraries
+read_db $build_dir/finish.odb
+source $platform_dir/setRC.tcl
 read_signoff_parasitics final [concat $::env(TECH_LEF) $::env(CELL_LEFS)]
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
 report_stage_timing $report_dir/final_timing.rpt
+print_worst_slacks "routed timing"
