@@ -55,6 +55,8 @@ T15     tile     hold stages, s/o    +22.5    0         7.1     n/a       n/a   
 P20     top      divided root, s/o   +33.5    0         6.1     n/a       n/a    n/a          20,473    clock_tree.rst
 T16     tile     whole s/o, empty    +22.5    0         7.1     0         0      9,262.9      57,859    signoff_from_empty_1_1.rst
 P21     top      whole s/o, empty    +33.5    0         6.1     0         0      2,772.5      20,449    signoff_from_empty_1_1.rst
+T18     tile     GDS, views, empty   +21.5    0         6.3     0         0      9,262.9      57,859    flow_hooks.rst
+P23     top      GDS, empty          +33.5    0         6.1     0         0      2,772.5      20,449    flow_hooks.rst
 ======  =======  ==================  =======  ========  ======  ========  =====  ===========  ========  ==================================
 
 (1) Cell area after the scan swap, before placement repair.
@@ -71,3 +73,8 @@ P21     top      whole s/o, empty    +33.5    0         6.1     0         0     
     ``clocks`` from P19 on) and their cells from ``flow/cell_kinds.py``.
     T16 and P21 are the whole run of the release 1.1 candidate; their
     layouts are those of T15 and P20, bit for bit.
+(5) T18 and P23 rebuilt both levels from an empty build with the layout
+    tool's own commands in hooks. Their layouts are those of T16 and P21,
+    bit for bit, so area, cells, overflow and DRC are those of T16 and P21.
+    Their slacks are the flow's final timing reports, with the parasitics
+    read ahead of the constraints. No sign-off run was made on them.
