@@ -122,7 +122,7 @@ $(eval $(call tile_stage,power_grid,$(TILE_BUILD)/pins.odb))
 $(eval $(call tile_stage,scan_swap,$(TILE_BUILD)/power_grid.odb))
 $(eval $(call tile_stage,slice_place,$(TILE_BUILD)/scan_swap.odb flow/slice_place.py $(TILE_REGISTER_ALIASES)))
 $(eval $(call tile_stage,global_place,$(TILE_BUILD)/slice_place.odb))
-$(eval $(call tile_stage,scan_stitch,$(TILE_BUILD)/global_place.odb))
+$(eval $(call tile_stage,scan_stitch,$(TILE_BUILD)/global_place.odb flow/spare_place.py flow/spares.tcl))
 $(eval $(call tile_stage,clock_tree,$(TILE_BUILD)/scan_stitch.odb))
 $(eval $(call tile_stage,route,$(TILE_BUILD)/clock_tree.odb))
 $(eval $(call tile_stage,hold,$(TILE_BUILD)/route.odb))
@@ -227,7 +227,7 @@ tile-clean:
 # -----------------------------------------------------------------------------
 # The fragments add their own targets and their prerequisites of the shared
 # targets below, and may extend CI_TARGETS.
-CI_TARGETS := model-test bench tile-place tile-check tile-early tile-abstract tile-equiv-placed
+CI_TARGETS := model-test checks-test bench tile-place tile-check tile-early tile-abstract tile-equiv-placed
 
 -include flow/top/top.mk
 -include flow/checks/checks.mk
@@ -288,7 +288,7 @@ signoff:
 # -----------------------------------------------------------------------------
 # Shared targets
 # -----------------------------------------------------------------------------
-.PHONY: synth floorplan place check early equiv bench model-test ci
+.PHONY: synth floorplan place check early equiv bench model-test checks-test ci
 
 synth: tile-synth
 floorplan: tile-floorplan
@@ -299,6 +299,10 @@ equiv: tile-equiv
 
 model-test:
 	$(PYTHON) -m pytest -q model
+
+# Own checks on small cases, each with planted faults that must fail
+checks-test:
+	$(PYTHON) -m unittest discover -s tests -p 'test_*.py'
 
 # The top's testbench also tests the tiles where they stand, so coverage and
 # mutants run once, on the top's configuration.

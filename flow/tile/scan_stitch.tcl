@@ -116,6 +116,21 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# The islands come in after the chains, so no spare flop is stitched, and
+# keep clear of the slice registers' slots.
+source flow/spares.tcl
+set slice_registers {}
+set slots [open $build_dir/slice_slots.tsv]
+gets $slots
+while {[gets $slots line] >= 0} {
+    lappend slice_registers [$block findInst [lindex [split $line \t] 0]]
+}
+close $slots
+place_spares {} $slice_registers [dict create default [[$block findBTerm clk] getNet]]
+
+# -----------------------------------------------------------------------------
 # Repair and legalization
 # -----------------------------------------------------------------------------
 estimate_parasitics -placement

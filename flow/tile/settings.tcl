@@ -58,6 +58,36 @@ set scan_flop_map    {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set place_density    0.66
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# One island: kind, master and count. ASAP7's delay cells are all fractional
+# drives, which the layout's don't-use list bars, so a hold fix takes the
+# pair of BUFx2.
+set spare_island {
+    flop   SDFHx1_ASAP7_75t_R   1
+    nand2  NAND2x1_ASAP7_75t_R  2
+    nor2   NOR2x1_ASAP7_75t_R   2
+    aoi21  AOI21x1_ASAP7_75t_R  1
+    oai21  OAI21x1_ASAP7_75t_R  1
+    aoi22  AOI22x1_ASAP7_75t_R  1
+    oai22  OAI22x1_ASAP7_75t_R  1
+    xor2   XOR2x2_ASAP7_75t_R   1
+    inv1   INVx1_ASAP7_75t_R    1
+    inv2   INVx2_ASAP7_75t_R    1
+    buf2   BUFx2_ASAP7_75t_R    2
+    buf4   BUFx4_ASAP7_75t_R    1
+    tielo  TIELOx1_ASAP7_75t_R  1
+    tiehi  TIEHIx1_ASAP7_75t_R  1
+}
+# Five lines of islands over the core, every other one shifted by half a
+# step, and more at the centres of the sequencer's and the covariance
+# engine's registers
+set spare_grid       {5 5}
+set spare_clusters   {u_sequencer.* 4 u_cov.* 4}
+set spare_radius     20.0
+set spare_spacing    0.5
+
+# -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
 set clock_min_layer  M4

@@ -187,6 +187,68 @@ for {set tile 0} {$tile < $tile_count} {incr tile} {
 # every flop of the top and the tiles. Setup is repaired here once, because
 # the spine's long wires leave the placed timing meaningless without it.
 global_placement -timing_driven -incremental -density $place_density
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# Islands stand at the centre of each listed unit's registers, beside the
+# middle of each tile's pin edge, and beside each stub bank's pins. They
+# come in after the chains and the incremental placement, so no spare flop
+# is stitched or moved with its unit. The register block's flop takes the
+# divided clock, the others clk.
+source flow/spares.tcl
+proc mean_point {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        lassign $point point_x point_y
+        set x [expr {$x + $point_x / [llength $points]}]
+        set y [expr {$y + $point_y / [llength $points]}]
+    }
+    return [list $x $y]
+}
+
+set spare_anchors {}
+foreach {unit pattern} $spare_units {
+    set points {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^SDFH} [[$inst getMaster] getName]] && [string match $pattern [$inst getName]]} {
+            set box [$inst getBBox]
+            lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        }
+    }
+    if {![llength $points]} {
+        error "no registers match $pattern"
+    }
+    lappend spare_anchors [list $unit {*}[mean_point $points]]
+}
+for {set tile 0} {$tile < $tile_count} {incr tile} {
+    set points {}
+    foreach iterm [[$block findInst u_tile_$tile] getITerms] {
+        if {[string match {trk_*} [[$iterm getMTerm] getName]] || [string match {res_*} [[$iterm getMTerm] getName]]} {
+            lappend points [pin_centre $iterm]
+        }
+    }
+    lappend spare_anchors [list tile_$tile {*}[mean_point $points]]
+
+    set points {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $bank_master
+            || ![regexp "(^|\[./\])u_bank_${tile}\[./\]" [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+                lappend points [pin_centre $iterm]
+            }
+        }
+    }
+    if {![llength $points]} {
+        error "no stub bank pins of tile $tile"
+    }
+    lappend spare_anchors [list bank_$tile {*}[mean_point $points]]
+}
+place_spares $spare_anchors {} [dict create default [[$block findBTerm clk] getNet] registers $control_net]
+
 estimate_parasitics -placement
 buffer_ports
 repair_design -case_ports

@@ -86,6 +86,35 @@ set scan_flop_map    {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set place_density    0.60
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# One island: kind, master and count
+set spare_island {
+    flop   SDFHx1_ASAP7_75t_R   1
+    nand2  NAND2x1_ASAP7_75t_R  1
+    nor2   NOR2x1_ASAP7_75t_R   1
+    aoi21  AOI21x1_ASAP7_75t_R  1
+    oai21  OAI21x1_ASAP7_75t_R  1
+    xor2   XOR2x2_ASAP7_75t_R   1
+    inv1   INVx1_ASAP7_75t_R    1
+    inv2   INVx2_ASAP7_75t_R    1
+    buf2   BUFx2_ASAP7_75t_R    1
+    buf4   BUFx4_ASAP7_75t_R    1
+    tielo  TIELOx1_ASAP7_75t_R  1
+    tiehi  TIEHIx1_ASAP7_75t_R  1
+}
+# Units with an island at the centre of their registers
+set spare_units {
+    parser     u_stream_parser.*
+    dispatcher u_track_dispatcher.*
+    registers  u_register_block.*
+    collector  u_result_collector.*
+    repacker   u_output_repacker.*
+}
+set spare_radius     20.0
+set spare_spacing    0.5
+
+# -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
 set clock_min_layer  M6

@@ -77,7 +77,7 @@ $(eval $(call top_stage,pins,$(TOP_BUILD)/floorplan.odb pins/$(TOP_DESIGN).pins)
 $(eval $(call top_stage,power_grid,$(TOP_BUILD)/pins.odb))
 $(eval $(call top_stage,scan_swap,$(TOP_BUILD)/power_grid.odb))
 $(eval $(call top_stage,global_place,$(TOP_BUILD)/scan_swap.odb))
-$(eval $(call top_stage,scan_stitch,$(TOP_BUILD)/global_place.odb))
+$(eval $(call top_stage,scan_stitch,$(TOP_BUILD)/global_place.odb flow/spare_place.py flow/spares.tcl))
 
 $(eval $(call top_stage,clock_tree,$(TOP_BUILD)/scan_stitch.odb $(TILE_FAST_LIB)))
 $(eval $(call top_stage,clock_repair,$(TOP_BUILD)/clock_tree.odb $(TILE_FAST_LIB) $(TILE_INSERTION)))
