@@ -19,7 +19,7 @@ CHECKS_BUILD := build/checks
 
 .PHONY: checks check-utilization check-slvt check-channels check-clock-insertion check-clock-slew \
         check-flat-timing check-capture check-slice check-scan check-scan-tile check-scan-top \
-        check-xcheck check-xcheck-rtl check-xcheck-netlist
+        check-xcheck check-xcheck-rtl check-xcheck-netlist check-spares
 
 # -----------------------------------------------------------------------------
 # Inputs
@@ -104,6 +104,26 @@ check-slice:
 	@mkdir -p $(CHECKS_BUILD)
 	set -o pipefail; $(PYTHON) $(CHECKS)/slice_check.py --slots $(CHECK_SLOTS) --def $(CHECK_TILE_DEF) \
 	    --distance 1.0 --min-share 98 | tee $(CHECKS_BUILD)/slice_check.rpt
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# Spares that an ECO has taken are listed one a line, and left out of the
+# tie and load test and of the distances.
+CHECK_SPARES_USED_TILE ?=
+CHECK_SPARES_USED_TOP  ?=
+
+check-spares:
+	$(call need,$(CHECK_TILE_DEF) $(CHECK_TOP_DEF) $(CHECK_TILE_LEF))
+	@mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; { \
+	    $(PYTHON) $(CHECKS)/spare_cells.py --def $(CHECK_TILE_DEF) --lef $(CHECK_LEFS) --top $(TILE_DESIGN) \
+	        --prefix tile --min-spares 500 --area-limit 70 --distance-limit 25 --judged NAND2 NOR2 INV SDFH \
+	        $(if $(CHECK_SPARES_USED_TILE),--used $(CHECK_SPARES_USED_TILE)); tile=$$?; \
+	    $(PYTHON) $(CHECKS)/spare_cells.py --def $(CHECK_TOP_DEF) \
+	        --lef $(CHECK_LEFS) $(CHECK_MACRO_LEFS) $(CHECK_TILE_LEF) --top $(TOP_DESIGN) \
+	        --prefix top --min-spares 200 $(if $(CHECK_SPARES_USED_TOP),--used $(CHECK_SPARES_USED_TOP)); top=$$?; \
+	    exit $$(( tile > top ? tile : top )); } | tee $(CHECKS_BUILD)/spare_cells.rpt
 
 # -----------------------------------------------------------------------------
 # Flat timing sessions
@@ -218,7 +238,7 @@ check-xcheck: check-xcheck-rtl check-xcheck-netlist
 # others, under a time limit. The timing sessions are made by the first check
 # that needs them and count in its time.
 CHECK_NAMES   := utilization slvt channels slice clock-insertion clock-slew flat-timing capture \
-                 scan-tile scan-top xcheck-rtl xcheck-netlist
+                 scan-tile scan-top xcheck-rtl xcheck-netlist spares
 CHECK_TIMEOUT ?= 3600
 CHECK_RUNS    := $(CHECKS_BUILD)/runs
 

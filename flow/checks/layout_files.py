@@ -66,6 +66,7 @@ class Master:
     kind: str
     width: float
     height: float
+    pins: dict = field(default_factory=dict)
 
 
 @dataclass
@@ -93,6 +94,8 @@ def read_lef_file(path, lines, library):
     name = None
     kind = ""
     size = None
+    pins = {}
+    pin = None
     for number, line in enumerate(lines, 1):
         words = line.split("#", 1)[0].split()
         if not words:
@@ -101,11 +104,24 @@ def read_lef_file(path, lines, library):
             if words[0] == "PROPERTYDEFINITIONS":
                 block, name = "PROPERTYDEFINITIONS", "PROPERTYDEFINITIONS"
             elif words[0] in ("MACRO", "SITE") and len(words) >= 2:
-                block, name, kind, size = words[0], words[1], "", None
+                block, name, kind, size, pins, pin = words[0], words[1], "", None, {}, None
             continue
         if block == "PROPERTYDEFINITIONS":
             if words[:2] == ["END", "PROPERTYDEFINITIONS"]:
                 block = None
+            continue
+        # Pin directions and uses, as [direction, use]
+        if pin is not None:
+            if words[0] == "DIRECTION" and len(words) >= 2:
+                pins[pin][0] = words[1]
+            elif words[0] == "USE" and len(words) >= 2:
+                pins[pin][1] = words[1]
+            elif words[:2] == ["END", pin]:
+                pin = None
+            continue
+        if words[0] == "PIN" and len(words) >= 2:
+            pin = words[1]
+            pins[pin] = ["", "SIGNAL"]
             continue
         if words[0] == "CLASS":
             kind = " ".join(word for word in words[1:] if word != ";")
@@ -118,7 +134,8 @@ def read_lef_file(path, lines, library):
             if size is None:
                 raise LayoutError(f"{path}:{number}: {block} {name} has no SIZE")
             if block == "MACRO":
-                library.masters[name] = Master(name, kind, size[0], size[1])
+                library.masters[name] = Master(name, kind, size[0], size[1],
+                                               {key: tuple(value) for key, value in pins.items()})
             else:
                 library.sites[name] = size
             block = None
@@ -151,12 +168,20 @@ class Row:
 
 
 @dataclass
+class Net:
+    name: str
+    use: str
+    pins: list
+
+
+@dataclass
 class Design:
     name: str = ""
     units: int = 0
     die: tuple = None
     rows: list = field(default_factory=list)
     components: list = field(default_factory=list)
+    nets: list = field(default_factory=list)
 
     def core(self, library):
         """Bounding box of the rows, as the placer takes the core."""
@@ -174,8 +199,9 @@ class Design:
                 max(box[2] for box in boxes), max(box[3] for box in boxes))
 
 
-def read_def(path):
-    """Header, rows and components. The file is read no further."""
+def read_def(path, nets=False):
+    """Header, rows and components, and with nets the signal nets. The file
+    is read no further."""
     design = Design()
     with open_text(path) as lines:
         section = None
@@ -185,8 +211,17 @@ def read_def(path):
             try:
                 if section == "COMPONENTS":
                     if tokens[0] == "END":
-                        break
+                        if not nets:
+                            break
+                        section = "DONE"
+                        continue
                     design.components.append(component(tokens, design.units))
+                elif section == "NETS":
+                    if tokens[0] == "END":
+                        break
+                    design.nets.append(signal_net(tokens))
+                elif section == "DONE" and tokens[0] == "NETS":
+                    section = "NETS"
                 elif tokens[0] == "DESIGN" and not design.name:
                     design.name = tokens[1]
                 elif tokens[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
@@ -201,9 +236,29 @@ def read_def(path):
                 raise LayoutError(f"{path}:{number}: cannot read '{' '.join(tokens)[:120]}'") from None
     if not design.units:
         raise LayoutError(f"{path}: no UNITS DISTANCE MICRONS")
-    if section != "COMPONENTS":
+    if section is None:
         raise LayoutError(f"{path}: no COMPONENTS section")
+    if nets and section != "NETS":
+        raise LayoutError(f"{path}: no NETS section")
     return design
+
+
+def signal_net(tokens):
+    # - name ( inst pin ) ( PIN port ) ... [+ USE kind] [+ ROUTED ...]
+    if tokens[0] != "-":
+        raise ValueError
+    pins = []
+    at = 2
+    while at < len(tokens) and tokens[at] == "(":
+        if tokens[at + 3] != ")":
+            raise ValueError
+        pins.append((tokens[at + 1], tokens[at + 2]))
+        at += 4
+    use = "SIGNAL"
+    for index, token in enumerate(tokens[at:-1], at):
+        if token == "USE" and tokens[index - 1] == "+":
+            use = tokens[index + 1]
+    return Net(tokens[1], use, pins)
 
 
 def die_box(tokens, units):
