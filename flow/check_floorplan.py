@@ -158,17 +158,23 @@ def check_utilization(checks, design, macros, settings, tolerance):
     core_y1 = row_ys[-1] / units + row_height
     core_x1 = die[2] - (core_x0 - die[0])
     core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
+    # The core is sized for the netlist, so the spare islands, which come
+    # in after placement and have a budget of their own, are left out.
     cell_area = 0.0
-    for master, *_ in design["components"].values():
+    spare_area = 0.0
+    for name, (master, *_) in design["components"].items():
         if master not in macros:
             sys.exit(f"{master} is in no LEF")
         width, height = macros[master]["size"]
-        cell_area += width * height
+        if name.startswith("spare_"):
+            spare_area += width * height
+        else:
+            cell_area += width * height
     utilization = 100.0 * cell_area / core_area
     target = 100.0 * float(settings["core_utilization"])
     checks.expect(abs(utilization - target) <= tolerance, "utilization",
                   f"{utilization:.1f}% of a {core_x1 - core_x0:.2f} x {core_y1 - core_y0:.2f} um "
-                  f"core, target {target:.0f}% +/- {tolerance:g}")
+                  f"core, target {target:.0f}% +/- {tolerance:g}, spares {spare_area:.1f} um2 more")
     return (core_x0, core_y0, core_x1, core_y1), die
 
 
@@ -250,9 +256,14 @@ def check_layers(checks, design, settings):
 
 def check_chains(checks, design, settings):
     chains = int(settings["scan_chains"])
-    flops = {name for name, (master, *_) in design["components"].items() if master.startswith("SDFH")}
+    # Spare flops stay off the chains, with their scan inputs tied.
+    flops = {name for name, (master, *_) in design["components"].items()
+             if master.startswith("SDFH") and not name.startswith("spare_")}
+    spares = sum(1 for name, (master, *_) in design["components"].items()
+                 if master.startswith("SDFH") and name.startswith("spare_"))
     plain = [name for name, (master, *_) in design["components"].items() if master.startswith("DFF")]
-    checks.expect(not plain, "scan flops", f"{len(flops)} scan flops, {len(plain)} plain flops")
+    checks.expect(not plain, "scan flops",
+                  f"{len(flops)} scan flops, {spares} spare flops, {len(plain)} plain flops")
 
     loads_of = {}
     for net, connections in design["nets"].items():

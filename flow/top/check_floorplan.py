@@ -315,7 +315,8 @@ def check_chains(checks, design, pins, nets):
                 found.append((inst, pin))
         return found
 
-    flops = {name for name, master in masters.items() if master.startswith("SDFH")}
+    # Spare flops stay off the chains, with their scan inputs tied.
+    flops = {name for name, master in masters.items() if master.startswith("SDFH") and not name.startswith("spare_")}
     visited = set()
     lengths = []
     faults = []
@@ -341,7 +342,9 @@ def check_chains(checks, design, pins, nets):
         lengths.append(length)
     left = flops - visited
     checks.expect(not faults and not left and all(lengths), "top chains",
-                  f"chains 32 to 35 of {', '.join(map(str, lengths))} flops, {len(left)} scan flops left out"
+                  f"chains 32 to 35 of {', '.join(map(str, lengths))} flops, {len(left)} scan flops left out, "
+                  f"{sum(1 for name in masters if name.startswith('spare_') and masters[name].startswith('SDFH'))} "
+                  f"spare flops off the chains"
                   + (f"; {faults[0]}" if faults else ""))
 
     faults = []
