@@ -876,3 +876,150 @@ Flat block cells                           256,000     431,000     about 491,000
                                                                    (runs T11 and P16)
 ``COV_TERMS_PER_PASS`` as built            5           5           5
 =========================================  ==========  ==========  ==============================
+
+=====================
+11  Spare cells
+=====================
+
+Both levels carry spare cells, so that a logic fix after tape-out can be
+made in the metal layers alone. The spares stand in islands, each with its
+own tie cells, and an island holds enough cells for a typical fix: a gate
+added to a next-state cone, an enable added or inverted, a register, or a
+hold or slew repair. The islands are inserted after global placement and
+legalized with the logic. The RTL holds no spare cells.
+
+11.1  Island contents
+=====================
+
+The cells of one island are listed below. Every spare is a regular-threshold
+cell, so that a fix does not raise the SLVT share. The kit's only delay
+cells (``HB1xp67`` to ``HB4xp67``) are fractional drives, which the layout's
+don't-use list bars for pin access, so a hold fix takes the two BUFx2 in
+series, as the layout's own hold repair takes buffers.
+
+================  ==================  ===========  ==========  ======================================
+Function          Cell                Tile island  Top island  Use in a fix
+================  ==================  ===========  ==========  ======================================
+scan flop         ``SDFHx1``          1            1           added or retimed register
+NAND2             ``NAND2x1``         2            1           gate in a next-state cone, AND with
+                                                               an inverter
+NOR2              ``NOR2x1``          2            1           added or inverted enable, reset in
+                                                               front of a spare flop
+AOI21, OAI21      ``AOI21x1``,        1 each       1 each      enable with a clear or a set
+                  ``OAI21x1``
+AOI22, OAI22      ``AOI22x1``,        1 each       none        two-input select
+                  ``OAI22x1``
+XOR2              ``XOR2x2``          1            1           inverted condition, compare bit
+inverter          ``INVx1``,          1 each       1 each      polarity of an enable or a select
+                  ``INVx2``
+buffer            ``BUFx2``           2            1           hold delay, one or two in series
+buffer            ``BUFx4``           1            1           slew or load repair
+low tie           ``TIELOx1``         1            1           holds every spare input
+high tie          ``TIEHIx1``         1            1           a used gate's input that must be 1
+Spares                                15           10
+Cells                                 17           12
+================  ==================  ===========  ==========  ======================================
+
+11.2  Connections
+=================
+
+Every input of a spare gate, and the D, SI and SE inputs of the spare flop,
+is held low by the island's ``TIELOx1``, so no input floats. Every spare
+output is left unconnected. The ``TIEHIx1`` drives nothing until a fix needs
+a constant one. A fix connects the spares it takes and clears their inputs
+from the low tie where it needs them, and the spares it does not take stay
+as they are.
+
+The spare flop's clock pin is joined to the ungated clock of its level when
+the flop is inserted, so that the clock tree builder balances it with the
+registers around it. A clock pin joined after tape-out would hang an
+unbalanced load on a leaf of the tree. In the tile every spare flop is on
+``clk``. At the top the flop of the register block's island is on
+``ctrl_clk``, the clock of that unit, and every other one on ``clk``. No
+ASAP7 scan flop has a reset pin and the logic uses synchronous resets
+(section 5.2), so a fix that needs a reset puts a spare NOR2 or AOI21 in
+front of D, driven from the unit's synchronous reset.
+
+The spare flops are left off the scan chains. Their D, SI and SE are tied
+low, so each loads 0 at every clock edge in both modes and its output loads
+nothing. The chains, their lengths and their hold repair stay those of the
+logic. A fix that takes a spare flop and needs it scanned links it into a
+chain in metal, and the scan shift simulation covers that link.
+
+11.3  Repair and stitching
+==========================
+
+The spare gates, the tie cells and the tie nets are marked dont_touch as
+they are inserted, so that no repair sizes, buffers or removes them, and
+the mark stays in the layout database for the change. The spare flops are
+not marked, because the clock tree builder stops on a dont_touch register.
+No repair touches them either, because their inputs are constant and their
+outputs drive nothing, so no timing path passes through them. The islands
+are inserted after the chains are stitched, so no spare flop is stitched.
+A fix clears the mark of each spare that it takes.
+
+11.4  Placement
+===============
+
+The tile's islands stand on five lines over the core, every other line
+shifted by half a step, which gives 5, 6, 5, 6 and 5 islands. A shifted
+line reaches the whole core with a shorter largest distance than a square
+grid of the same count. Four more islands stand at the centres of the update
+sequencer's registers, near the pin edge, and four at the centres of the
+covariance engine's registers, among the lane columns. Every island keeps
+0.5 um from the slots of the slice placement (section 7.2), so the islands
+inside the slice array sit in the two-row gaps of the lane columns and in
+the partial columns. An island takes one to four rows, whichever fits
+nearest its anchor. Every logic cell of the tile must lie within 25 um,
+centre to centre, of a spare NAND2, NOR2, inverter and flop.
+
+The top's islands are listed below. They stand by the units of the head
+column and the spine's east end, and along the spine beside each tile's
+and each stub bank's pins. None stands in a plain channel between tiles,
+whose rows are removed (section 7.1).
+
+============  ===================================================  ================
+Island        Place                                                Clock of the flop
+============  ===================================================  ================
+00            stream parser, at the centre of its registers        ``clk``
+01            track dispatcher, at the centre of its registers     ``clk``
+02            register block, at the centre of its registers       ``ctrl_clk``
+03            result collector, at the centre of its registers     ``clk``
+04            output repacker, at the centre of its registers      ``clk``
+05 + 2k       tile k, beside the middle of its ``trk_*`` and       ``clk``
+              ``res_*`` pins (k = 0 to 7)
+06 + 2k       stub bank of tile k, beside its pins                 ``clk``
+============  ===================================================  ================
+
+11.5  Names
+===========
+
+The spares are found by name in every view, as listed below. In the flat
+view the tile's spares lie under each tile instance.
+
+===============  ====================================================================
+Object           Name
+===============  ====================================================================
+spare cell       ``spare_NN_KIND_K``, where NN is the island (two digits, per level),
+                 KIND one of ``flop``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``,
+                 ``aoi22``, ``oai22``, ``xor2``, ``inv1``, ``inv2``, ``buf2``,
+                 ``buf4``, and K counts from 0
+tie cells        ``spare_NN_tielo_0``, ``spare_NN_tiehi_0``
+tie nets         ``spare_NN_lo``, ``spare_NN_hi``
+===============  ====================================================================
+
+11.6  Budget
+============
+
+The spare set is about 1% of each level's placed cells at release 1.1. In
+the tile the spare and tie cells are held to 70 um2, about half of the
+130 um2 that the core holds below the 58% utilization limit at release
+1.1's 57.2%. If the routed tile passes 58%, the set is sized down. The
+planned set is given below.
+
+=====  =======  ======  =====  ==========  ===========================
+Level  Islands  Spares  Ties   Cell area   Share of placed cells
+=====  =======  ======  =====  ==========  ===========================
+tile   35       525     70     64.3 um2    0.91% of 57,859
+top    21       210     42     27.3 um2    1.03% of 20,449
+=====  =======  ======  =====  ==========  ===========================

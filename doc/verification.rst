@@ -295,6 +295,13 @@ slice check                               At least 98% of the scripted registers
                                           their slot on the routed tile.
 capture timing analysis                   Setup and hold slack with ``test_mode`` = 1,
                                           ``scan_en`` = 0 and ``clk`` at 10 ns is not negative.
+spare cell check                          Each level holds its spare islands (at least 500 spares in
+                                          the tile, 200 at the top), every spare input is on a tie
+                                          cell, every spare output is unloaded and every spare flop
+                                          is clocked. The tile's spare and tie cells take at most
+                                          70 um2, and every logic cell of the tile lies within 25 um
+                                          of a spare NAND2, NOR2, inverter and flop. Its faults are
+                                          planted in a small case by ``make checks-test``.
 floorplan check (in CI)                   The placed design keeps the utilization, keep-outs, pin
                                           sides, macro orientations, scan chains and routing layers
                                           that the Specification gives.
