@@ -250,7 +250,10 @@ def main():
     unchained = []
     for path, cell, _ in flat.cells:
         behaviour = passing(cell)
-        if behaviour == SCAN_FLOP:
+        if behaviour == SCAN_FLOP and re.split(r"[./]", path)[-1].startswith("spare_"):
+            # Spare flops stay off the chains, with their scan inputs tied.
+            kinds["spare flops"] += 1
+        elif behaviour == SCAN_FLOP:
             kinds["scan flops"] += 1
             if path not in chained:
                 unchained.append(path)
