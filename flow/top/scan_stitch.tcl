@@ -191,11 +191,11 @@ global_placement -timing_driven -incremental -density $place_density
 # -----------------------------------------------------------------------------
 # Spare cells
 # -----------------------------------------------------------------------------
-# Islands stand at the centre of each listed unit's registers, beside the
-# middle of each tile's pin edge, and beside each stub bank's pins. They
-# come in after the chains and the incremental placement, so no spare flop
-# is stitched or moved with its unit. The register block's flop takes the
-# divided clock, the others clk.
+# Islands stand beside the middle of each tile's pin edge, beside each
+# stub bank's pins, and at the centres of clusters of the registers of the
+# units in the settings. They come in after the chains and the incremental
+# placement, so no spare flop is stitched or moved with its unit. The
+# register block's flops take the divided clock, the others clk.
 source flow/spares.tcl
 proc mean_point {points} {
     set x 0.0
@@ -209,20 +209,6 @@ proc mean_point {points} {
 }
 
 set spare_anchors {}
-foreach {unit pattern} $spare_units {
-    set points {}
-    foreach inst [$block getInsts] {
-        if {[regexp {^SDFH} [[$inst getMaster] getName]] && [string match $pattern [$inst getName]]} {
-            set box [$inst getBBox]
-            lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-        }
-    }
-    if {![llength $points]} {
-        error "no registers match $pattern"
-    }
-    lappend spare_anchors [list $unit {*}[mean_point $points]]
-}
 for {set tile 0} {$tile < $tile_count} {incr tile} {
     set points {}
     foreach iterm [[$block findInst u_tile_$tile] getITerms] {
@@ -247,7 +233,8 @@ for {set tile 0} {$tile < $tile_count} {incr tile} {
     }
     lappend spare_anchors [list bank_$tile {*}[mean_point $points]]
 }
-place_spares $spare_anchors {} [dict create default [[$block findBTerm clk] getNet] registers $control_net]
+place_spares $spare_anchors {} [dict create default [[$block findBTerm clk] getNet] \
+                                    cluster:u_register_block.* $control_net]
 
 estimate_parasitics -placement
 buffer_ports

@@ -103,13 +103,15 @@ set spare_island {
     tielo  TIELOx1_ASAP7_75t_R  1
     tiehi  TIEHIx1_ASAP7_75t_R  1
 }
-# Units with an island at the centre of their registers
-set spare_units {
-    parser     u_stream_parser.*
-    dispatcher u_track_dispatcher.*
-    registers  u_register_block.*
-    collector  u_result_collector.*
-    repacker   u_output_repacker.*
+# Units with islands at the centres of clusters of their registers. The
+# parser and the register block have parts both in the head column and in
+# the spine, so they get two each.
+set spare_clusters {
+    u_stream_parser.*    2
+    u_track_dispatcher.* 1
+    u_register_block.*   2
+    u_result_collector.* 1
+    u_output_repacker.*  1
 }
 set spare_radius     20.0
 set spare_spacing    0.5
