@@ -934,7 +934,7 @@ The spare flop's clock pin is joined to the ungated clock of its level when
 the flop is inserted, so that the clock tree builder balances it with the
 registers around it. A clock pin joined after tape-out would hang an
 unbalanced load on a leaf of the tree. In the tile every spare flop is on
-``clk``. At the top the flop of the register block's island is on
+``clk``. At the top the flops of the register block's islands are on
 ``ctrl_clk``, the clock of that unit, and every other one on ``clk``. No
 ASAP7 scan flop has a reset pin and the logic uses synchronous resets
 (section 5.2), so a fix that needs a reset puts a spare NOR2 or AOI21 in
@@ -973,22 +973,24 @@ the partial columns. An island takes one to four rows, whichever fits
 nearest its anchor. Every logic cell of the tile must lie within 25 um,
 centre to centre, of a spare NAND2, NOR2, inverter and flop.
 
-The top's islands are listed below. They stand by the units of the head
-column and the spine's east end, and along the spine beside each tile's
-and each stub bank's pins. None stands in a plain channel between tiles,
-whose rows are removed (section 7.1).
+The top's islands are listed below. They stand beside each tile's and each
+stub bank's pins along the spine, and by the units at the centres of
+clusters of their registers. The parser and the register block get two
+clusters each, because their registers lie both in the head column and in
+the spine. None stands in a plain channel between tiles, whose rows are
+removed (section 7.1).
 
 ============  ===================================================  ================
 Island        Place                                                Clock of the flop
 ============  ===================================================  ================
-00            stream parser, at the centre of its registers        ``clk``
-01            track dispatcher, at the centre of its registers     ``clk``
-02            register block, at the centre of its registers       ``ctrl_clk``
-03            result collector, at the centre of its registers     ``clk``
-04            output repacker, at the centre of its registers      ``clk``
-05 + 2k       tile k, beside the middle of its ``trk_*`` and       ``clk``
+00 + 2k       tile k, beside the middle of its ``trk_*`` and       ``clk``
               ``res_*`` pins (k = 0 to 7)
-06 + 2k       stub bank of tile k, beside its pins                 ``clk``
+01 + 2k       stub bank of tile k, beside its pins                 ``clk``
+16, 17        stream parser                                        ``clk``
+18            track dispatcher                                     ``clk``
+19, 20        register block                                       ``ctrl_clk``
+21            result collector                                     ``clk``
+22            output repacker                                      ``clk``
 ============  ===================================================  ================
 
 11.5  Names
@@ -1021,5 +1023,5 @@ planned set is given below.
 Level  Islands  Spares  Ties   Cell area   Share of placed cells
 =====  =======  ======  =====  ==========  ===========================
 tile   35       525     70     64.3 um2    0.91% of 57,859
-top    21       210     42     27.3 um2    1.03% of 20,449
+top    23       230     46     29.8 um2    1.12% of 20,449
 =====  =======  ======  =====  ==========  ===========================
