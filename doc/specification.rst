@@ -1017,7 +1017,9 @@ The spare set is about 1% of each level's placed cells at release 1.1. In
 the tile the spare and tie cells are held to 70 um2, about half of the
 130 um2 that the core holds below the 58% utilization limit at release
 1.1's 57.2%. If the routed tile passes 58%, the set is sized down. The
-planned set is given below.
+sign-off's size check counts the synthesized netlist, which holds no
+spares, so the set is bounded by its area and by the routed tile's
+utilization. The planned set is given below.
 
 =====  =======  ======  =====  ==========  ===========================
 Level  Islands  Spares  Ties   Cell area   Share of placed cells
@@ -1025,3 +1027,20 @@ Level  Islands  Spares  Ties   Cell area   Share of placed cells
 tile   35       525     70     64.3 um2    0.91% of 57,859
 top    23       230     46     29.8 um2    1.12% of 20,449
 =====  =======  ======  =====  ==========  ===========================
+
+11.7  Checks
+============
+
+The spares need no entry in the sign-off configurations. The structure
+check finds no constant output, unread input or undriven net among them,
+since every input is driven by a tie cell and an output that drives
+nothing is not a finding. The equivalence and RTL checks compare outputs
+and the next state of the registers that the RTL holds. A spare flop feeds
+nothing and holds a constant, so it is not compared. The scan shift
+simulation, the floorplan checks and the spare cell check (Verification
+plan, section 7) take the spare flops by their names as off the chains.
+The spare cell check gives the spares of each level by function and
+island, every spare input that is not on a tie cell, every loaded spare
+output and every spare flop without a clock, the spare area, and the
+largest distance from each unit's cells to the nearest spare of each
+function.
