@@ -55,6 +55,10 @@ T15     tile     hold stages, s/o    +22.5    0         7.1     n/a       n/a   
 P20     top      divided root, s/o   +33.5    0         6.1     n/a       n/a    n/a          20,473    clock_tree.rst
 T16     tile     whole s/o, empty    +22.5    0         7.1     0         0      9,262.9      57,859    signoff_from_empty_1_1.rst
 P21     top      whole s/o, empty    +33.5    0         6.1     0         0      2,772.5      20,449    signoff_from_empty_1_1.rst
+T19     tile     routed, flow        +27.7    0         4.8     n/a       0      n/a          58,814    spare_cells.rst
+T20     tile     routed, s/o slack   +20.4    0         7.1     n/a       0      9,364.5      59,395    spare_cells.rst
+P24     top      global placement    0.0      0         n/a     n/a       n/a    n/a          n/a       spare_cells.rst
+P25     top      routed, s/o slack   +31.4    0         5.9     n/a       0      2,760.4      17,892    spare_cells.rst
 ======  =======  ==================  =======  ========  ======  ========  =====  ===========  ========  ==================================
 
 (1) Cell area after the scan swap, before placement repair.
@@ -71,3 +75,8 @@ P21     top      whole s/o, empty    +33.5    0         6.1     0         0     
     ``clocks`` from P19 on) and their cells from ``flow/cell_kinds.py``.
     T16 and P21 are the whole run of the release 1.1 candidate; their
     layouts are those of T15 and P20, bit for bit.
+(5) Runs T19, T20, P24 and P25 carry the spare cells of the Specification,
+    section 11, and were built at 4 threads. T19 and P24 give the flow's own
+    reports (P24 at placement, with ideal clocks), T20 and P25 the sign-off's
+    slack check alone (``--only parasitics,slack,electrical,clocks``). Their
+    cells and areas are counted from the final DEF without fill and taps.

@@ -1,0 +1,148 @@
+.. ===========================================================================
+.. spare_cells.rst : spare cell islands in the tile and the top
+.. ===========================================================================
+
+################################################
+Runs T19, T20, P24 and P25: Spare Cells
+################################################
+
+1  Runs
+=======
+
+Release 1.1 holds no spare cells, so a fix after tape-out would need new
+base layers. The spare set of the Specification, section 11, was added to
+both levels after global placement, with the RTL, outlines, floorplans,
+constraints and limits of release 1.1. Every run was built from the RTL in
+an empty build folder at 4 threads, while the release run went on beside
+it. Release 1.1 (runs T16 and P21) was built at 6 threads, so the runs
+differ from it by the thread count as well as by the spares.
+
+T19 placed 36 tile islands on a square grid of six by five and at three
+centres each of the sequencer's and the covariance engine's registers. It
+routed clean, met setup and kept every spare tied and unloaded, but the
+square grid reached the farthest logic cells only at 29 um along the wires,
+and a denser square grid would have passed the 70 um2 budget. T20 puts the
+grid islands on five lines, every other one shifted by half a step, and
+four islands at each of the two units. It holds 525 spares in 35 islands
+and reaches every logic cell within 19.6 um, centre to centre.
+
+The islands inside the slice array found their sites in the two-row gaps of
+the lane columns and in the partial columns that the slice placement leaves
+free, at most 6.3 um from their anchors::
+
+    island 16: grid at (7.8, 86.1), 2 rows of 3.40 um at (10.64, 86.94), 5.6 um off
+    island 24: grid at (68.1, 110.4), 4 rows of 1.73 um at (73.49, 109.89), 6.3 um off
+    island 32: cluster:u_cov.* at (127.2, 89.6), 4 rows of 1.73 um at (126.58, 89.10), 0.3 um off
+
+P24 placed one island at the centre of each top unit's registers. The
+register block and the parser have registers both in the head column and
+in the spine, so their centres fell in the spine and left the head
+column's cells up to 142 um from a spare. P24 was stopped at routing. P25
+places the unit islands at cluster centres of the unit's registers, two for
+the parser and two for the register block, which brings one island to the
+south-west corner and the farthest cell to 74 um. The top holds 230 spares
+in 23 islands.
+
+2  Figures
+==========
+
+The table sets the figures of T20 and P25 beside those of release 1.1.
+Slacks are those of the sign-off's slack check (``--only
+parasitics,slack,electrical,clocks``), cells and areas are counted from the
+final DEF without fill and taps, and the rest come from the project's own
+checks on the sign-off's exported views.
+
+===========================================  ======================  ======================
+Figure                                       Release 1.1 (T16, P21)  Spares (T20, P25)
+===========================================  ======================  ======================
+Placed cells, tile                           57,859                  59,395
+Spare and tie cells, tile                    none                    525 and 70
+Cell area, tile, um2                         9,262.9                 9,364.5
+Spare and tie area, tile, um2                none                    64.3 (budget 70)
+Hold buffers, tile                           1,065                   1,189
+Setup repair cells, tile                     2,934                   3,796
+Tile utilization                             57.2%                   57.9% (limit 58%)
+SLVT share, tile                             22.4%                   24.9%
+Sign-off setup, tile, SS, ps                 +22.5                   +20.4
+Sign-off hold, tile, FF, ps                  +7.1                    +7.1 (target +6)
+Slice check                                  100.0%                  100.0%
+Farthest logic cell from a spare, tile       none                    19.6 um (limit 25)
+Placed cells, top                            20,449                  17,892
+Spare and tie cells, top                     none                    230 and 46
+Cell area, top, um2                          2,772.5                 2,760.4
+Sign-off setup, top, SS, ps                  +33.5                   +31.4
+Sign-off hold, top, FF, ps                   +6.1                    +5.9 (target +5)
+Farthest logic cell from a spare, top        none                    74.2 um
+Static IR drop, tile VDD / VSS               0.76% / 0.50%           0.77% / 0.49% (limit 1%)
+Power at TT, tile, mW                        20.97                   21.10
+DRC, LVS, tile                               0, passes               0, passes
+Flat setup, ``func`` SS, ps                  +21.5                   +20.9
+Flat hold, ``func`` and ``shift``, FF, ps    +4.8                    +3.6 (target +3)
+Flat hold, ``func`` and ``shift``, SS, ps    +11.7                   +13.1
+Capture, setup SS / hold FF, ps              +789.2 / +4.8           +700.3 / +3.6
+Insertion, core / divided, SS, ps            573.5 / 578.3           568.1 / 561.9
+Skew, ``func`` / ``shift`` / in a tile, ps   80.7 / 75.9 / 32.2      61.8 / 61.8 / 31.5
+Clock-path slew, SS / FF, ps                 83.1 / 63.1             85.8 / 67.5 (target 90 at SS)
+SLVT share, top                              19.2%                   18.0%
+Scan shift, four-state reset                 0 mismatches, 0         0 mismatches, 0
+                                             unknown samples         unknown samples
+Channels                                     11.988 um               11.988 um
+===========================================  ======================  ======================
+
+Each tile island holds one SDFHx1, two NAND2x1, two NOR2x1, one each of
+AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x2, INVx1, INVx2 and BUFx4, two
+BUFx2 and its two ties. The check counts them by function::
+
+    525 spares in 35 islands, 70 ties, 0 taken by a change, 58215 logic cells
+    spares by function: AOI21 35, AOI22 35, BUF 105, INV 70, NAND2 70, NOR2 70, OAI21 35, OAI22 35, SDFH 35, XOR2 35
+    tile_spare_inputs_untied 0 limit 0 PASS
+    tile_spare_outputs_loaded 0 limit 0 PASS
+    tile_spare_area_um2 64.3 limit 70.0 PASS
+    tile_spare_distance_sdfh_um 19.6 limit 25.0 PASS
+
+The tile's setup repair took 862 cells more than release 1.1 and its SLVT
+share rose by 2.5 points, while the top took 3,272 fewer repair cells. Both
+levels were placed at another thread count than the release, and no run
+without spares at 4 threads was made, so the part of either change that
+the spares cause is not known. The islands displace the logic around them
+at legalization, which the repair then answers.
+
+3  Sign-off treatment
+=====================
+
+The sign-off's structure check passed the tile with its spares and no new
+``[[allow]]`` entry::
+
+    PASS  structure    7 of 7 items passed, 49 s
+          note: unread inputs that are listed: 1
+
+It found 0 unlisted constant outputs, unread inputs and undriven nets, the
+same as release 1.1: every spare input is driven by a tie, and an output
+that drives nothing is no finding. The CI equivalence run (``make
+tile-equiv-placed``) proved the placed tile, spares included, equal to the
+RTL. The sign-off's own equivalence and RTL checks passed on T20 with the
+same 35,413 compare points as release 1.1, so no spare flop is a compare
+point, since none feeds an output or a register::
+
+    PASS  equiv        5 of 5 items passed, 422 s
+    PASS  rtl          6 of 6 items passed, 835 s
+          note: not a full proof: 1028 of 35413 compare points rest on 20000 random cycles
+
+Release 1.1 had 1,027 of 35,413 points on random cycles. The tile's other
+sign-off checks (size, placement, grid, routing, DRC, LVS, crossings,
+corners, parasitics, power, IR, sdc, constrained, exceptions) passed on
+T20 in a second partial run, 16 of 16. Neither level needed a change of its
+sign-off configuration.
+
+The floorplan checks of both levels, the scan shift check and the tile's
+placed utilization had counted every SDFH flop as a chain flop and every
+placed cell against the core's sizing. They now take the spares by their
+names: the spare flops as off the chains, and the tile's placed
+utilization without the islands, whose area is printed beside it.
+
+@TOP@
+
+4  Not run
+==========
+
+@NOTRUN@
