@@ -64,8 +64,8 @@ proc write_spare_inputs {file anchors keepout_insts} {
 # island's low tie, and every output is left open. The island's high tie
 # drives nothing until a change needs a constant one. Gates, ties and tie
 # nets are dont_touch, so that no repair sizes, buffers or removes them. The
-# flops are left free, because the tree builder stops on a dont_touch sink
-# (ODB-0370), and no repair touches them since they have no timing path.
+# flops are left free, because the tree builder stops on a dont_touch sink,
+# and no repair touches them since they have no timing path.
 proc insert_spares {cells_file clock_of_anchor} {
     set block [ord::get_db_block]
     set db    [ord::get_db]
