@@ -87,6 +87,7 @@ SLVT share, top                              19.2%                   18.0%
 Scan shift, four-state reset                 0 mismatches, 0         0 mismatches, 0
                                              unknown samples         unknown samples
 Channels                                     11.988 um               11.988 um
+Hand-off constraints, worst port difference  0.001 ps                0.0005 ps
 ===========================================  ======================  ======================
 
 Each tile island holds one SDFHx1, two NAND2x1, two NOR2x1, one each of
@@ -128,7 +129,9 @@ point, since none feeds an output or a register::
     PASS  rtl          6 of 6 items passed, 835 s
           note: not a full proof: 1028 of 35413 compare points rest on 20000 random cycles
 
-Release 1.1 had 1,027 of 35,413 points on random cycles. The tile's other
+Release 1.1 had 1,027 of 35,413 points on random cycles. The timer, too,
+gives the tile 47,522 timed endpoints, as in release 1.1, because a spare
+flop's inputs are constant. The tile's other
 sign-off checks (size, placement, grid, routing, DRC, LVS, crossings,
 corners, parasitics, power, IR, sdc, constrained, exceptions) passed on
 T20 in a second partial run, 16 of 16. Neither level needed a change of its
@@ -140,9 +143,27 @@ placed cell against the core's sizing. They now take the spares by their
 names: the spare flops as off the chains, and the tile's placed
 utilization without the islands, whose area is printed beside it.
 
-@TOP@
+The top's structure, equivalence and RTL checks passed on P25 in the same
+way, with the tile taken as its views, and so did its placement, macros,
+grid, routing, LVS, crossings, corners, parasitics, power, IR, sdc,
+constrained and exceptions checks. Its static drop is 1.62% on VDD and
+1.57% on VSS, as in release 1.1 (an estimate, since the SRAMs' power
+rests on their typical views).
+
+@DRC@
 
 4  Not run
 ==========
 
-@NOTRUN@
+No whole sign-off run was made on either level, so lock, design, levels,
+goals of the tile and record were not judged, and the bench, coverage,
+mutant and gate-level runs were not repeated. The RTL is unchanged, and the
+spares add no path to an output or a register, but the gate-level runs on
+the final netlists, whose spare flops start from random values, are still
+to be seen. The record ``runs/signoff.csv`` was not renewed: the tile's
+setup slack is 9.7% below the recorded one, so the next release run must
+write it again. No run without spares was made at 4 threads, so the part
+of the tile's extra setup repair that the spares cause is not known. The
+top has no limit on the distance to a spare, and its farthest cells, in the
+head column between the south-west corner and the spine, lie 74 um from
+one.
