@@ -130,8 +130,10 @@ point, since none feeds an output or a register::
           note: not a full proof: 1028 of 35413 compare points rest on 20000 random cycles
 
 Release 1.1 had 1,027 of 35,413 points on random cycles. The timer, too,
-gives the tile 47,522 timed endpoints, as in release 1.1, because a spare
-flop's inputs are constant. The tile's other
+gives the tile 47,522 timed endpoints and the top 22,238, as in release
+1.1, because a spare flop's inputs are constant. The CI's early sign-off
+runs (``make tile-early``, ``make top-early``) pass on the placed layouts
+with their spares. The tile's other
 sign-off checks (size, placement, grid, routing, DRC, LVS, crossings,
 corners, parasitics, power, IR, sdc, constrained, exceptions) passed on
 T20 in a second partial run, 16 of 16. Neither level needed a change of its
