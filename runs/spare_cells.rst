@@ -19,12 +19,13 @@ differ from it by the thread count as well as by the spares.
 
 T19 placed 36 tile islands on a square grid of six by five and at three
 centres each of the sequencer's and the covariance engine's registers. It
-routed clean, met setup and kept every spare tied and unloaded, but the
-square grid reached the farthest logic cells only at 29 um along the wires,
-and a denser square grid would have passed the 70 um2 budget. T20 puts the
-grid islands on five lines, every other one shifted by half a step, and
-four islands at each of the two units. It holds 525 spares in 35 islands
-and reaches every logic cell within 19.6 um, centre to centre.
+routed clean, met setup, kept every spare tied and unloaded and reached
+every logic cell within 20.9 um, centre to centre, and 29 um along the
+wires. T20 puts the grid islands on five lines, every other one shifted by
+half a step, which covers the core with a shorter largest distance for the
+same count, and places four islands at each of the two units. It holds 525
+spares in 35 islands, 1.8 um2 less than T19, and reaches every logic cell
+within 19.6 um centre to centre and 27.3 um along the wires.
 
 The islands inside the slice array found their sites in the two-row gaps of
 the lane columns and in the partial columns that the slice placement leaves
