@@ -57,6 +57,10 @@ T16     tile     whole s/o, empty    +22.5    0         7.1     0         0     
 P21     top      whole s/o, empty    +33.5    0         6.1     0         0      2,772.5      20,449    signoff_from_empty_1_1.rst
 T18     tile     GDS, views, empty   +21.5    0         6.3     0         0      9,262.9      57,859    flow_hooks.rst
 P23     top      GDS, empty          +33.5    0         6.1     0         0      2,772.5      20,449    flow_hooks.rst
+T19     tile     routed, flow        +27.7    0         4.8     n/a       0      n/a          58,814    spare_cells.rst
+T20     tile     routed, s/o slack   +20.4    0         7.1     n/a       0      9,364.5      59,395    spare_cells.rst
+P24     top      global placement    0.0      0         n/a     n/a       n/a    n/a          n/a       spare_cells.rst
+P25     top      routed, s/o slack   +31.4    0         5.9     n/a       0      2,760.4      17,892    spare_cells.rst
 ======  =======  ==================  =======  ========  ======  ========  =====  ===========  ========  ==================================
 
 (1) Cell area after the scan swap, before placement repair.
@@ -78,3 +82,8 @@ P23     top      GDS, empty          +33.5    0         6.1     0         0     
     bit for bit, so area, cells, overflow and DRC are those of T16 and P21.
     Their slacks are the flow's final timing reports, with the parasitics
     read ahead of the constraints. No sign-off run was made on them.
+(6) Runs T19, T20, P24 and P25 carry the spare cells of the Specification,
+    section 11, and were built at 4 threads. T19 and P24 give the flow's own
+    reports (P24 at placement, with ideal clocks), T20 and P25 the sign-off's
+    slack check alone (``--only parasitics,slack,electrical,clocks``). Their
+    cells and areas are counted from the final DEF without fill and taps.

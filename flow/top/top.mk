@@ -78,7 +78,7 @@ $(eval $(call top_stage,pins,$(TOP_BUILD)/floorplan.odb pins/$(TOP_DESIGN).pins)
 $(eval $(call top_stage,power_grid,$(TOP_BUILD)/pins.odb))
 $(eval $(call top_stage,scan_swap,$(TOP_BUILD)/power_grid.odb))
 $(eval $(call top_stage,global_place,$(TOP_BUILD)/scan_swap.odb))
-$(eval $(call top_stage,scan_stitch,$(TOP_BUILD)/global_place.odb tools/hooks/top_placed_repair.tcl))
+$(eval $(call top_stage,scan_stitch,$(TOP_BUILD)/global_place.odb tools/hooks/top_placed_repair.tcl flow/spare_place.py flow/spares.tcl))
 
 $(eval $(call top_stage,clock_tree,$(TOP_BUILD)/scan_stitch.odb $(TILE_FAST_LIB) tools/hooks/top_clock_tree_build.tcl))
 $(eval $(call top_stage,clock_repair,$(TOP_BUILD)/clock_tree.odb $(TILE_FAST_LIB) $(TILE_INSERTION) tools/hooks/top_tree_repair.tcl))
