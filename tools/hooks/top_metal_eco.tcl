@@ -1,0 +1,9 @@
+# =============================================================================
+# top_metal_eco.tcl : laypnr wiring check of the top after a metal-only ECO
+# =============================================================================
+
+set wiring_faults [check_wiring]
+puts "wiring faults $wiring_faults"
+if {$wiring_faults} {
+    error "the top ECO left $wiring_faults wiring faults"
+}
