@@ -232,15 +232,17 @@ CI_TARGETS := model-test bench tile-place tile-check tile-early tile-abstract ti
 -include flow/top/top.mk
 -include flow/checks/checks.mk
 include flow/handoff.mk
+include flow/eco/eco.mk
 
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 # Every level is rebuilt to GDS and judged whole, the tile first because the
 # top's levels check reads the tile's verdict, then the own checks run on the
-# routed views that the sign-off runs export. Every step runs even after a
-# failure, and the target fails unless each run says SIGNOFF PASS and every
-# own check passes. SIGNOFF_RECORD=1 renews runs/signoff.csv.
+# routed views that the sign-off runs export. Each ECO under eco/ follows on
+# its own layouts. Every step runs even after a failure, and the target fails
+# unless each run says SIGNOFF PASS and every own check passes.
+# SIGNOFF_RECORD=1 renews runs/signoff.csv.
 SIGNOFF_JOBS   ?= 6
 SIGNOFF_RECORD ?=
 signoff_args    = -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record)
@@ -277,7 +279,7 @@ signoff-tile: signoff-$(TILE_DESIGN)
 signoff-top: signoff-$(TOP_DESIGN)
 
 signoff:
-	@failed=""; for target in tile-final top-gds signoff-tile signoff-top checks; do \
+	@failed=""; for target in tile-final top-gds signoff-tile signoff-top checks $(ECO_SIGNOFF_TARGETS); do \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
