@@ -863,3 +863,49 @@ their pins. DRC runs the flow's deck on the windows that it draws, 37 of the til
 and 397 of the top's 1,984, at the release too, and the markers of
 the rules that stock blocks break too are not judged. The kit has no
 antenna rules.
+
+==============================
+13  Metal-only ECOs
+==============================
+
+A change after the release is made in metal on the spare cells of the
+frozen layout (Specification, section 11). Its folder ``eco/NAME`` holds the
+patch of the RTL and tests and the ECO's own sign-off configurations. An
+ECO is run with the targets below. With no folder under ``eco/``,
+``make signoff`` runs nothing beyond the two levels and the own checks.
+
+=======================================  ==========================================================
+Target                                   Builds
+=======================================  ==========================================================
+``make eco-new ECO=NAME LEVEL=tile``     ``eco/NAME`` with the sign-off configurations of the
+                                         level, and for a tile ECO of the top, and the sums of the
+                                         frozen final DEFs (``LEVEL=top`` for a top ECO)
+``make eco-NAME``                        the patched copy of the sources, its synthesis, the
+                                         change list, the changed layout in ``build/eco/NAME``,
+                                         its GDS, and for a tile ECO the tile's LEF and Liberty
+                                         views and the top's GDS with the changed tile merged
+``make eco-NAME-signoff``                the ECO's sign-off runs and the own checks on its views
+``make signoff``                         both levels, then every ECO under ``eco/``
+=======================================  ==========================================================
+
+A tile ECO changes the GDS, netlist, LEF and Liberty that the top uses
+eight times, so it is judged at both levels. The tile's sign-off runs on
+the changed tile. The top's sign-off then runs on the frozen top layout
+with the changed tile's views and GDS, and its ``levels`` check reads the
+verdict of that tile run. Both configurations hold the frozen layout of
+their level by ``[frozen]``. The own checks then run again on the views
+that these two runs export, into ``build/eco/NAME/checks``. Among them flat
+timing matters most, because hold inside a tile reads 4 to 6 ps worse with
+the tiles' parasitics in place than in the tile alone. The clock insertion,
+skew and clock-path slew are measured again too, since the router may move
+clock wires beside the rerouted nets. The spare-cell check leaves out the
+spares that the ECO used, which the change list names in
+``build/eco/NAME/spares_used.list``. A top ECO is judged by the top's
+sign-off and the same own checks.
+
+The ECO is signed off when each of its runs says SIGNOFF PASS and every own
+check passes. The figures of the layout change, the change list and the
+spares used are in ``build/eco/NAME`` (``changes.rpt`` and the
+``eco_figures.rpt`` report of the layout step). The hand-off views of an
+ECO are those in ``build/eco/NAME``. ``make handoff`` still copies those of
+the frozen design.

@@ -876,3 +876,121 @@ Flat block cells                           256,000     431,000     about 491,000
                                                                    (runs T11 and P16)
 ``COV_TERMS_PER_PASS`` as built            5           5           5
 =========================================  ==========  ==========  ==============================
+
+==========================
+11  Metal-only ECOs
+==========================
+
+A functional change after the release is made in metal and vias alone, on
+spare cells that the frozen layout already holds. The RTL, constraints and
+flow scripts of the frozen design stay as they are, so that ``make``
+rebuilds its database bit for bit. The change is a patch that is applied to
+a copy of the sources, and the layout change is a script on the frozen
+database.
+
+11.1  ECO folder
+================
+
+Each ECO has a folder ``eco/NAME``, which holds the files listed below.
+``make eco-new ECO=NAME LEVEL=tile`` (or ``top``) writes the configurations
+and the sum from the frozen build.
+
+====================  ==========================================================
+File                  Content
+====================  ==========================================================
+``*.patch``           RTL and test changes, for ``patch -p1`` from the project
+                      root, applied in name order
+``refit_tile.toml``   sign-off configuration of the changed tile (tile ECO only)
+``esker_trf.toml``    sign-off configuration of the top, with the changed tile
+                      views for a tile ECO
+``start.sha256``      SHA-256 sums of the frozen final DEF files, which the build
+                      checks before it derives the change list
+``changes.tsv``       change list written by hand, in place of the generated one
+                      (optional)
+====================  ==========================================================
+
+Each configuration is the level's own, with the same locked limits, with
+the ECO's files, and with a ``[frozen]`` table whose start is the frozen
+final DEF of that level and which keeps ``base_layers``, ``pins`` and
+``outline``. It has no ``except`` entry, so every cell of the frozen layout,
+spare, fill, decap and tap cells among them, must keep its master and place.
+
+11.2  Change list
+=================
+
+No tool computes a functional patch, so the change list is derived from the
+changed RTL as follows (``flow/eco/change_list.py``).
+
+1. The patched copy is synthesized by the level's own script and settings.
+   Registers take the names of the RTL as in the frozen netlist, while gate
+   and net names differ.
+2. The frozen layout (its final DEF) and the new netlist are simulated with
+   4,096 random patterns. Each input port and each register output takes
+   the same random word in both designs, chosen by its name, and every other
+   net takes the word that its gates compute from the cells' Liberty
+   functions.
+3. Both designs are compared at every register's data input, every clock
+   gate's enable and every output port except ``scan_out``. A compare point
+   whose words differ is changed. A register that only the new netlist has
+   is new.
+4. From each changed point and each new register's data input, the fan-in
+   of the new netlist is followed back to nets whose word equals that of a
+   frozen net or its complement, to constants and to new registers. A word
+   is only matched when it holds at least 4 ones and 4 zeros, so that a
+   rarely true condition is not taken for a constant. The gates passed form
+   the patch.
+5. The patch is synthesized as a module of its own, in which only the
+   masters of the free spare gates may be used.
+6. Each gate of the mapped patch takes the nearest free spare of the same
+   function within 25 um of the mean place of the cells that it connects.
+   A new register takes a spare flop, which keeps its clock on the leaf of
+   the core clock tree. A constant input comes from the nearest spare tie
+   net.
+7. A changed input is reconnected where its chain of buffers begins, so
+   that the hold buffers of the frozen layout stay in its path.
+
+Equal words show that two nets are equal only with high likelihood. The
+equivalence check of the ECO's sign-off proves the result. The derivation
+stops, and names the reason, on a new clock gate or port, on more than 200
+gates in the patch, and on a gate for which no free spare lies in reach.
+
+The change list is a tab-separated file with one action a line, as
+follows.
+
+============  ===========================  =====================================
+Action        Fields                       Effect
+============  ===========================  =====================================
+``create``    net                          a new net
+``connect``   instance, pin, net           the pin leaves its net and joins this
+                                           one
+``port``      port, net                    the port leaves its net and joins this
+                                           one
+============  ===========================  =====================================
+
+11.3  Layout change
+===================
+
+``flow/eco/eco.tcl`` reads the frozen final database, applies the change
+list, and removes the wires of every net whose pins changed. The global
+router then routes those nets incrementally, and the detailed router
+completes them, while it may also move neighbouring wires. A pin of an
+untouched net that loses its access (DRT-1231) has that net rerouted too,
+up to three attempts. The step compares every instance with the start and
+stops on any cell that was added, removed, resized or moved. It also stops
+on routing violations. It writes the ECO's database, DEF and netlist into
+``build/eco/NAME``, never over the start, followed by the GDS and, for a
+tile ECO, the LEF abstract and the Liberty view of each corner, each in a
+session of its own. The figures below are written to
+``eco_figures.rpt``.
+
+=====================  ========================================  ============
+Figure                 Meaning                                   Required
+=====================  ========================================  ============
+``cells_added``        instances not in the start                0
+``cells_removed``      instances of the start that are gone      0
+``cells_resized``      instances with another master             0
+``cells_moved``        instances at another place or             0
+                       orientation
+``nets_rerouted``      nets whose wires were removed and routed  as measured
+                       again
+=====================  ========================================  ============
