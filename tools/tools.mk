@@ -26,10 +26,6 @@ define run_synthesis
 $(SYNTH_TOOL) --run-record $(2).json $(1) > $(2).log 2>&1 || { tail -30 $(2).log; exit 1; }
 endef
 
-# Map of an ECO's changed logic onto the spare cells' masters, which
-# flow/eco/change_list.py calls with the patch in the environment
-ECO_REMAP = $(SYNTH_TOOL) tools/eco_remap.tcl
-
 # -----------------------------------------------------------------------------
 # Layout
 # -----------------------------------------------------------------------------
