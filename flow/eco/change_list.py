@@ -346,7 +346,7 @@ class ChangeList:
         self.net_of = {}
         self.place_of = {}
         self.port_keys = {port: key for key, port in module.inputs.items()}
-        self.port_of_net = {net: port for port, net in mapped.design.ports.items()}
+        self.port_of_net = {net: port for port, net in mapped.design.ports.items()} if mapped else {}
 
     def new_net(self):
         self.created += 1
@@ -576,7 +576,9 @@ def main():
                 raise ChangeError(f"{key[0]} {key[1]} is new, and only registers can come from spares")
             if new.value(net) != frozen.value(frozen_points[key][2]):
                 changed.append(key)
-        removed = [key for key in frozen_points if key not in new_points and key[0] == "register"]
+        removed = [key for key in frozen_points if key not in new_points and key[0] == "register"
+                   and not any(fnmatch.fnmatchcase(plain_name(frozen_points[key][0]), pattern)
+                               for pattern in args.spares)]
 
         patch = Patch(new, frozen, max(4, args.width // 1024), args.max_gates)
         target_pins = {}
@@ -598,9 +600,10 @@ def main():
         module.build(outputs)
         positions = cell_positions(frozen_design)
         spares = Spares(frozen, functions, args.spares, positions)
-        mapped = remap(module, spares, cells, functions, args)
+        mapped = remap(module, spares, cells, functions, args) if outputs else None
         change = ChangeList(patch, module, mapped, functions, spares, positions, args.reach)
-        change.build(target_pins)
+        if outputs:
+            change.build(target_pins)
     except ChangeError as error:
         sys.exit(f"change_list: stopped: {error}")
 
@@ -610,22 +613,17 @@ def main():
             out.write("\t".join(line) + "\n")
     with open(args.used, "w") as out:
         out.write("".join(name + "\n" for name in spares.used))
+    lines = [("changed compare points", len(changed))]
+    lines += [f"  {kind:12s} {name}" for kind, name in changed]
+    lines += [("new registers", len(added))] + [f"  {name}" for _, name in added]
+    lines += [("registers only in the frozen layout", len(removed))] + [f"  {name}" for _, name in removed]
+    lines += [("gates of the new netlist", len(patch.gates)),
+              ("gates after the remap", len(mapped.design.cells) if mapped else 0),
+              ("spares used", len(spares.used)),
+              ("new nets", change.created)]
     with open(args.report, "w") as out:
-        out.write(f"changed compare points  {len(changed)}\n")
-        for key in changed:
-            out.write(f"  {key[0]:12s} {key[1]}\n")
-        out.write(f"new registers           {len(added)}\n")
-        for key in added:
-            out.write(f"  {key[1]}\n")
-        out.write(f"registers only in the frozen layout {len(removed)}\n")
-        for key in removed:
-            out.write(f"  {key[1]}\n")
-        out.write(f"gates of the new netlist {len(patch.gates)}\n")
-        out.write(f"gates after the remap   {len(mapped.design.cells)}\n")
-        out.write(f"spares used             {len(spares.used)}\n")
-        out.write(f"new nets                {change.created}\n")
-        for line in change.report:
-            out.write(line + "\n")
+        for line in lines + change.report:
+            out.write((f"{line[0]:38s}{line[1]}" if isinstance(line, tuple) else line) + "\n")
     print(open(args.report).read(), end="")
     if not changed and not added:
         print("change_list: the new netlist matches the frozen layout at every compare point")

@@ -8,6 +8,8 @@
 # as sha256sum writes it from the project root), and optionally a change list
 # written by hand (changes.tsv). Without such a folder nothing here runs.
 
+include tools/eco.mk
+
 ECO_NAMES   := $(patsubst eco/%/,%,$(wildcard eco/*/))
 ECO_SPARES  ?= spare_*
 ECO_REACH   ?= 25
@@ -38,7 +40,7 @@ ECO_$(1)_MACRO_LIBS := $$(if $$(filter top,$$(ECO_$(1)_LEVEL)),$(TOP_MACRO_LIBS)
 # Patched copy of the sources
 $$(ECO_$(1)_BUILD)/stamps/source.hash: FORCE
 	$$(call hash_inputs,$$(wildcard eco/$(1)/*.patch) flow/eco/copy_source.py \
-	    $$(shell git ls-files rtl tb sim tests model designs 2>/dev/null || find rtl tb sim tests model designs -type f),)
+	    $$(shell find rtl tb sim tests model designs -type f -not -path '*/__pycache__/*' | sort),)
 
 $$(ECO_$(1)_BUILD)/designs/$(TILE_DESIGN).json: $$(ECO_$(1)_BUILD)/stamps/source.hash
 	$(PYTHON) flow/eco/copy_source.py --patch $$(sort $$(wildcard eco/$(1)/*.patch)) \
@@ -132,7 +134,7 @@ eco-$(1)-signoff: eco-$(1)
 	    CHECK_TILE_OUT=$$(if $$(filter tile,$$(ECO_$(1)_LEVEL)),$$(ECO_$(1)_SIGNOFF)/$(TILE_DESIGN),build/signoff/$(TILE_DESIGN)) \
 	    CHECK_TOP_OUT=$$(ECO_$(1)_SIGNOFF)/$(TOP_DESIGN) \
 	    CHECK_TILE_LEF=$$(if $$(filter tile,$$(ECO_$(1)_LEVEL)),$$(ECO_$(1)_LAYOUT)/$(TILE_DESIGN).lef,$(TILE_BUILD)/$(TILE_DESIGN).lef) \
-	    CHECK_SPARES_USED=$$(ECO_$(1)_BUILD)/spares_used.list \
+	    CHECK_SPARES_USED_$$(if $$(filter tile,$$(ECO_$(1)_LEVEL)),TILE,TOP)=$$(ECO_$(1)_BUILD)/spares_used.list \
 	    XCHECK_RTL_FILES="$$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$$(ECO_$(1)_BUILD)/designs/$(TOP_DESIGN).json"))["files"]))' 2>/dev/null)" \
 	    || failed="$$$$failed checks"; \
 	if [ -n "$$$$failed" ]; then echo "eco $(1): failed:$$$$failed"; exit 1; fi; \
