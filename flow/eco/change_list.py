@@ -416,6 +416,7 @@ class ChangeList:
         # Spare flops for the new registers, near the changed inputs
         for name in self.patch.registers:
             master = self.patch.new.design.cells[name][0]
+            self.check_clock(name)
             key = self.spares.class_of(master, self.patch.new.cells[master])
             spare, gap = self.spares.take(key, centre, self.reach, f"register {register_key(name)}")
             spare_pins = self.frozen.design.cells[spare][1]
@@ -470,6 +471,21 @@ class ChangeList:
             else:
                 self.connect(instance, pin, self.source(origin, anchor))
             self.report.append(f"rewired   {instance or 'port'}/{pin}")
+
+    def check_clock(self, name):
+        """Spare flops hang on the ungated core clock, so a new register must too."""
+        new = self.patch.new
+        net = new.design.cells[name][1].get("CLK")
+        while net in new.drivers:
+            driver, _ = new.drivers[net]
+            master, pins = new.design.cells[driver]
+            cell = new.cells[master]
+            if cell.kind != "logic" or len(cell.inputs) != 1 or cell.outputs[cell.output_pins()[0]].strip() != cell.inputs[0]:
+                raise ChangeError(f"register {register_key(name)} is clocked through {driver} ({master}), "
+                                  f"and the spare flops are on the ungated clock")
+            net = pins[cell.inputs[0]]
+        if net not in new.design.ports.values():
+            raise ChangeError(f"register {register_key(name)} has no clock from a port")
 
     def spare_at(self, origin):
         net = self.net_of[origin]

@@ -126,7 +126,7 @@ eco-$(1)-signoff: eco-$(1)
 	@failed=""; \
 	for config in $$(wildcard eco/$(1)/$(TILE_DESIGN).toml) eco/$(1)/$(TOP_DESIGN).toml; do \
 	    level=$$$$(basename $$$$config .toml); \
-	    signoff run $$$$config -j $(SIGNOFF_JOBS) --out $$(ECO_$(1)_SIGNOFF)/$$$$level 2>&1 \
+	    signoff run $$$$config -j $$(SIGNOFF_JOBS) --out $$(ECO_$(1)_SIGNOFF)/$$$$level 2>&1 \
 	        | tee $$(ECO_$(1)_SIGNOFF)/$$$$level.log; \
 	    tail -1 $$(ECO_$(1)_SIGNOFF)/$$$$level.log | grep -q '^SIGNOFF PASS' || failed="$$$$failed $$$$level"; \
 	done; \
