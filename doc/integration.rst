@@ -869,7 +869,7 @@ antenna rules.
 ==============================
 
 A change after the release is made in metal on the spare cells of the
-frozen layout (Specification, section 11). Its folder ``eco/NAME`` holds the
+frozen layout (Specification, section 12). Its folder ``eco/NAME`` holds the
 patch of the RTL and tests and the ECO's own sign-off configurations. An
 ECO is run with the targets below. With no folder under ``eco/``,
 ``make signoff`` runs nothing beyond the two levels and the own checks.

@@ -878,17 +878,17 @@ Flat block cells                           256,000     431,000     about 491,000
 =========================================  ==========  ==========  ==============================
 
 ==========================
-11  Metal-only ECOs
+12  Metal-only ECOs
 ==========================
 
 A functional change after the release is made in metal and vias alone, on
-spare cells that the frozen layout already holds. The RTL, constraints and
-flow scripts of the frozen design stay as they are, so that ``make``
-rebuilds its database bit for bit. The change is a patch that is applied to
+the spare cells that the frozen layout already holds (section 11). The
+RTL, constraints and flow scripts of the frozen design stay as they are, so
+that ``make`` rebuilds its database bit for bit. The change is a patch that is applied to
 a copy of the sources, and the layout change is a script on the frozen
 database.
 
-11.1  ECO folder
+12.1  ECO folder
 ================
 
 Each ECO has a folder ``eco/NAME``, which holds the files listed below.
@@ -915,7 +915,7 @@ final DEF of that level and which keeps ``base_layers``, ``pins`` and
 ``outline``. It has no ``except`` entry, so every cell of the frozen layout,
 spare, fill, decap and tap cells among them, must keep its master and place.
 
-11.2  Change list
+12.2  Change list
 =================
 
 No tool computes a functional patch, so the change list is derived from the
@@ -967,7 +967,7 @@ Action        Fields                       Effect
                                            one
 ============  ===========================  =====================================
 
-11.3  Layout change
+12.3  Layout change
 ===================
 
 ``flow/eco/eco.tcl`` reads the frozen final database, applies the change
