@@ -890,10 +890,11 @@ Target                                   Builds
 
 A tile ECO changes the GDS, netlist, LEF and Liberty that the top uses
 eight times, so it is judged at both levels. The tile's sign-off runs on
-the changed tile. The top's sign-off then runs on the frozen top layout
-with the changed tile's views and GDS, and its ``levels`` check reads the
-verdict of that tile run. Both configurations hold the frozen layout of
-their level by ``[frozen]``. The own checks then run again on the views
+the changed tile. The top's sign-off then runs on a copy of the frozen top
+layout with the changed tile's views and GDS, and its ``levels`` check
+reads the verdict of that tile run. The tile's ``[frozen]`` table holds the
+frozen tile layout, and the top's holds the frozen top netlist and ports.
+The own checks then run again on the views
 that these two runs export, into ``build/eco/NAME/checks``. Among them flat
 timing matters most, because hold inside a tile reads 4 to 6 ps worse with
 the tiles' parasitics in place than in the tile alone. The clock insertion,

@@ -903,17 +903,23 @@ File                  Content
 ``refit_tile.toml``   sign-off configuration of the changed tile (tile ECO only)
 ``esker_trf.toml``    sign-off configuration of the top, with the changed tile
                       views for a tile ECO
-``start.sha256``      SHA-256 sums of the frozen final DEF files, which the build
-                      checks before it derives the change list
+``start.sha256``      SHA-256 sums of the frozen final DEF files and, for a tile
+                      ECO, of the top's netlist, which the build checks before
+                      it derives the change list
 ``changes.tsv``       change list written by hand, in place of the generated one
                       (optional)
 ====================  ==========================================================
 
-Each configuration is the level's own, with the same locked limits, with
-the ECO's files, and with a ``[frozen]`` table whose start is the frozen
-final DEF of that level and which keeps ``base_layers``, ``pins`` and
-``outline``. It has no ``except`` entry, so every cell of the frozen layout,
-spare, fill, decap and tap cells among them, must keep its master and place.
+Each configuration is the level's own, with the same locked limits and
+with the ECO's files. The configuration of the changed level has a
+``[frozen]`` table whose start is the frozen final DEF of that level and
+which keeps ``base_layers``, ``pins`` and ``outline``. It has no ``except``
+entry, so every cell of the frozen layout, spare, fill, decap and tap cells
+among them, must keep its master and place. The top of a tile ECO keeps
+its layout unchanged, and its DEF is copied into the ECO's folder. The
+sign-off refuses a start that is the final layout itself, so the top's
+``[frozen]`` table starts from the frozen top netlist and keeps ``ports``
+and ``netlist``.
 
 12.2  Change list
 =================

@@ -99,10 +99,13 @@ $$(foreach corner,$(TILE_CORNERS),$$(ECO_$(1)_LAYOUT)/$(TILE_DESIGN).$$(corner).
 	    $$(call run_layout,flow/tile/abstract.tcl,$$(ECO_$(1)_LAYOUT)/logs/abstract_fast)
 
 # The top as frozen, with the changed tile merged into its GDS
-$$(ECO_$(1)_BUILD)/top/$(TOP_DESIGN).gds: $$(ECO_$(1)_LAYOUT)/$(TILE_DESIGN).gds $$(ECO_$(1)_LAYOUT)/$(TILE_DESIGN).lef \
-        $(TOP_FINAL).def
+$$(ECO_$(1)_BUILD)/top/$(TOP_DESIGN).final.def: $(TOP_FINAL).def
 	@mkdir -p $$(@D)
-	$(GDS_PYTHON) flow/top/merge_gds.py --def $(TOP_FINAL).def --lyt $(TILE_LYT) \
+	cp $$< $$@
+
+$$(ECO_$(1)_BUILD)/top/$(TOP_DESIGN).gds: $$(ECO_$(1)_LAYOUT)/$(TILE_DESIGN).gds $$(ECO_$(1)_LAYOUT)/$(TILE_DESIGN).lef \
+        $$(ECO_$(1)_BUILD)/top/$(TOP_DESIGN).final.def
+	$(GDS_PYTHON) flow/top/merge_gds.py --def $$(ECO_$(1)_BUILD)/top/$(TOP_DESIGN).final.def --lyt $(TILE_LYT) \
 	    --lef $(TECH_LEF) $(CELL_LEFS) --block-lef $(TOP_MACRO_LEFS) $$(ECO_$(1)_LAYOUT)/$(TILE_DESIGN).lef \
 	    --cells $(CELL_GDS) --blocks $$< --top $(TOP_DESIGN) --out $$@ | tee $$(@D)/merge_gds.log
 

@@ -36,12 +36,13 @@ def configuration(source, name, design, level, eco, build):
     header = (f"# {'=' * 77}\n# {design}.toml : sign-off configuration of the ECO {eco}\n# {'=' * 77}\n\n")
     text = re.sub(r'^design\s*=.*$', f'design  = "{build}/designs/{design}.json"', text, count=1, flags=re.M)
 
-    changed = design == LEVELS[level]
-    layout = f"{build}/{'tile' if level == 'tile' else 'top'}"
-    if changed:
-        text = set_key(text, "files", "synth", f"{layout}/synth/{design}.v")
-        text = set_key(text, "files", "def", f"{layout}/{design}.final.def")
-    text = set_key(text, "files", "gds", f"{build}/{'top' if design == 'esker_trf' else 'tile'}/{design}.gds")
+    # The top of a tile ECO keeps its layout, of which the ECO writes its own
+    # copy, since the start of [frozen] may not be the final layout itself.
+    folder = f"{build}/{'tile' if design == 'refit_tile' else 'top'}"
+    if design == LEVELS[level]:
+        text = set_key(text, "files", "synth", f"{folder}/synth/{design}.v")
+    text = set_key(text, "files", "def", f"{folder}/{design}.final.def")
+    text = set_key(text, "files", "gds", f"{folder}/{design}.gds")
     if design == "esker_trf" and level == "tile":
         text = text.replace('"build/tile/refit_tile.', f'"{build}/tile/refit_tile.')
         text = re.sub(r'^(lib\s*=\s*\{[^\n]*' + re.escape(build) + r'/tile/refit_tile\.fast\.lib[^\n]*\}\n)',
@@ -50,15 +51,25 @@ def configuration(source, name, design, level, eco, build):
         if f"{build}/signoff/refit_tile/report.json" not in text:
             sys.exit("new_eco: the top's configuration has no tile macro to point at the ECO's views")
 
-    start = f"build/{'tile' if design == 'refit_tile' else 'top'}/{design}.final.def"
-    text += (f"\n# {'-' * 77}\n# Frozen layout\n# {'-' * 77}\n"
-             f"# The ECO changes metal and vias only: every cell of the frozen layout,\n"
-             f"# spare and fill cells too, stays where it is, and so do the pins and the\n"
-             f"# outline.\n"
+    if design == LEVELS[level]:
+        start = f"build/{'tile' if design == 'refit_tile' else 'top'}/{design}.final.def"
+        text += (f"\n# {'-' * 77}\n# Frozen layout\n# {'-' * 77}\n"
+                 f"# The ECO changes metal and vias only: every cell of the frozen layout,\n"
+                 f"# spare and fill cells too, stays where it is, and so do the pins and the\n"
+                 f"# outline.\n"
+                 f"[frozen]\n"
+                 f'start = "{start}"\n'
+                 f'keep  = ["base_layers", "pins", "outline"]\n')
+        return header + text, [start]
+    start = f"build/top/{design}.final.v"
+    text += (f"\n# {'-' * 77}\n# Frozen netlist\n# {'-' * 77}\n"
+             f"# The top of a tile ECO keeps the frozen layout as it is, which the\n"
+             f"# sign-off refuses as the start of its own copy, so the top is held to\n"
+             f"# the frozen netlist and ports.\n"
              f"[frozen]\n"
              f'start = "{start}"\n'
-             f'keep  = ["base_layers", "pins", "outline"]\n')
-    return header + text, start
+             f'keep  = ["ports", "netlist"]\n')
+    return header + text, [f"build/top/{design}.final.def", start]
 
 
 def main():
@@ -79,11 +90,12 @@ def main():
     written = {}
     starts = []
     for design in designs:
-        text, start = configuration(f"signoff/{design}.toml", args.name, design, args.level, args.name, build)
-        if not os.path.exists(start):
-            sys.exit(f"new_eco: {start} is missing; build the frozen design first")
+        text, files = configuration(f"signoff/{design}.toml", args.name, design, args.level, args.name, build)
+        for start in files:
+            if not os.path.exists(start):
+                sys.exit(f"new_eco: {start} is missing; build the frozen design first")
         written[design] = text
-        starts.append(start)
+        starts.extend(files)
     os.makedirs(folder)
     for design, text in written.items():
         with open(os.path.join(folder, f"{design}.toml"), "w") as out:
