@@ -55,6 +55,8 @@ T15     tile     hold stages, s/o    +22.5    0         7.1     n/a       n/a   
 P20     top      divided root, s/o   +33.5    0         6.1     n/a       n/a    n/a          20,473    clock_tree.rst
 T16     tile     whole s/o, empty    +22.5    0         7.1     0         0      9,262.9      57,859    signoff_from_empty_1_1.rst
 P21     top      whole s/o, empty    +33.5    0         6.1     0         0      2,772.5      20,449    signoff_from_empty_1_1.rst
+M1      tile     ECO, partial s/o    +20.4    0         7.1     n/a       0      9,364.5      59,395    eco_stage.rst
+M2      top      ECO, partial s/o    +31.4    0         5.9     n/a       n/a    2,760.4      17,892    eco_stage.rst
 ======  =======  ==================  =======  ========  ======  ========  =====  ===========  ========  ==================================
 
 (1) Cell area after the scan swap, before placement repair.
@@ -71,3 +73,6 @@ P21     top      whole s/o, empty    +33.5    0         6.1     0         0     
     ``clocks`` from P19 on) and their cells from ``flow/cell_kinds.py``.
     T16 and P21 are the whole run of the release 1.1 candidate; their
     layouts are those of T15 and P20, bit for bit.
+(5) Runs M1 and M2 are a metal-only ECO of a planted change on the spare
+    cells of runs T20 and P25, made in a scratch copy and judged by partial
+    sign-off runs; M2 is the frozen top with M1's tile views.
