@@ -4,8 +4,8 @@
 # Included by the root Makefile after the tile, top and check rules. Each
 # folder eco/NAME holds one ECO: its RTL and test patches (*.patch), its
 # sign-off configurations (refit_tile.toml for a tile ECO, esker_trf.toml),
-# the SHA-256 sum of the frozen final DEF that it starts from (start.sha256,
-# as sha256sum writes it from the project root), and optionally a change list
+# the SHA-256 sums of the frozen files that it starts from (start.sha256, as
+# sha256sum writes them from the project root), and optionally a change list
 # written by hand (changes.tsv). Without such a folder nothing here runs.
 
 include tools/eco.mk
@@ -68,7 +68,9 @@ $$(ECO_$(1)_BUILD)/changes.tsv: $$(ECO_$(1)_NETLIST) $$(ECO_$(1)_START).def $(EC
 	sha256sum --check --strict eco/$(1)/start.sha256 || \
 	    { echo "the frozen layout is not the one that eco/$(1)/start.sha256 records"; exit 1; }
 	@mkdir -p $$(ECO_$(1)_BUILD)/remap
-	if [ -f eco/$(1)/changes.tsv ]; then cp eco/$(1)/changes.tsv $$@; else \
+	if [ -f eco/$(1)/changes.tsv ]; then cp eco/$(1)/changes.tsv $$@; \
+	    awk -F'\t' '$$$$1 == "connect" && $$$$2 ~ /^spare_/ { print $$$$2 }' $$@ | sort -u \
+	        > $$(ECO_$(1)_BUILD)/spares_used.list; else \
 	    $(PYTHON) flow/eco/change_list.py --frozen-def $$(ECO_$(1)_START).def --netlist $$(ECO_$(1)_NETLIST) \
 	        --top $$(ECO_$(1)_DESIGN) --lib $(SLOW_LIBS) $$(ECO_$(1)_MACRO_LIBS) --spares '$(ECO_SPARES)' \
 	        --ignore '$(ECO_IGNORE)' --reach $(ECO_REACH) --remap "$(ECO_REMAP)" --work $$(ECO_$(1)_BUILD)/remap \
