@@ -957,8 +957,9 @@ changed RTL as follows (``flow/eco/change_list.py``).
 
 Equal words show that two nets are equal only with high likelihood. The
 equivalence check of the ECO's sign-off proves the result. The derivation
-stops, and names the reason, on a new clock gate or port, on more than 200
-gates in the patch, and on a gate for which no free spare lies in reach.
+stops, and names the reason, on a new clock gate or port, on a new register
+behind a clock gate, on more than 200 gates in the patch, and on a gate for
+which no free spare lies in reach.
 
 The change list is a tab-separated file with one action a line, as
 follows.

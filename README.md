@@ -137,6 +137,13 @@ of each mode and corner with plain port delays, which must give every port the
 slack of the project's own SDC within 1 ps. Other targets: `make tile-final`,
 `make top-gds`, `make top-views`, `make top-images`. `build/` holds every output.
 
+A metal-only ECO on the spare cells stands in a folder `eco/NAME` of its own,
+with its RTL patch and sign-off configurations, and is built by
+`make eco-NAME` and judged by `make eco-NAME-signoff` (specification section
+12, integration notes section 13). `make signoff` then runs every ECO after
+the two levels. No ECO has been made, so the repository has no `eco/` folder
+and `make signoff` runs nothing more.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -148,7 +155,7 @@ slack of the project's own SDC within 1 ps. Other targets: `make tile-final`,
 | `tests/cases/` | cases written by `model/write_cases.py` |
 | `constraints/` | SDC by level and mode |
 | `pins/` | the pin order of each level, read by the flow's pin stages |
-| `flow/` | stage scripts of the tile, the top and the checks |
+| `flow/` | stage scripts of the tile, the top, the checks and the metal-only ECO stage |
 | `tools/` | tool-specific scripts and the make include |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | design descriptions read by the sign-off command |
