@@ -141,5 +141,42 @@ the same way. The five cases of that review are given below.
 |      | holds.                                   |          |                                          |                              |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------+
 
+=================================
+3  Spare-cell and ECO review
+=================================
+
+The work order for the spare cells and the metal-only ECO stage was
+reviewed in the same way before it was issued. The cases that concern the
+ECO stage are given below.
+
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+| ID   | Failing case                             | Severity | Fix, or reason for none                  | Covered by                   |
++======+==========================================+==========+==========================================+==============================+
+| E1   | A planted RTL change kept as change      | high     | The ECO follows the specification's      | runs M1 and M2               |
+|      | lists alone leaves an ECO configuration  |          | rules: a patch in eco/NAME applied to a  | (runs/eco_stage.rst)         |
+|      | that no clean checkout can build, and    |          | copy, its own configurations with        |                              |
+|      | the locked testbench fails on the        |          | [frozen], built and judged by make. The  |                              |
+|      | changed function, so the proof reaches   |          | planted change is printed in its record  |                              |
+|      | no verdict.                              |          | and never committed, and its runs leave  |                              |
+|      |                                          |          | the bench out.                           |                              |
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+| E2   | A start not tied to the release, an ECO  | high     | The start is the frozen final DEF,       | run M1: frozen with 0 cells  |
+|      | written over its start, or an except     |          | checked against the sums in              | added, removed, resized or   |
+|      | entry lets frozen pass while spares move |          | eco/NAME/start.sha256. The ECO writes    | moved, 13 nets rerouted      |
+|      | or base layers change.                   |          | its own folder, and its configuration    |                              |
+|      |                                          |          | has no except entry. The cell figures    |                              |
+|      |                                          |          | must be 0.                               |                              |
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+| E3   | Fill is filler and decap cells, which    | medium   | Fill, decap and tap cells stay.          | run M1 and its clock checks  |
+|      | base_layers holds, so redoing the fill   |          | nets_rerouted is taken as measured, and  |                              |
+|      | breaks frozen, and the router also moves |          | insertion, skew and clock-path slew are  |                              |
+|      | neighbouring wires.                      |          | measured again.                          |                              |
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+| E4   | A tile ECO judged at the tile alone      | high     | A tile ECO writes its views and the      | run M2, flat timing on M1    |
+|      | hides a miss at the top or in flat       |          | top's GDS and is judged at both levels,  | and M2                       |
+|      | timing, where hold inside a tile reads 4 |          | then by flat timing.                     |                              |
+|      | to 6 ps worse.                           |          |                                          |                              |
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+
 Test and run names are those of the Verification plan. Testbench runs are
 named by their ``+test`` argument.
