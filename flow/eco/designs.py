@@ -27,7 +27,6 @@ class Design:
     ports: dict = field(default_factory=dict)
     directions: dict = field(default_factory=dict)
     places: dict = field(default_factory=dict)
-    net_names: dict = field(default_factory=dict)
     constants: dict = field(default_factory=dict)
     units: int = 1000
 
@@ -100,7 +99,6 @@ def read_def(path):
 
 def read_net(design, head):
     name = head.split()[1]
-    design.net_names[name] = name
     for instance, pin in CONNECTION.findall(head):
         if instance == "PIN":
             continue
