@@ -15,8 +15,9 @@ cells. The change took one spare flop and five spare gates of the tile,
 changed no cell of the frozen layout and rerouted 13 nets. The tile's
 sign-off (run M1) passed every check that was run, among them ``frozen``,
 ``equiv``, ``rtl``, ``routing``, ``drc`` and ``slack``. The top's sign-off on
-the changed tile (run M2) passed its timing, clock and macro checks, and
-flat timing with both levels in place passed.
+the changed tile (run M2) passed its timing, clock, macro and LVS checks,
+and the own checks on both levels in place passed, flat timing, scan shift
+and the four-state reset run among them.
 
 The change was made in a scratch copy of the project, outside the
 repository, and is printed below so that it can be repeated. It adds one
@@ -101,6 +102,8 @@ Top sign-off setup SS, hold FF            +31.4 ps, +5.9 ps    +31.4 ps, +5.9 ps
 Flat setup SS, hold FF (``func``)         not run              +20.9 ps, +3.6 ps
 Flat hold SS (``func``)                   not run              +13.1 ps
 Clock insertion, skew, slew SS            not run              568.1, 61.8, 85.8 ps
+Scan shift mismatches, tile and top       not run              0, 0
+Four-state reset, unknown samples         not run              0
 Tile DRC, routing violations, opens       not run              0, 0, 0
 ========================================  ===================  ===================
 
@@ -123,7 +126,9 @@ Tile GDS, views of three corners               97 s
 Top GDS with the changed tile                  82 s
 Tile sign-off, 21 checks, 4 jobs               31 min
 Top sign-off, 12 checks, 4 jobs                7 min
+Top sign-off, LVS of the merged GDS, 4 jobs    11 min
 Flat timing, clocks, capture, spares checks    7.5 min
+Scan shift and four-state reset checks         51 s
 =============================================  ============
 
 The sign-off runs and their last lines were::
@@ -137,8 +142,10 @@ The sign-off runs and their last lines were::
         electrical,sdc,constrained,exceptions,levels,goals -j 4
     SIGNOFF FAIL esker_trf (not signed off): 10 passed; failed: frozen, levels, goals; ...
 
-The checks ``equiv`` and ``rtl`` of M1 matched all 11,720 registers, the
-spare flop to ``first_beat_q`` among them::
+The top's LVS ran apart on the same configuration, on the top's GDS with
+the changed tile merged, and passed (``PASS  lvs  7 of 7 items passed,
+698 s``). The checks ``equiv`` and ``rtl`` of M1 matched all 11,720
+registers, the spare flop to ``first_beat_q`` among them::
 
     PASS  equiv        5 of 5 items passed, 490 s
     PASS  rtl          6 of 6 items passed, 1038 s
@@ -164,11 +171,16 @@ netlist edited by hand, the derivation stopped on a new register behind
 ``u_gain.compute_gates[0].u_gate.u_icg``, and on a buffer whose nearest
 spare lay 34.9 um away.
 
+The spare flop that now holds ``first_beat_q`` stays off the scan chains,
+as every spare flop is, so the changed tile has one functional register
+that scan does not reach. The spare-cell check counted 519 free spares and
+left the six used ones out by the list that the change list wrote.
+
 The frozen layouts were not rebuilt by ``make`` in this run. Their files
 were taken from T20 and P25 and held as they were (``make -o``), because
 the flow scripts of the scratch copy had moved on since those builds, and
 the checked sums tie the run to them. The bench, coverage, mutants and
 gate-level simulation were left out, because the locked testbench fails on
 the changed ``trk_ready`` by design. Power, IR drop, antennas, and at the
-top DRC, LVS, routing, equivalence and structure, were not run. The top's
+top DRC, routing, equivalence and structure, were not run. The top's
 layout is the frozen one there, and only its GDS was merged again.
