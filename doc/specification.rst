@@ -948,7 +948,11 @@ changed RTL as follows (``flow/eco/change_list.py``).
 5. The patch is synthesized as a module of its own, in which only the
    masters of the free spare gates may be used.
 6. Each gate of the mapped patch takes the nearest free spare of the same
-   function within 25 um of the mean place of the cells that it connects.
+   function within reach of the mean place of the cells that it connects.
+   The reach is 25 um in the tile, the distance within which the spare
+   cells' own check holds every cell of a unit, and 75 um at the top, whose
+   islands stand by units with every cell within 74.2 um of a spare of each
+   function (run P25).
    A new register takes a spare flop, which keeps its clock on the leaf of
    the core clock tree. A constant input comes from the nearest spare tie
    net.

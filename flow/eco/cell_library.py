@@ -7,7 +7,7 @@ import itertools
 import re
 from dataclasses import dataclass, field
 
-TOKENS = re.compile(r"cell\s*\(\s*\"?([\w$]+)\"?\s*\)|\bpin\s*\(\s*\"?([\w$\[\]]+)\"?\s*\)"
+TOKENS = re.compile(r"cell\s*\(\s*\"?([\w$]+)\"?\s*\)|\b(?:pin|bus)\s*\(\s*\"?([\w$\[\]]+)\"?\s*\)"
                     r"|\bdirection\s*:\s*(\w+)|(?<![\w_])function\s*:\s*\"([^\"]*)\""
                     r"|\b(ff|latch|statetable)\s*\(|(clock_gating_integrated_cell)")
 
@@ -25,6 +25,12 @@ class Cell:
 
     def output_pins(self):
         return list(self.outputs)
+
+    def is_output(self, pin):
+        return pin.split("[")[0] in self.outputs
+
+    def is_input(self, pin):
+        return pin.split("[")[0] in self.inputs
 
 
 # -----------------------------------------------------------------------------

@@ -44,9 +44,9 @@ class Simulation:
             if cell is None:
                 continue
             for pin, net in pins.items():
-                if pin in cell.outputs:
+                if cell.is_output(pin):
                     self.drivers[net] = (name, pin)
-                elif pin in cell.inputs:
+                elif cell.is_input(pin):
                     self.loads[net].append((name, pin))
         for port, net in design.ports.items():
             if design.directions.get(port) == "input":
@@ -58,9 +58,9 @@ class Simulation:
             if cell is None or cell.kind not in SOURCE_KINDS:
                 continue
             key = register_key(name) if cell.kind == "register" else plain_name(name)
-            for pin in cell.outputs:
-                if pin in pins:
-                    self.values[pins[pin]] = self.word(f"out:{key}:{pin}")
+            for pin, net in pins.items():
+                if cell.is_output(pin):
+                    self.values[net] = self.word(f"out:{key}:{pin}")
 
     def word(self, key):
         return random.Random(f"{self.seed}:{key}").getrandbits(self.width)
@@ -120,9 +120,9 @@ def compare_points(simulation):
             if "ENA" in pins:
                 points[("clock_gate", plain_name(name))] = (name, "ENA", pins["ENA"])
         elif kind in ("latch", "unknown", "macro"):
-            for pin in simulation.cells[master].inputs:
-                if pin in pins:
-                    points[("input", f"{plain_name(name)}/{pin}")] = (name, pin, pins[pin])
+            for pin, net in pins.items():
+                if simulation.cells[master].is_input(pin):
+                    points[("input", f"{plain_name(name)}/{pin}")] = (name, pin, net)
     for port, net in design.ports.items():
         if design.directions.get(port) == "output":
             points[("port", plain_name(port))] = (None, port, net)

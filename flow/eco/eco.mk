@@ -12,8 +12,14 @@ include tools/eco.mk
 
 ECO_NAMES   := $(patsubst eco/%/,%,$(wildcard eco/*/))
 ECO_SPARES  ?= spare_*
-ECO_REACH   ?= 25
 ECO_IGNORE  := scan_out*
+
+# Farthest spare from the cells that it joins, in um. The tile's spare-cell
+# check holds every unit's cells within 25 um of a spare of each judged
+# function; the top's islands sit by units, and its cells lay up to 74.2 um
+# from the nearest spare of a function (run P25).
+ECO_REACH_tile ?= 25
+ECO_REACH_top  ?= 75
 
 ECO_CHANGE_LIST := flow/eco/change_list.py flow/eco/cell_library.py flow/eco/designs.py \
                    flow/checks/verilog_netlist.py
@@ -73,7 +79,7 @@ $$(ECO_$(1)_BUILD)/changes.tsv: $$(ECO_$(1)_NETLIST) $$(ECO_$(1)_START).def $(EC
 	        > $$(ECO_$(1)_BUILD)/spares_used.list; else \
 	    $(PYTHON) flow/eco/change_list.py --frozen-def $$(ECO_$(1)_START).def --netlist $$(ECO_$(1)_NETLIST) \
 	        --top $$(ECO_$(1)_DESIGN) --lib $(SLOW_LIBS) $$(ECO_$(1)_MACRO_LIBS) --spares '$(ECO_SPARES)' \
-	        --ignore '$(ECO_IGNORE)' --reach $(ECO_REACH) --remap "$(ECO_REMAP)" --work $$(ECO_$(1)_BUILD)/remap \
+	        --ignore '$(ECO_IGNORE)' --reach $$(ECO_REACH_$$(ECO_$(1)_LEVEL)) --remap "$(ECO_REMAP)" --work $$(ECO_$(1)_BUILD)/remap \
 	        --out $$@.new --used $$(ECO_$(1)_BUILD)/spares_used.list --report $$(ECO_$(1)_BUILD)/changes.rpt \
 	    && mv $$@.new $$@; fi
 
