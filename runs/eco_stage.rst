@@ -2,9 +2,9 @@
 .. eco_stage.rst : metal-only ECO stage on a planted change
 .. ===========================================================================
 
-##############################################
-Runs M1 and M2: Metal-Only ECO on Spare Cells
-##############################################
+#####################################################
+Runs M1 to M3: Metal-Only ECO on Spare Cells
+#####################################################
 
 1  Result
 =========
@@ -17,7 +17,9 @@ sign-off (run M1) passed every check that was run, among them ``frozen``,
 ``equiv``, ``rtl``, ``routing``, ``drc`` and ``slack``. The top's sign-off on
 the changed tile (run M2) passed its timing, clock, macro and LVS checks,
 and the own checks on both levels in place passed, flat timing, scan shift
-and the four-state reset run among them.
+and the four-state reset run among them. A second planted change, in the
+top (run M3, section 5), went through the layout step cleanly but missed
+setup by 21.0 ps in the step's own timing report.
 
 The change was made in a scratch copy of the project, outside the
 repository, and is printed below so that it can be repeated. It adds one
@@ -151,7 +153,42 @@ registers, the spare flop to ``first_beat_q`` among them::
     PASS  rtl          6 of 6 items passed, 1038 s
             note: not a full proof: 1029 of 35416 compare points rest on 20000 random cycles
 
-5  Failures and what was not checked
+5  Top ECO
+==========
+
+A second change was planted in the top's stream parser (run M3) to take
+the stage through its top path. It adds a register ``gap_q`` that holds a
+first beat, and drops ``in_valid_q`` in the cycle after it::
+
+    -      in_valid_q <= accept;
+    +      in_valid_q <= accept && !gap_q;
+    +      gap_q      <= s_axis_tvalid && !s_axis_tlast;
+
+The first derivation stopped with ``no spare for INVx1_ASAP7_75t_R within
+25 um of (168.0, 132.3) um; the nearest is 28.3 um away``, as the top's
+spares stand by units. The top's reach was then set to 75 um. The change
+took one spare flop and five gates (``spare_16``, ``spare_08`` and
+``spare_19``), the layout step changed no cell and rerouted 15 nets with
+no routing violation or wiring fault, and ``make eco-planted_top`` took 3
+minutes 16 seconds.
+
+The step's own timing report missed setup at SS by 21.0 ps, on the new
+register's data input::
+
+    s_axis_tvalid (in)                               1002.7
+    load_slew12250/Y (BUFx6f_ASAP7_75t_SL)           1069.5
+    spare_08_nand2_0/Y (NAND2x1_ASAP7_75t_R)         1096.2
+    spare_08_nor2_0/Y (NOR2x1_ASAP7_75t_R)    21.4 fF, slew 331.9 ps   1245.2
+    spare_16_flop_0/D (SDFHx1_ASAP7_75t_R)           1269.6
+    slack (VIOLATED)                                  -21.0
+
+The two gates of that input were drawn to the port buffers that feed them,
+so that an x1 NOR drives the 25 um to the spare flop. Spares are chosen by
+distance alone, and the stage leaves timing to the sign-off, which was not
+run on M3. A choice that keeps the gates by their load, where the frozen
+net's own buffer drives the long wire, is still to be made.
+
+6  Failures and what was not checked
 ====================================
 
 The first top run failed ``frozen`` with ``frozen.start is the final layout

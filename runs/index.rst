@@ -57,6 +57,7 @@ T16     tile     whole s/o, empty    +22.5    0         7.1     0         0     
 P21     top      whole s/o, empty    +33.5    0         6.1     0         0      2,772.5      20,449    signoff_from_empty_1_1.rst
 M1      tile     ECO, partial s/o    +20.4    0         7.1     n/a       0      9,364.5      59,395    eco_stage.rst
 M2      top      ECO, partial s/o    +31.4    0         5.9     n/a       n/a    2,760.4      17,892    eco_stage.rst
+M3      top      ECO, flow report    -21.0    -21.0     6.1     n/a       0      n/a          n/a       eco_stage.rst
 ======  =======  ==================  =======  ========  ======  ========  =====  ===========  ========  ==================================
 
 (1) Cell area after the scan swap, before placement repair.
@@ -75,4 +76,6 @@ M2      top      ECO, partial s/o    +31.4    0         5.9     n/a       n/a   
     layouts are those of T15 and P20, bit for bit.
 (5) Runs M1 and M2 are a metal-only ECO of a planted change on the spare
     cells of runs T20 and P25, made in a scratch copy and judged by partial
-    sign-off runs; M2 is the frozen top with M1's tile views.
+    sign-off runs; M2 is the frozen top with M1's tile views. M3 is a
+    planted change of the top on P25, with the slacks of the ECO step's own
+    report.
