@@ -61,6 +61,9 @@ T19     tile     routed, flow        +27.7    0         4.8     n/a       0     
 T20     tile     routed, s/o slack   +20.4    0         7.1     n/a       0      9,364.5      59,395    spare_cells.rst
 P24     top      global placement    0.0      0         n/a     n/a       n/a    n/a          n/a       spare_cells.rst
 P25     top      routed, s/o slack   +31.4    0         5.9     n/a       0      2,760.4      17,892    spare_cells.rst
+M1      tile     ECO, partial s/o    +20.4    0         7.1     n/a       0      9,364.5      59,395    eco_stage.rst
+M2      top      ECO, partial s/o    +31.4    0         5.9     n/a       n/a    2,760.4      17,892    eco_stage.rst
+M3      top      ECO, flow report    -21.0    -21.0     6.1     n/a       0      n/a          n/a       eco_stage.rst
 ======  =======  ==================  =======  ========  ======  ========  =====  ===========  ========  ==================================
 
 (1) Cell area after the scan swap, before placement repair.
@@ -87,3 +90,8 @@ P25     top      routed, s/o slack   +31.4    0         5.9     n/a       0     
     reports (P24 at placement, with ideal clocks), T20 and P25 the sign-off's
     slack check alone (``--only parasitics,slack,electrical,clocks``). Their
     cells and areas are counted from the final DEF without fill and taps.
+(7) Runs M1 and M2 are a metal-only ECO of a planted change on the spare
+    cells of runs T20 and P25, made in a scratch copy and judged by partial
+    sign-off runs; M2 is the frozen top with M1's tile views. M3 is a
+    planted change of the top on P25, with the slacks of the ECO step's own
+    report.
