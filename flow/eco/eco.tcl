@@ -212,8 +212,9 @@ if {[tcl::mathop::+ {*}[dict values $figures]]} {
 
 check_placement -verbose
 check_supplies
-detailed_route -check_only -output_drc $report_dir/eco_drc.rpt
-set route_faults   [routing_violations $report_dir/eco_drc.rpt]
+set drc_report $report_dir/eco_drc.rpt
+run_hook routing_check
+set route_faults   [routing_violations $drc_report]
 set antenna_faults [check_antennas -report_file $report_dir/eco_antenna.rpt]
 puts "routing violations $route_faults, antenna violations $antenna_faults"
 if {$route_faults || $antenna_faults} {
