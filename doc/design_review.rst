@@ -145,9 +145,8 @@ the same way. The five cases of that review are given below.
 3  Spare-cell and ECO review
 =================================
 
-The work order for the spare cells and the metal-only ECO stage was
-reviewed in the same way before it was issued. The cases that concern the
-ECO stage are given below.
+The plan for the spare cells and the metal-only ECO stage was reviewed in
+the same way. Its five cases are given below.
 
 +------+------------------------------------------+----------+------------------------------------------+------------------------------+
 | ID   | Failing case                             | Severity | Fix, or reason for none                  | Covered by                   |
@@ -176,6 +175,12 @@ ECO stage are given below.
 |      | hides a miss at the top or in flat       |          | top's GDS and is judged at both levels,  | and M2                       |
 |      | timing, where hold inside a tile reads 4 |          | then by flat timing.                     |                              |
 |      | to 6 ps worse.                           |          |                                          |                              |
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+| E5   | The sign-off's size check holds only the | high     | The spares are budgeted by area, about   | utilization and spare cell   |
+|      | synthesized netlist, so a ceiling on the |          | 70 um2 of spare and tie cells in the     | checks of make checks; run   |
+|      | count of placed cells binds nothing,     |          | tile, and the set is sized down if the   | T20: 64.3 um2, 57.9%         |
+|      | while the tile's core has only about 130 |          | routed tile passes 58%.                  |                              |
+|      | um2 left below 58% utilization.          |          |                                          |                              |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------+
 
 Test and run names are those of the Verification plan. Testbench runs are
