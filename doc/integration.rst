@@ -24,22 +24,22 @@ towards the scouting packer. It routes its signals on M1 to M7. M8 and M9
 carry its power mesh, and the chip's bumps feed it on M9 (section 6).
 
 Every figure in these notes names the run that it comes from. They come
-from the release run of release 1.0 (``doc/release.rst``): runs T13 (the
-tile) and P17 (the top), built by ``make signoff`` and ``make handoff`` from
+from the release run of release 1.1 (``doc/release.rst``): runs T17 (the
+tile) and P22 (the top), built by ``make signoff`` and ``make handoff`` from
 an empty build folder in a fresh clone of the release commit, and judged by
 the sign-off at its release bars. Their layouts are the same, bit for bit,
-as those of runs T11 and P16. The figures were read from that build folder
+as those of runs T16 and P21. The figures were read from that build folder
 by ``doc/integration_figures.py``, whose output is the record
-``runs/release_1_0_figures.rst``. The outlines are given below.
+``runs/release_1_1_figures.rst``. The outlines are given below.
 
 =======  ======================  ============  ============  =====
 Level    Outline                 Area          Goal          Run
 =======  ======================  ============  ============  =====
-tile     136.188 x 123.660 um    16,841 um2    16,850 um2    T13
-top      610.848 x 317.520 um    193,956 um2   194,500 um2   P17
+tile     136.188 x 123.660 um    16,841 um2    16,850 um2    T17
+top      610.848 x 317.520 um    193,956 um2   194,500 um2   P22
 =======  ======================  ============  ============  =====
 
-The routed tile fills 57.5% of its core (limit 58%, run T13).
+The routed tile fills 57.2% of its core (limit 58%, run T17).
 
 =============
 2  Pins
@@ -53,11 +53,11 @@ order file ``pins/esker_trf.pins`` gives the side, layer and region of each
 group, and the pin stage places the pins of a group in any order within
 their region. Pins on the west and east edges are on M4, within the band of
 the spine between the two tile rows (y = 128.8 to 188.7 um), and pins on the
-south edge are on M5. The groups and their places in run P17 are listed
+south edge are on M5. The groups and their places in run P22 are listed
 below.
 
 =====================================================  ===========  =====  ==========================================
-Pins                                                   Edge, layer  Count  Place (run P17)
+Pins                                                   Edge, layer  Count  Place (run P22)
 =====================================================  ===========  =====  ==========================================
 ``s_axis_*``                                           west, M4     259    y = 129.9 to 187.6 um
 ``m_axis_*``                                           east, M4     130    y = 129.9 to 187.6 um
@@ -70,10 +70,10 @@ Pins                                                   Edge, layer  Count  Place
 
 The pins of each tile chain go to the mouth nearest that chain's pins on its
 tile, and the top's own chains take the mouths in turn from west to east.
-The mouths of run P17 and their chains are given below.
+The mouths of run P22 and their chains are given below.
 
 ===============  ======================  ==========================================
-Mouth            x (um, run P17)         Chains
+Mouth            x (um, run P22)         Chains
 ===============  ======================  ==========================================
 head column      1.4 to 14.2             0, 1, 16, 17, 32
 channel 1        162.2 to 172.1          2 to 5, 18 to 21, 33
@@ -154,18 +154,18 @@ The insertion from the ``clk`` pin at the slow corner is given below.
 ==============================================  ========  ================================  ==========
 Quantity                                        Limit     Measured                          Run
 ==============================================  ========  ================================  ==========
-``clk`` to any core flop or SRAM, flat          595 ps    571.8 ps                          P17
-``ctrl_clk`` to any control flop, flat          714 ps    587.9 ps                          P17
-``clk``, mean at the top's own registers                  501.5 ps                          P17
-``ctrl_clk``, mean at the control registers               543.9 ps                          P17
-``ctrl_clk_o`` at its pin                                 567.3 ps (529.8 early,            P17
-                                                          604.8 late)
-``clk``, mean in a tile from its clock pin                220.9 ps                          T13
-Skew across the hierarchy, flat                 100 ps    87.4 ps (``func``),               P17
-                                                          79.1 ps (``shift``)
-Skew inside a tile, flat                        80 ps     32.3 ps                           P17
-Skew inside a tile, the tile alone              80 ps     28.1 ps                           T13
-Clock-path slew, flat, every tree pin           100 ps    95.6 ps (SS), 87.9 ps (FF)        P17
+``clk`` to any core flop or SRAM, flat          595 ps    573.5 ps                          P22
+``ctrl_clk`` to any control flop, flat          714 ps    578.3 ps                          P22
+``clk``, mean at the top's own registers                  503.9 ps                          P22
+``ctrl_clk``, mean at the control registers               532.0 ps                          P22
+``ctrl_clk_o`` at its pin                                 615.7 ps (574.6 early,            P22
+                                                          656.8 late)
+``clk``, mean in a tile from its clock pin                220.9 ps                          T17
+Skew across the hierarchy, flat                 100 ps    80.7 ps (``func``),               P22
+                                                          75.9 ps (``shift``)
+Skew inside a tile, flat                        80 ps     32.2 ps                           P22
+Skew inside a tile, the tile alone              80 ps     28.1 ps                           T17
+Clock-path slew, flat, every tree pin           100 ps    83.1 ps (SS), 63.1 ps (FF)        P22
 ==============================================  ========  ================================  ==========
 
 The flat insertion, skew and slew figures come from the project's own
@@ -174,16 +174,16 @@ sign-off's clock figures over each level's own registers, the tile's skew
 alone is the sign-off's figure on the tile, and the arrival at
 ``ctrl_clk_o`` is the midway of the early and late arrival in the header of
 the top's written ``func`` constraints at SS (section 5.3). The skew across
-the hierarchy lies between the earliest SRAM clock (``u_mtab_3``, 500.5 ps)
-and the latest control register (``u_register_block.w_data_q[15]`` on
-``ctrl_clk``, 587.9 ps), 12.6 ps inside the limit. Clocking the SRAMs
+the hierarchy lies between the earliest SRAM clock (``u_mtab_3``, 497.6 ps)
+and the latest control register (``u_register_block.w_data_q[14]`` on
+``ctrl_clk``, 578.3 ps), 19.3 ps inside the limit. Clocking the SRAMs
 earlier to save hold buffers on their inputs would take from that margin.
 
 The stream and scan budgets count from the mean arrival of ``clk`` at the
 block's registers (section 5). The chip's clock tree must therefore deliver
 ``clk`` to the block's pin early enough that the chip's registers which
-exchange data with the block see the same edge at that mean, 501.5 ps after
-the pin at the slow corner (run P17; 501.3 ps as the written constraints
+exchange data with the block see the same edge at that mean, 503.9 ps after
+the pin at the slow corner (run P22; 503.7 ps as the written constraints
 give it, section 5.3).
 
 =====================================
@@ -252,11 +252,11 @@ every port                                 shift   ``clk``, 10 ns               
 Hold is checked with no delay outside the block (minimum input and output
 delays of 0). Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every
 output loads 5 fF. Timing takes 27 ps of setup and 8 ps of hold uncertainty
-and 5% OCV. In run P17 the port registers lie within 20.9 ps (``clk``, 373
-registers) and 6.6 ps (``ctrl_clk``, 97 registers) of their mean arrival
+and 5% OCV. In run P22 the port registers lie within 21.3 ps (``clk``, 373
+registers) and 10.4 ps (``ctrl_clk``, 97 registers) of their mean arrival
 at the slow corner in ``func``, against the sign-off's limits of 44.4 ps and
 88.9 ps. The tile's 1,005 port registers lie within 8.4 ps of its mean
-(run T13).
+(run T17).
 
 5.2  Tile
 =========
@@ -302,24 +302,25 @@ were resolved with. They count from the ideal edge at the input of the
 input, and early and late differ by the 5% derate of the clock path. The
 mean is taken over the level's own registers, so the tiles' registers,
 which lie inside their timing views, do not count at the top. The reference
-register's midway arrival matches that mean within 0.1 ps in every ``func``
-file, and within 0.4 ps in the ``shift`` files. The arrivals of the
-``func`` files (runs T13 and P17) are given below.
+register's midway arrival matches that mean within 0.1 ps in every file.
+The arrivals of the ``func`` files (runs T17 and P22) are given below.
 
 ======================================  ===============  ===============  ===============
 Rising edge of the clock, ps            SS early, late   TT early, late   FF early, late
 ======================================  ===============  ===============  ===============
-``esker_trf``, ``clk`` at reference     467.4, 535.3     367.8, 420.6     313.8, 358.6
-``esker_trf``, ``clk`` mean (midway)    501.3            394.2            336.2
-``esker_trf``, ``ctrl_clk_o`` at pin    529.8, 604.8     402.7, 459.1     330.9, 377.0
-``refit_tile``, ``clk`` at reference    213.8, 251.9     156.8, 182.4     124.1, 144.8
+``esker_trf``, ``clk`` at reference     469.9, 537.5     368.2, 422.3     314.2, 358.9
+``esker_trf``, ``clk`` mean (midway)    503.7            395.3            336.5
+``esker_trf``, ``ctrl_clk_o`` at pin    574.6, 656.8     438.8, 500.6     362.3, 412.9
+``refit_tile``, ``clk`` at reference    213.9, 251.8     157.1, 182.1     124.0, 144.9
 ``refit_tile``, ``clk`` mean (midway)   232.9            169.6            134.4
 ======================================  ===============  ===============  ===============
 
 The ``shift`` files of the tile hold the same figures. Those of the top
-differ by up to 8.3 ps, and each file's header gives its own. The
-reference register is a register of the output repacker at the top and of
-the state pipeline in the tile; each file's header names it.
+differ by up to 8.5 ps, and each file's header gives its own. The
+reference register is the register nearest the mean, so it differs from
+file to file (a track counter, a register of the core bridge or of the
+output repacker at the top, and of the state pipeline or the sequencer in
+the tile). Each file's header names it.
 
 A delay with a reference pin counts from the clock's arrival at that pin.
 The written delays therefore take that arrival as follows.
@@ -338,15 +339,15 @@ output, minimum     0 less the late arrival of the reference, plus the port's
 An output check against a reference register gets back the pessimism of
 the clock path that the port's own register shares with it, and a plain
 delay cannot carry that credit. The credit of each port's worst path is
-therefore written into its output delays. It is 20.6 to 39.3 ps on the
+therefore written into its output delays. It is 20.4 to 39.3 ps on the
 top's outputs and 7.4 ps on each of the tile's at SS in ``func``, and each
 file's header gives its range. Input delays get no such credit. For
 example, the top's ``func`` file at SS gives ``s_axis_tvalid`` input delays
-of 980.3 ps (445 + 535.3) and 467.4 ps, and ``m_axis_tlast`` output delays
-of -151.7 ps (355 - 467.4 - 39.3) and -495.9 ps (0 - 535.3 + 39.4).
+of 982.5 ps (445 + 537.5) and 469.9 ps, and ``m_axis_tlast`` output delays
+of -141.6 ps (355 - 469.9 - 26.7) and -510.8 ps (0 - 537.5 + 26.7).
 
 The top's stream and scan budgets thus start at the edge of ``clk`` as it
-reaches the top's registers on average, 501.3 ps after the ``clk`` pin at
+reaches the top's registers on average, 503.7 ps after the ``clk`` pin at
 SS. A chip register that sends to ``s_axis_*`` has 445 ps from its own
 clock edge to the pin only if that edge comes no later than the block's
 mean arrival, and a register that receives from ``m_axis_*`` keeps its
@@ -362,7 +363,7 @@ generated at the divider's select cell as ``clk`` divided by two, so its
 rising edges fall on every other rising edge of ``clk``, and ``ctrl_clk_o``
 is generated at the output pin as a copy of ``ctrl_clk``. Its edges
 therefore leave the block at the latency of the divider and the control
-clock tree, 529.8 to 604.8 ps after the ``clk`` edge at SS. In ``shift``
+clock tree, 574.6 to 656.8 ps after the ``clk`` edge at SS. In ``shift``
 the divider is bypassed and ``ctrl_clk_o`` is ``clk`` itself, forwarded.
 The written files keep both generated clocks, and the timer takes the
 latency of ``ctrl_clk_o`` from the netlist and SPEF. Because
@@ -382,7 +383,7 @@ The worst setup and hold slack of every port must agree within 1 ps. A
 query that matches nothing, a line that the timer cannot read, a warning
 while the file is read (other than the one on ``scan_en`` reaching the
 tiles' timing views) and a clock left ideal each stop the session. The
-results on the hand-off of runs T13 and P17 are given below.
+results on the hand-off of runs T17 and P22 are given below.
 
 ============  ======  =====  ================  =================================
 Level         Mode    Ports  Slacks compared   Worst difference, SS, TT and FF
@@ -417,16 +418,16 @@ have no hold check (section 4).
 ==========================  =====  =======  ======  ================  ================  ================
 Top interface               Ports  No path  Mode    SS                TT                FF
 ==========================  =====  =======  ======  ================  ================  ================
-``s_axis_*``                259    22       func    +26.6 / +77.0     +132.1 / +37.9    +189.8 / +15.8
-                                            shift   +5576.3 / +84.7   +5684.9 / +39.3   +5746.6 / +15.3
-``m_axis_*``                130    0        func    +89.2 / +157.9    +205.9 / +111.8   +267.8 / +82.0
-                                            shift   +5550.7 / +143.1  +5663.3 / +101.7  +5724.3 / +76.7
-``s_axil_*``                102    4        func    +382.6 / +133.5   +548.8 / +96.5    +635.1 / +70.3
-                                            shift   +5401.7 / +133.5  +5573.6 / +96.5   +5663.3 / +70.3
-``scan_*``, ``test_mode``   74     2        func    +69.6 / +46.6     +214.1 / +29.5    +278.8 / +22.6
-                                            shift   +5529.8 / +62.7   +5677.5 / +31.0   +5744.9 / +17.6
-``rst_n``, ``ctrl_rst_n``   2      0        func    +799.4 / none     +830.8 / none     +848.0 / none
-                                            shift   +799.4 / none     +830.8 / none     +848.0 / none
+``s_axis_*``                259    22       func    +51.5 / +49.5     +150.8 / +24.3    +202.9 / +7.6
+                                            shift   +5602.3 / +51.9   +5707.2 / +26.1   +5760.8 / +6.2
+``m_axis_*``                130    0        func    +45.0 / +152.4    +169.2 / +96.3    +240.1 / +65.6
+                                            shift   +5513.5 / +147.0  +5652.8 / +96.6   +5695.6 / +88.3
+``s_axil_*``                102    4        func    +352.3 / +229.6   +518.3 / +156.8   +610.4 / +99.5
+                                            shift   +5374.7 / +229.6  +5540.7 / +156.8  +5632.8 / +99.5
+``scan_*``, ``test_mode``   74     2        func    +91.3 / +19.8     +212.4 / +22.3    +274.0 / +12.0
+                                            shift   +5552.7 / +30.6   +5679.3 / +24.3   +5739.3 / +10.5
+``rst_n``, ``ctrl_rst_n``   2      0        func    +789.2 / none     +823.9 / none     +844.5 / none
+                                            shift   +789.2 / none     +823.9 / none     +844.5 / none
 ==========================  =====  =======  ======  ================  ================  ================
 
 The tile's ports, timed alone against the tile's budgets (section 5.2),
@@ -437,21 +438,21 @@ its own share.
 ==========================  =====  =======  ======  ================  ================  ================
 Tile interface              Ports  No path  Mode    SS                TT                FF
 ==========================  =====  =======  ======  ================  ================  ================
-``trk_*``                   183    0        func    +43.4 / +29.3     +129.5 / +15.2    +174.0 / +6.3
-                                            shift   +5687.9 / +29.3   +5774.0 / +15.2   +5818.4 / +6.3
-``res_*``                   139    0        func    +65.4 / +99.6     +152.7 / +61.3    +199.7 / +38.5
-                                            shift   +5709.9 / +99.6   +5797.2 / +61.3   +5844.2 / +38.5
-``cfg_*``, ``tload_*``      280    0        func    +59.3 / +12.6     +151.1 / +12.1    +198.9 / +5.9
-                                            shift   +5703.8 / +12.6   +5795.5 / +12.1   +5843.4 / +5.9
-``bank_*``, ``mtab_*``      158    0        func    +59.2 / +14.6     +150.8 / +10.2    +200.6 / +4.3
-                                            shift   +5703.7 / +14.6   +5795.3 / +10.2   +5845.1 / +4.3
-``scan_*``, ``test_mode``   10     2        func    +253.2 / +43.3    +337.8 / +22.2    +384.6 / +9.1
-                                            shift   +5719.9 / +43.3   +5804.5 / +22.2   +5851.3 / +9.1
-``rst_n``                   1      0        func    +98.8 / +19.4     +163.4 / +19.3    +195.1 / +14.3
-                                            shift   +5743.3 / +19.4   +5807.9 / +19.3   +5839.5 / +14.3
+``trk_*``                   183    0        func    +43.6 / +20.8     +129.9 / +12.5    +174.0 / +7.0
+                                            shift   +5688.1 / +20.8   +5774.4 / +12.5   +5818.4 / +7.0
+``res_*``                   139    0        func    +65.5 / +99.6     +164.5 / +65.2    +199.7 / +38.4
+                                            shift   +5710.0 / +99.6   +5809.0 / +65.2   +5844.2 / +38.4
+``cfg_*``, ``tload_*``      280    0        func    +59.4 / +6.6      +155.0 / +9.8     +198.9 / +7.1
+                                            shift   +5703.9 / +6.6    +5799.5 / +9.8    +5843.4 / +7.1
+``bank_*``, ``mtab_*``      158    0        func    +59.7 / +24.5     +154.9 / +15.7    +200.5 / +7.2
+                                            shift   +5704.2 / +24.5   +5799.4 / +15.7   +5845.0 / +7.2
+``scan_*``, ``test_mode``   10     2        func    +253.0 / +22.7    +341.5 / +16.1    +384.4 / +7.4
+                                            shift   +5719.7 / +22.7   +5808.2 / +16.1   +5851.2 / +7.4
+``rst_n``                   1      0        func    +98.9 / +19.8     +163.8 / +19.6    +195.0 / +14.2
+                                            shift   +5743.4 / +19.8   +5808.3 / +19.6   +5839.5 / +14.2
 ==========================  =====  =======  ======  ================  ================  ================
 
-The figures are those of runs T13 and P17. The large setup slack in
+The figures are those of runs T17 and P22. The large setup slack in
 ``shift`` comes from its 10 ns period.
 
 =============
@@ -468,7 +469,7 @@ pins are its vertical M9 straps, which run the height of the core
 bump column lies over a 3.2 um strap of its own net, and between the
 columns each net has a further 1.6 um strap. The pattern starts half a bump
 pitch from the core's west edge, which puts a bump column of each net
-within 10 um of the east material tables. The straps of run P17 are listed
+within 10 um of the east material tables. The straps of run P22 are listed
 below.
 
 =====  ========  ==========================  ==========  =====
@@ -492,7 +493,7 @@ again. The Specification, section 9, lists the grid by layer.
 
 The tile's supply pins are horizontal M6 straps, 0.288 um wide and 5.4 um
 apart for each net, across the width of the core, with VDD and VSS 2.7 um
-apart (22 VDD and 23 VSS straps in run T13). The top joins them from its M7
+apart (22 VDD and 23 VSS straps in run T17). The top joins them from its M7
 straps. Under them the tile has M5 straps at a 10.8 um pitch and rails on
 M1 and M2.
 
@@ -506,15 +507,15 @@ figures are given below, at the sign-off's supply of 0.7 V.
 =======  ==========================================  =======  ======================  ======================  ======
 Level    From, to                                    Share    VDD                     VSS                     Run
 =======  ==========================================  =======  ======================  ======================  ======
-top      bump pads to the top's cells, SRAMs and     2%       1.62% (11.4 mV)         1.57% (11.0 mV)         P17
+top      bump pads to the top's cells, SRAMs and     2%       1.62% (11.4 mV)         1.57% (11.0 mV)         P22
          tile power pins
-tile     M6 pins to the tile's cells                 1%       0.76% (5.3 mV)          0.50% (3.5 mV)          T13
+tile     M6 pins to the tile's cells                 1%       0.76% (5.3 mV)          0.50% (3.5 mV)          T17
 =======  ==========================================  =======  ======================  ======================  ======
 
 The drop of the chip's grid above the bump pads belongs to the chip and is
 not part of these shares. The top's worst points are material tables
 (``u_mtab_4`` on VDD, ``u_mtab_6`` on VSS), with each tile drawing the
-21.0 mW of its own run. The tile's worst points are a register of the state
+20.97 mW of its own run. The tile's worst points are a register of the state
 pipeline on VDD and a leaf buffer of its clock tree on VSS. The top's figures rest on the SRAM power of section
 6.3 and are estimates.
 
@@ -541,10 +542,10 @@ corner is given below.
 =================================================  ============  ======
 Figure                                             Power         Run
 =================================================  ============  ======
-Tile                                               21.0 mW       T13
-Block, the eight tiles at 21.0 mW each             258.2 mW      P17
-The sixteen SRAMs                                  75.5 mW       P17
-The top's own cells                                14.6 mW       P17
+Tile                                               20.97 mW      T17
+Block, the eight tiles at 20.97 mW each            257.5 mW      P22
+The sixteen SRAMs                                  75.5 mW       P22
+The top's own cells                                14.2 mW       P22
 =================================================  ============  ======
 
 The activity comes from a simulation without cell delays, so glitch power
@@ -607,9 +608,9 @@ chain lengths are given below.
 =========================  ========================================  ======
 Chains                     Flops                                     Run
 =========================  ========================================  ======
-4k to 4k + 3, tile k       2,930, 2,930, 2,930 and 2,929             T13
-32                         572, the control registers alone          P17
-33 to 35                   831, 831 and 832                          P17
+4k to 4k + 3, tile k       2,930, 2,930, 2,930 and 2,929             T17
+32                         572, the control registers alone          P22
+33 to 35                   831, 831 and 832                          P22
 =========================  ========================================  ======
 
 Chain 32 holds every register on ``ctrl_clk``, so that no chain links a
@@ -729,7 +730,7 @@ columns, or the columns do not fit the core.
 
 It writes a ``place_inst`` command with status LOCKED for every matched
 register, the slot table ``slice_slots.tsv`` (register, x, y, orientation)
-and a column report. In run T13 it placed 7,849 of the tile's 11,719
+and a column report. In run T17 it placed 7,849 of the tile's 11,719
 registers. The registers stay locked through global placement, and are
 released for legalization and repair. They are locked again for the
 repairs after the clock tree and for routing, and released after routing.
@@ -741,7 +742,7 @@ the layout counts as outside. At least 98% must lie within 1 um. The result
 on the routed tile is given below.
 
 ===================================  ========  ===============
-Figure                               Limit     Run T13
+Figure                               Limit     Run T17
 ===================================  ========  ===============
 Slots                                          7,849
 Registers not found in the layout              0
@@ -780,24 +781,24 @@ registers are specified in the Interface specification, section 6.
 12  Sign-off and open items
 ==============================
 
-Both levels are signed off. The release run of release 1.0 judged each
+Both levels are signed off. The release run of release 1.1 judged each
 level whole at the sign-off's release bars, under which an open item fails
 (``doc/release.rst``). Its verdicts are given below.
 
 =======  =====  ==========================================================================================
 Level    Run    Verdict of ``signoff run --release``
 =======  =====  ==========================================================================================
-tile     T13    ``SIGNOFF PASS refit_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults``
-top      P17    ``SIGNOFF PASS esker_trf: 30 passed; not applicable: frozen, antenna, rebuilt, faults``
+tile     T17    ``SIGNOFF PASS refit_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults``
+top      P22    ``SIGNOFF PASS esker_trf: 30 passed; not applicable: frozen, antenna, rebuilt, faults``
 =======  =====  ==========================================================================================
 
-The tile met setup at +22.5 ps (``func``, SS) and hold at +3.5 ps (FF) in
-its sign-off (run T13), and the top, with the tiles by their timing views,
-+26.0 ps and +10.8 ps (run P17). Every other check passed at both levels,
+The tile met setup at +22.5 ps (``func``, SS) and hold at +7.1 ps (FF) in
+its sign-off (run T17), and the top, with the tiles by their timing views,
++33.5 ps and +6.1 ps (run P22). Every other check passed at both levels,
 among them the match with the RTL (11,719 of 11,719 tile registers paired,
 none differing; 10,692 next states proved and 1,027 compare points left to
 random runs, which showed no difference), gate-level simulation of the routed netlists, IR drop,
-DRC (0 violations) and LVS (no open in 64,326 tile nets and 27,617 top
+DRC (0 violations) and LVS (no open in 63,824 tile nets and 23,646 top
 nets, every port label on its pin).
 
 One item of the specification is not met, and stands open in the project's
@@ -806,28 +807,27 @@ pending list without failing a sign-off check:
 =======  ========================  ==================================================  ========
 Level    Item                      Figure                                              Run
 =======  ========================  ==================================================  ========
-block    cell count                58,361 cells in a routed tile against the           T13, P17
-                                   estimate of 30,000, and about 491,000 in the flat
-                                   block (24,420 at the top) against about 256,000.
-                                   The tile holds 11,719 registers where the estimate
-                                   counted 7,200.
+block    cell count                57,859 cells in a routed tile against the           T17, P22
+                                   estimate of 30,000, and about 483,000 in the flat
+                                   block (20,449 placed at the top) against about
+                                   256,000. The tile holds 11,719 registers where the
+                                   estimate counted 7,200.
 =======  ========================  ==================================================  ========
 
 The figures below pass their limits with little margin or rest on
 assumptions, and an integrator should know them:
 
-- The top's routed repair pads every path end under its 10 ps hold margin,
-  which takes 6,838 hold buffers (run P17). Buffering only the ends that
-  miss the margin needed about 1,700 in partial runs, with no whole run.
-- The divider's clock tap follows the tile's mean insertion, while the root
-  of the divided tree does not move with it. A tile of another insertion
-  would leave a long wire between them (skew of 194 ps and clock slew of
-  209 ps were seen with one), so a change of the tile calls for a look at
-  both. The clock slew is 95.6 ps against 100 ps (run P17).
-- The tile's own hold at FF is +3.5 ps (run T13). Flat timing, which reads
+- The worst flat hold path at FF, +4.8 ps (run P22), runs from a tile's
+  register into its stub bank's address pins. Neither level's own sign-off
+  sees it, because the tile ends at its pin and the top takes the tile by
+  its view.
+- The tile's own hold at FF is +7.1 ps (run T17). Flat timing, which reads
   the tiles' netlists and parasitics in place, can read hold inside a tile
-  4 to 6 ps worse than the tile alone; the block's flat hold is +5.8 ps at
-  FF (run P17).
+  4 to 6 ps worse than the tile alone.
+- The divider's clock tap follows the tile's mean insertion, and the root
+  of the divided tree stands at the divider, so the two move together. A
+  change of the tile's insertion still calls for the skew and the clock
+  slew to be checked again.
 - The SRAM power of section 6.3 is added to the internal power of the
   macros' own views, and the views are typical only, so power and the top's
   IR drop are estimates.
@@ -840,21 +840,21 @@ section 10.
 =================================  ==========================================  ========  ========
 Check                              Figure                                      Limit     Run
 =================================  ==========================================  ========  ========
-SLVT share, tile and top           22.2% and 12.6%                             32%       T13, P17
-Channels between tiles             11.988 um                                   12 um     P17
-Flat setup, ``func`` SS            +8.4 ps                                     0         P17
-Flat hold, ``func`` FF and SS      +5.8 ps and +11.8 ps                        0         P17
-Capture, setup SS and hold FF      +799.4 ps and +5.8 ps                       0         P17
-Clock slew, SS and FF              95.6 ps and 87.9 ps                         100 ps    P17
-Scan shift, tile and top chains    0 unchained flops, 0 mismatches                       T13, P17
-Four-state reset, RTL and netlist  0 unknown samples                                     P17
+SLVT share, tile and top           22.4% and 19.2%                             32%       T17, P22
+Channels between tiles             11.988 um                                   12 um     P22
+Flat setup, ``func`` SS            +21.5 ps                                    0         P22
+Flat hold, ``func`` FF and SS      +4.8 ps and +11.7 ps                        0         P22
+Capture, setup SS and hold FF      +789.2 ps and +4.8 ps                       0         P22
+Clock slew, SS and FF              83.1 ps and 63.1 ps                         100 ps    P22
+Scan shift, tile and top chains    0 unchained flops, 0 mismatches                       T17, P22
+Four-state reset, RTL and netlist  0 unknown samples                                     P22
 =================================  ==========================================  ========  ========
 
 The constraints limit the transition on every clock path to 100 ps, and
 the clock slew script judges every pin of the trees against it in both
 modes. The sign-off's own check of the slew at the register clock pins
-reads 51.4 ps on the tile and 55.4 ps on the top at TT, against its limit
-of 60 ps (runs T13 and P17).
+reads 51.4 ps on the tile and 39.3 ps on the top at TT, against its limit
+of 60 ps (runs T17 and P22).
 
 Some checks are weaker than their names suggest. The kit has no LVS deck,
 so LVS traces the metal and vias of the GDS to the cells' pins without

@@ -11,15 +11,19 @@ Release 1.1
 ***********
 
 =============
-1  Candidate
+1  Release
 =============
 
 Release 1.1 takes back the area that the hold repair of release 1.0 spent
-and moves the divided clock's root with its divider. The RTL, constraints,
-limits, outline and floorplan are those of release 1.0. The candidate is
-commit 347d2aa, whose design and flow are those of commit 325f041 and whose
-record ``runs/signoff.csv`` was written by ``make signoff`` on that commit.
-Between release 1.0 and the candidate the flow changed as follows:
+and moves the divided clock's root with its divider. Its RTL, constraints,
+limits, outline and floorplan are those of release 1.0. It is built from
+commit 347d2aa, whose design and flow are those of commit 325f041, on which
+``make signoff SIGNOFF_RECORD=1`` from an empty build folder in a fresh
+clone first gave SIGNOFF PASS on both levels (runs T16 and P21,
+``runs/signoff_from_empty_1_1.rst``). The release commit adds only that
+run's record ``runs/signoff.csv``, its run record, the table of release 1.0
+against the candidate and the run table rows.
+Between release 1.0 and release 1.1 the flow changed as follows:
 
 - The routed repair and the top's ECO repair hold only where it misses on
   the layout tool's own extraction, and the top's routed repair no longer
@@ -37,55 +41,278 @@ Between release 1.0 and the candidate the flow changed as follows:
   register tree to 80 um (``runs/clock_tree.rst``).
 - The pending list's cell count row gives the new counts.
 
+The commits after the release commit change only documents, run records
+and layout pictures, and no file that the build reads:
+
+- 51172d2 describes the candidate in the README and these notes, and
+  7f953d0 names the layout tool and the equivalence checker by their roles
+  in the run records;
+- the commit that follows them brings these notes, the integration notes,
+  the README, the run table, the records ``runs/release_1_1.rst``,
+  ``runs/release_1_1_figures.rst`` and ``runs/release_1_1_recovery.rst``
+  and the layout pictures to the release run.
+
+The release run gave layouts that are the same, bit for bit, as those of
+runs T16 and P21. It is recorded as runs T17 (tile) and P22 (top) in
+``runs/release_1_1.rst``.
+
 =====================
 2  What was run
 =====================
 
-In a fresh clone of commit 325f041 with an empty ``build/`` folder, ``make
-signoff SIGNOFF_JOBS=8 SIGNOFF_RECORD=1`` ran for 128 minutes, at 6 threads
-for the flow and 8 cores for the sign-off, and ended with exit 0 (runs T16
-and P21, ``runs/signoff_from_empty_1_1.rst``)::
+The release run was made in a fresh clone of the release commit beside the
+project's checkout, with ``build/`` linked to an empty folder under
+``/var/cache``. One background command ran the steps below in order, each
+with its own log. The flow's stages ran at 6 threads (``TOOL_THREADS``),
+the sign-off runs at 8 cores (``-j 8``), on a machine of 15 cores and 47 GB.
 
-    SIGNOFF PASS refit_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS esker_trf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-    12 of 12 checks passed
+======================================================  ===============  ========  ===========================================
+Step                                                    Started (UTC)    Time      Result
+======================================================  ===============  ========  ===========================================
+``make signoff SIGNOFF_JOBS=8``                         09:06, Dec 25    111 min   exit 0: SIGNOFF PASS on both levels, 12 of
+                                                                                   12 own checks passed
+``make handoff``                                        10:57            2 min     exit 0: 39 views, 12 written constraint
+                                                                                   files within 0.001 ps, the changed budget
+                                                                                   failing as it must
+``signoff run signoff/refit_tile.toml -j 8 --release``  10:59            45 min    exit 0: SIGNOFF PASS, 28 passed
+``signoff run signoff/esker_trf.toml -j 8 --release``   11:45            66 min    exit 0: SIGNOFF PASS, 30 passed
+======================================================  ===============  ========  ===========================================
 
-The release run of the candidate, a fresh clone of commit 347d2aa with
-``make signoff``, ``make handoff`` and ``signoff run --release`` on both
-levels, has not been made. Until it passes, release 1.1 is not released.
+``make signoff`` ran without ``SIGNOFF_RECORD``, so the record that the
+``--release`` runs compared was the committed ``runs/signoff.csv`` of runs
+T16 and P21, and the clone stayed clean. No step was refused or started again, and the whole release run took 225
+minutes.
 
 =====================
-3  What was recovered
+3  Verdicts
 =====================
 
-The table of ``runs/release_1_1_recovery.rst`` sets every figure of the
-candidate beside release 1.0. In short, hold buffers fell from 1,567 to
-1,065 in the tile and from 6,838 to 1,303 at the top (19,374 to 9,823
-flat), the top's cells without fill from 24,444 to 20,473 and its cell area
-from 3,137.8 to 2,772.5 um2. Power at TT moved little (tile 21.02 to 20.97
-mW, block 258.2 to 257.5 mW) and static drop not at all. The tile's own
-hold at FF rose from +3.5 to +7.1 ps and the top's fell from +10.8 to
-+6.1 ps, flat hold at FF from +5.8 to +4.8 ps, and the clock-path slew at
-SS fell from 95.6 to 83.1 ps. The top's setup repair cells rose from 4,385
-to 7,062 and its SLVT share from 12.6% to 19.2%.
+The last lines of the four sign-off runs read::
+
+    make signoff, tile:    SIGNOFF PASS refit_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    make signoff, top:     SIGNOFF PASS esker_trf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    --release, tile:       SIGNOFF PASS refit_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    --release, top:        SIGNOFF PASS esker_trf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The ``--release`` runs judge one item more than the runs of ``make
+signoff``: the ``record`` check, which compared the figures of each level
+with ``runs/signoff.csv`` and passed. The sign-off's lock check compared the
+clone's locked limits, testbench and cases with the project's lock and
+passed. Every own check of ``make checks`` passed (12 of 12), and ``make
+handoff`` ended with::
+
+    failing as it must: changed_budget: 772 ports, 1540 slacks compared, worst difference 2.0000 ps (bank_addr[0] setup), 1 over 1 ps or unmatched FAIL
+
+=====================
+4  Signed off
+=====================
+
+Both levels are signed off: the release run gave SIGNOFF PASS on the tile
+and on the top at the release bars. The targets of the specification and
+the figures of the release run are given below. Slacks, drop, power, DRC
+and LVS are the sign-off's; insertion, skew, slew, flat timing, utilization,
+channels, SLVT share, the slice check, scan shift and the four-state reset
+run are the project's own checks, because the sign-off does not measure
+them.
+
+=================================  ========================================  ==============================================  ========
+Target                             Specification                             Measured                                        Run
+=================================  ========================================  ==============================================  ========
+Core clock, tile                   1.125 GHz, setup at SS, hold at FF        setup +22.5 ps, hold +7.1 ps                    T17
+Core clock, top                    1.125 GHz, setup at SS, hold at FF        setup +33.5 ps, hold +6.1 ps, the tiles by      P22
+                                                                             their timing views
+Flat timing across the levels      setup and hold met in both modes          setup +21.5 ps (``func`` SS), hold +4.8 ps      P22
+                                                                             (FF)
+Capture timing (scan)              setup and hold met at SS and FF           setup +789.2 ps, hold +4.8 ps                   P22
+Insertion delay                    595 ps, 714 ps divided                    573.5 ps, 578.3 ps divided (flat, SS)           P22
+Skew                               100 ps across levels, 80 ps in a tile     80.7 ps (``func``), 75.9 ps (``shift``),        P22
+                                                                             32.2 ps in a tile
+Clock-path slew                    100 ps                                    83.1 ps at SS, 63.1 ps at FF                    P22
+Tile utilization                   58%                                       57.2%                                           T17
+Outline                            16,850 um2 tile, 194,500 um2 top          16,841 um2, 193,956 um2                         T17, P22
+Channels between tiles             12 um                                     11.988 um                                       P22
+SLVT share                         32% per level                             22.4% tile, 19.2% top                           T17, P22
+Static IR drop                     1% tile, 2% top, per rail                 tile 0.76% VDD, 0.50% VSS; top 1.62% VDD,       T17, P22
+                                                                             1.57% VSS (estimate)
+Power, workload at TT                                                        tile 20.97 mW, block 257.5 mW (estimate)        T17, P22
+Slice placement                    98% within 1 um                           100.0% (largest distance 1.026 um)              T17
+RTL match                          every register paired                     11,719 of 11,719 tile registers paired, none    T17, P22
+                                                                             differing; 3,069 of 3,069 at the top
+DRC, LVS                           no error beyond a stock block's           0 violations; LVS passes at both levels         T17, P22
+Scan shift                         every chain                               4 tile and 36 top chains, 0 mismatches          T17, P22
+Four-state reset                   no control output unknown                 0 unknown samples, RTL and routed netlists      P22
+Sustained rate                     one track per 2 cycles                    2.0 cycles per track                            bench
+Latency                            at most 209 cycles                        207 cycles                                      bench
+Coverage                           90% of lines and branches                 100% and 100%                                   bench
+=================================  ========================================  ==============================================  ========
+
+The ``func`` mode runs at 1.125 GHz and the ``shift`` mode at 100 MHz.
+Timing is signed off at SS (0.63 V, 100 C) for setup and at FF for hold,
+with 5% OCV, 27 ps of setup and 8 ps of hold uncertainty, and the SRAMs
+derated by 10% because their views are typical only.
+
+==============================
+5  Against release 1.0
+==============================
+
+``doc/recovery_figures.py`` read the build folders of the two release runs
+and wrote ``runs/release_1_1_recovery.rst``. Its main rows are given below.
+
+========================================  ======================  ======================
+Figure                                    Release 1.0 (T13, P17)  Release 1.1 (T17, P22)
+========================================  ======================  ======================
+Placed cells, tile                        58,361                  57,859
+Placed cells, top                         24,420                  20,449
+Placed cells, flat                        491,308                 483,321
+Cell area, tile, um2                      9,299.4                 9,262.9
+Cell area, top, um2                       3,137.8                 2,772.5
+Hold buffers, tile                        1,567                   1,065
+Hold buffers, top                         6,838                   1,303
+Setup repair cells, top                   4,385                   7,062
+Cells without fill, top                   24,444                  20,473
+Hold buffers, flat                        19,374                  9,823
+Total power at TT, tile, mW               21.02                   20.97
+Total power at TT, block, mW (estimate)   258.2                   257.5
+Sign-off hold, tile, FF, ps               +3.5                    +7.1
+Sign-off hold, top, FF, ps                +10.8                   +6.1
+Flat setup, func SS, ps                   +8.4                    +21.5
+Flat hold, func FF, ps                    +5.8                    +4.8
+Insertion, divided, func SS, ps           587.9                   578.3
+Skew across levels, func SS, ps           87.4                    80.7
+Clock-path slew, SS, ps                   95.6                    83.1
+========================================  ======================  ======================
+
+Hold buffers fell by half across the block, and the top's cells without
+fill by 16%. The tile's own hold at FF rose from +3.5 to +7.1 ps and the
+top's fell from +10.8 to +6.1 ps, because the hold stages repair only to
+1 ps above the target. Flat hold at FF fell from +5.8 to +4.8 ps, and the
+clock-path slew at SS from 95.6 to 83.1 ps.
 
 =============================
-4  Open and weak items
+6  Open and weak items
 =============================
 
-- **Cell count.** Still pending: 57,859 cells a tile and about 483,000
-  flat (runs T16 and P21), for the reasons given for release 1.0.
-- **Hold stages and setup.** The hold stages time FF alone. Setup at SS is
-  read afterwards by the final report and the sign-off, where it is met at
-  +22.5 ps (tile) and +33.5 ps (top).
+One item of the specification is not met. It stands in the project's
+pending list (``signoff/pending``) and is not a sign-off check:
+
+- **Cell count.** The routed tile has 57,859 cells against the estimate of
+  30,000, and the flat block about 483,000 (20,449 placed at the top)
+  against about 256,000 (runs T17 and P22). The tile holds 11,719
+  registers where the estimate counted 7,200, for the reasons given for
+  release 1.0 (section 5 of its notes).
+
+The items below pass their limits, but with little margin, on
+assumptions, or with a weakness of the flow:
+
+- **Power.** Power at TT hardly moved, from 21.02 to 20.97 mW a tile and
+  from 258.2 to 257.5 mW the block (T17, P22). The 502 hold buffers
+  taken out of each tile are under 1% of its cells, and the block's power
+  lies mostly in the tiles' logic and the SRAMs (75.5 mW), while the top's
+  own cells, where most buffers went, draw 14.2 mW. The recovery is in
+  cells and area, not in power.
+- **Setup repair at the top.** The top's setup repair cells rose from 4,385
+  to 7,062 and its SLVT share from 12.6% to 19.2% (limit 32%). The stage
+  logs of the two release builds show where: the repair after the tree
+  found setup met (+19.8 ps) and resized 1,594 cells, where that of
+  release 1.0 resized 10,680, and the repair on the global routes then
+  found 335 ends missing by up to 121.3 ps, most of them the tiles'
+  ``trk_data`` inputs at the end of the broadcast nets, and inserted 2,674
+  buffers and swapped 933 cells to a faster threshold. Why the broadcast
+  nets read slower on the global routes of release 1.1 has not been
+  traced.
+- **Hold stages and setup.** The hold stages time hold at FF alone and
+  leave setup at SS to the final report and the sign-off, where it is met
+  at +22.5 ps (tile) and +33.5 ps (top).
+- **Final reports.** The finish stages' final timing reports read the
+  constraints before the parasitics, unlike the hold stages and the
+  sign-off. They are reports only, and no stage or check reads them.
+- **Flow scripts.** Several flow scripts outside ``tools/`` still use
+  options of the layout tool that OpenROAD lacks: the missed-only hold
+  repair on the global routes (``flow/tile/route.tcl``,
+  ``flow/tile/clock_tree.tcl``, ``flow/top/route.tcl``,
+  ``flow/top/clock_repair.tcl``) and the timing extraction of the tool's
+  own engine (the route, ECO and abstract stages and
+  ``flow/hold_paths.tcl``).
 - **Flat hold into the stub banks.** The worst flat hold path at FF, +4.8
   ps, runs from a tile into its stub bank, which neither level's own
   sign-off sees.
-- **RTL match, SRAM power, bump pads and DRC sample.** As for release 1.0:
-  1,027 of 35,413 compare points of the tile rest on random runs, the SRAM
-  power and the top's drop are estimates, the bump pads are assumed, and
-  DRC runs on the sign-off's sample of windows (37 of 182 and 397 of
-  1,984).
+- **SRAM power.** The sign-off adds the specification's fixed power of each
+  SRAM (2.5 and 0.6 mW) to the internal power of the macro's own typical
+  view, about 3.2 mW, so it counts each SRAM at 3.8 to 5.7 mW. The block's
+  power and the top's IR drop rest on that count and on typical-only views,
+  and are estimates.
+- **Bump pads.** The top's IR drop assumes 16 um bump pads on a 40 um grid,
+  each over an M9 strap of its own net. The chip's bump plan must confirm
+  them.
+- **RTL match of the tile.** The sign-off proves the next state of 10,692
+  of the 11,719 tile registers and leaves 1,027 compare points to 64 random
+  runs of 20,000 cycles, which showed no difference (run T17).
+- **DRC sample.** The sign-off's DRC runs the flow's deck on the windows
+  that it draws, 37 of the tile's 182 and 397 of the top's 1,984. No other
+  draw was run.
+- **Extraction rules.** The kit has one set of extraction rules, which
+  serves every corner, so the three SPEF files of each level are the same
+  and the FF and SS timing differ only by the cells.
+
+=====================
+7  Hand-off
+=====================
+
+``make handoff`` of the release run wrote the views below into
+``build/handoff/``, with their sizes and SHA-256 sums in
+``build/handoff/manifest.tsv``. ``doc/integration.rst`` describes each view
+and the constraints.
+
+==============================================  ===========  ================================================================
+File                                                  Bytes  SHA-256
+==============================================  ===========  ================================================================
+``refit_tile/refit_tile.gds``                    82,247,212  8601e57011a072801c77ef1261a963d0d671e42a9b4472b167355c9559c64646
+``refit_tile/refit_tile.lef``                       120,130  032fdc7c4b1b8a71dd58490ce3d13305dc03c948b36dd1499edf4d5cc583911f
+``refit_tile/refit_tile.v``                       7,459,568  587a509cf6ccc772e2047e677df5584c46855c0faec3a54ca51aa56c3e00dc6c
+``refit_tile/refit_tile.slow.lib``                2,098,945  4672048439e5eb4ff18d81a0c18b874e390e3f532bcb11b48fdb1a2a46b1c9fd
+``refit_tile/refit_tile.typical.lib``             2,075,278  e14cfbaaa60898f576e3afcaa11bb7def44eecadaff6821662d76adb643e4be6
+``refit_tile/refit_tile.fast.lib``                2,073,216  c6b556c63f7ff47e3a1d083950d129bab7d7048cb79ca539fb9a41399545754c
+``refit_tile/refit_tile.slow.spef``             104,612,912  e3d34a31ec6cf8889d74ccb4c3df75dd7733604e7654a7c31afb8e58a3a53c24
+``refit_tile/refit_tile.typical.spef``          104,612,912  e3d34a31ec6cf8889d74ccb4c3df75dd7733604e7654a7c31afb8e58a3a53c24
+``refit_tile/refit_tile.fast.spef``             104,612,912  e3d34a31ec6cf8889d74ccb4c3df75dd7733604e7654a7c31afb8e58a3a53c24
+``refit_tile/refit_tile.func.sdc``                    5,509  bd5d8c7962dea8f20c5f61e624fea9cf025c6341a7eb9d077beb9871ae6bce66
+``refit_tile/refit_tile.shift.sdc``                   2,313  48d38f5328434a38a2633ca19c1d0389a9c812ae86ff6055dfd98e683db6a000
+``refit_tile/refit_tile.pins``                        1,211  1e4717e9a1cd3a243b839b814aca66d3dc692a64a3e639016e7523a0e30194ca
+``refit_tile/slice_place.tcl``                        2,261  b286680ea31cb3d788615c36f48b079ffcc601d17490b078bc1595f73a8a2d2a
+``refit_tile/slice_place.py``                        13,084  d4457e77d4e82df742587eb0516f5906c6535c87138e3369c5ec13137de6d614
+``refit_tile/refit_tile.register_aliases.tsv``      831,655  25444f2cd974cbcaafd5f27736d35db6b87d555e51b8053d3bcde66472879806
+``esker_trf/esker_trf.gds``                     139,557,836  0f51607209c8d6539b5ef05c1eb941e2ab3ee65d496732125a45c85ec1c0face
+``esker_trf/esker_trf.v``                         2,394,149  0a5341334105a0c6596180a126608bb61eff29a3e8dba5f34be43526a760e3c6
+``esker_trf/esker_trf.lef``                          94,464  8d691b4e7b8767d39cdde3fb9aca53dbb8e1496b8da82178503367df41bfedcd
+``esker_trf/esker_trf.slow.lib``                  1,431,726  28143a0540e24619e964a3231978bd9d6860a16f340dcd56444b0ed324d18144
+``esker_trf/esker_trf.typical.lib``               1,445,209  fa623b8ef6aeac7898a9556e09d6096f14d673b8d8f37e1346599eb9bc0cada4
+``esker_trf/esker_trf.fast.lib``                  1,444,835  feb532bec8a944622a2e510b12a320022fa0bf07aafff1ec787260e5aa1eb86c
+``esker_trf/esker_trf.slow.spef``                61,888,051  738a31f4b0b10655578465990889bc50cb44a06522616ae5fd744b50e050e973
+``esker_trf/esker_trf.typical.spef``             61,888,051  738a31f4b0b10655578465990889bc50cb44a06522616ae5fd744b50e050e973
+``esker_trf/esker_trf.fast.spef``                61,888,051  738a31f4b0b10655578465990889bc50cb44a06522616ae5fd744b50e050e973
+``esker_trf/esker_trf.func.sdc``                      6,393  d6ea2b683543ef744e14836127a248c5f729973c872759652cc3c1fcb766816b
+``esker_trf/esker_trf.shift.sdc``                     5,073  fe0c997e4ceb16554efa204f0aa80a4d228cd70c791b24d1f387bdc504a81a1e
+``esker_trf/esker_trf.pins``                          1,737  da58df157819ceae25d7307f92c6c893c9172f604d63d7b07dee19e37102102e
+``refit_tile/refit_tile.func.slow.sdc``             242,865  26264277df6db1059dd966a569c0f663cbd98f07a601aaf28b65b6ab0d1f103b
+``refit_tile/refit_tile.func.typical.sdc``          242,887  c7284e6f34eed03b3a8d824b366b7af1f0c5852b8d864386b65b5c370b47f843
+``refit_tile/refit_tile.func.fast.sdc``             242,862  20bf16e95831626ebfd6e85095ff5c3ab620528175730a6d654ebe1f54e69838
+``refit_tile/refit_tile.shift.slow.sdc``            243,638  ebdd6730f1c19ac50dd7ad94166295f3a7abdae135500bd480581460a411a56f
+``refit_tile/refit_tile.shift.typical.sdc``         243,660  7d030e9d52e60cc798a8f5195c6067a411e6c4af4ae7723236f37bddcb0254a6
+``refit_tile/refit_tile.shift.fast.sdc``            243,635  0a697f575edccc9c765557486d7d1fbfe7697c644942f5fac173ead1da4a1649
+``esker_trf/esker_trf.func.slow.sdc``               184,308  854491b3c8bd894ef0dfca90aa22cb261a9805ca71a78ccd050a0f8eeac5f3ab
+``esker_trf/esker_trf.func.typical.sdc``            184,127  d30f8b111d009d3ff3c68cb3ffbc135c3d70900c97566f48faae85e79b72bbf3
+``esker_trf/esker_trf.func.fast.sdc``               183,976  7ced83e9d3ee8c7f2b20e7e6764b3ef4c4b7bc028e841ab82e714593ce3869cb
+``esker_trf/esker_trf.shift.slow.sdc``              183,988  b41cb929aefa05697147c8f8c72f80551e0bf491a0f02083d348eeaae3c3b888
+``esker_trf/esker_trf.shift.typical.sdc``           183,990  ce2f4df4a4eebaafc8c861e81a63af314dfed9c79a53e6a9478ad0b36962b2b8
+``esker_trf/esker_trf.shift.fast.sdc``              183,988  f97101f7025602bb9aef36488b1242e262e50b181e9596e39df18dafaea1622f
+==============================================  ===========  ================================================================
+
+The routed netlists, LEF views, Liberty views and written constraint files
+are those of runs T16 and P21. The GDS files differ from theirs only in
+the dates that the writer puts into the headers, and the SPEF files only
+in their ``*DATE`` line (``runs/release_1_1.rst``). The three SPEF files of
+each level are the same, because the kit has one set of extraction rules,
+which serves every corner.
 
 ***********
 Release 1.0

@@ -55,6 +55,8 @@ T15     tile     hold stages, s/o    +22.5    0         7.1     n/a       n/a   
 P20     top      divided root, s/o   +33.5    0         6.1     n/a       n/a    n/a          20,473    clock_tree.rst
 T16     tile     whole s/o, empty    +22.5    0         7.1     0         0      9,262.9      57,859    signoff_from_empty_1_1.rst
 P21     top      whole s/o, empty    +33.5    0         6.1     0         0      2,772.5      20,449    signoff_from_empty_1_1.rst
+T17     tile     release, empty      +22.5    0         7.1     0         0      9,262.9      57,859    release_1_1.rst
+P22     top      release, empty      +33.5    0         6.1     0         0      2,772.5      20,449    release_1_1.rst
 ======  =======  ==================  =======  ========  ======  ========  =====  ===========  ========  ==================================
 
 (1) Cell area after the scan swap, before placement repair.
@@ -71,3 +73,6 @@ P21     top      whole s/o, empty    +33.5    0         6.1     0         0     
     ``clocks`` from P19 on) and their cells from ``flow/cell_kinds.py``.
     T16 and P21 are the whole run of the release 1.1 candidate; their
     layouts are those of T15 and P20, bit for bit.
+    T17 and P22 are the release run of release 1.1, whose layouts are
+    those of T16 and P21, bit for bit, with the figures of its
+    ``--release`` runs.

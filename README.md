@@ -19,53 +19,54 @@ commit 44186b9.
 
 ## Status
 
-**Release 1.1 candidate.** Commit 347d2aa holds the hold stages, which time
-hold as the sign-off does and repair only the ends that miss, and the
-divided clock's root placed at its divider. Its design and flow are those of
-commit 325f041, on which `make signoff` from an empty build in a fresh clone
-gave SIGNOFF PASS on the tile (run T16) and on the top (run P21) with every
-own check passed ([runs/signoff_from_empty_1_1.rst](runs/signoff_from_empty_1_1.rst)).
-Hold buffers fell from 1,567 to 1,065 in the tile and from 6,838 to 1,303
-at the top, and the clock-path slew from 95.6 to 83.1 ps
-([runs/release_1_1_recovery.rst](runs/release_1_1_recovery.rst)). **Its
-release run** (a fresh clone with `make signoff`, `make handoff` and
-`signoff run --release` on both levels) **has not been made yet**, so
-release 1.1 is not released, and the release notes and integration notes
-still give the figures of release 1.0.
+**Release 1.1** is built from commit 347d2aa. Both levels are signed off
+at the release bars: its release run, from a fresh clone with an empty
+build (`make signoff`, `make handoff`, then `signoff run --release` on the
+tile and on the top), gave SIGNOFF PASS on the tile (run T17) and on the
+top (run P22), with every own check passed
+([runs/release_1_1.rst](runs/release_1_1.rst), [doc/release.rst](doc/release.rst)).
+Release 1.1 holds the hold stages, which time hold as the sign-off does and
+repair only the ends that miss, and the divided clock's root placed at its
+divider. Hold buffers fell from 1,567 to 1,065 in the tile and from 6,838
+to 1,303 at the top, and the clock-path slew from 95.6 to 83.1 ps
+([runs/release_1_1_recovery.rst](runs/release_1_1_recovery.rst)). The
+commits after 347d2aa change only documents, run records and layout
+pictures, and the release notes name them.
 
 **Release 1.0** is built from commit 283627a, whose RTL, constraints and
-flow are those of commit 5e2bcbc, with the same commands. Both levels are
+flow are those of commit 5e2bcbc, with the same commands. Both levels were
 signed off at the release bars (runs T13 and P17,
-[runs/release_1_0.rst](runs/release_1_0.rst), [doc/release.rst](doc/release.rst)).
+[runs/release_1_0.rst](runs/release_1_0.rst)).
 
-The figures below come from the candidate's run (T16, P21) and its `make
-checks`; [runs/index.rst](runs/index.rst) records every run. "bench" rows
-come from the sign-off command's testbench, coverage and mutant checks.
+The figures below come from the release run of release 1.1 (T17, P22) and
+its `make checks`, on the layouts of commit 347d2aa; [runs/index.rst](runs/index.rst)
+records every run. "bench" rows come from the sign-off command's testbench,
+coverage and mutant checks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, tile | 1.125 GHz, setup at SS, hold at FF | setup +22.5 ps, hold +7.1 ps (sign-off) | T16 |
-| Core clock, top | 1.125 GHz, setup at SS, hold at FF | setup +33.5 ps, hold +6.1 ps (sign-off, tiles by their views) | P21 |
-| Flat timing across the hierarchy | setup and hold met in `func` and `shift`, SS and FF | setup +21.5 ps (func SS), hold +4.8 ps (FF) | P21 |
-| Capture timing (scan) | setup and hold met at SS and FF | setup +789.2 ps, hold +4.8 ps | P21 |
+| Core clock, tile | 1.125 GHz, setup at SS, hold at FF | setup +22.5 ps, hold +7.1 ps (sign-off) | T17 |
+| Core clock, top | 1.125 GHz, setup at SS, hold at FF | setup +33.5 ps, hold +6.1 ps (sign-off, tiles by their views) | P22 |
+| Flat timing across the hierarchy | setup and hold met in `func` and `shift`, SS and FF | setup +21.5 ps (func SS), hold +4.8 ps (FF) | P22 |
+| Capture timing (scan) | setup and hold met at SS and FF | setup +789.2 ps, hold +4.8 ps | P22 |
 | Sustained rate | one track per 2 cycles | 2.0 cycles per track (bench workload) | bench |
 | Latency, last beat to output | at most 209 cycles | 207 cycles, every track | bench |
 | Covariance loop | at most 14 cycles | 14 cycles (14-stage barrel) | bench |
-| Insertion delay | at most 595 ps (714 ps divided) | 573.5 ps core, 578.3 ps divided (flat, SS, `func`) | P21 |
-| Skew | 100 ps across levels, 80 ps in a tile | 80.7 ps (`func`), 75.9 ps (`shift`), 32.2 ps in a tile (flat, SS) | P21 |
-| Clock-path slew | 100 ps (set in the SDC of each mode) | 83.1 ps at SS, 63.1 ps at FF, every tree pin in both modes | P21 |
-| Tile utilization | 58% | 57.2% | T16 |
-| Outline | goals 16,850 um2 tile, 194,500 um2 top | 16,841 um2 (136.188 x 123.660 um), 193,956 um2 (610.848 x 317.520 um) | T16, P21 |
-| Channels between tiles | at most 12 um | 11.988 um | P21 |
-| SLVT share | at most 32% per level | tile 22.4%, top 19.2% | T16, P21 |
-| Static IR drop | 3% per rail, shared 1% tile and 2% top | tile VDD 0.76%, VSS 0.50%; top VDD 1.62%, VSS 1.57% (estimates, see below) | T16, P21 |
-| Power, workload at TT | none | tile 20.97 mW; block 257.5 mW with the tiles (estimate) | T16, P21 |
-| Slice placement | 98% within 1 um after detailed placement | 100.0% on the routed tile | T16 |
-| RTL match | every register paired with the RTL | 11,719 of 11,719 tile registers paired, none differs (1,027 of 35,413 compare points by random runs); `rtl` and `equiv` pass at both levels | T16, P21 |
-| DRC, LVS | no class of error beyond a stock block's | 0 DRC violations and LVS passes at both levels | T16, P21 |
-| Scan shift | every chain | 4 tile chains and 36 top chains shift with 0 mismatches on the routed netlists | T16, P21 |
-| Four-state reset | no control output unknown after reset | 0 unknown samples on the RTL and on the routed netlists | P21 |
-| Cells | about 30,000 a tile and 16,000 top (estimate) | tile 57,859 placed; top 20,449 placed; flat about 483,000 against about 256,000 (open) | T16, P21 |
+| Insertion delay | at most 595 ps (714 ps divided) | 573.5 ps core, 578.3 ps divided (flat, SS, `func`) | P22 |
+| Skew | 100 ps across levels, 80 ps in a tile | 80.7 ps (`func`), 75.9 ps (`shift`), 32.2 ps in a tile (flat, SS) | P22 |
+| Clock-path slew | 100 ps (set in the SDC of each mode) | 83.1 ps at SS, 63.1 ps at FF, every tree pin in both modes | P22 |
+| Tile utilization | 58% | 57.2% | T17 |
+| Outline | goals 16,850 um2 tile, 194,500 um2 top | 16,841 um2 (136.188 x 123.660 um), 193,956 um2 (610.848 x 317.520 um) | T17, P22 |
+| Channels between tiles | at most 12 um | 11.988 um | P22 |
+| SLVT share | at most 32% per level | tile 22.4%, top 19.2% | T17, P22 |
+| Static IR drop | 3% per rail, shared 1% tile and 2% top | tile VDD 0.76%, VSS 0.50%; top VDD 1.62%, VSS 1.57% (estimates, see below) | T17, P22 |
+| Power, workload at TT | none | tile 20.97 mW; block 257.5 mW with the tiles (estimate) | T17, P22 |
+| Slice placement | 98% within 1 um after detailed placement | 100.0% on the routed tile | T17 |
+| RTL match | every register paired with the RTL | 11,719 of 11,719 tile registers paired, none differs (1,027 of 35,413 compare points by random runs); `rtl` and `equiv` pass at both levels | T17, P22 |
+| DRC, LVS | no class of error beyond a stock block's | 0 DRC violations and LVS passes at both levels | T17, P22 |
+| Scan shift | every chain | 4 tile chains and 36 top chains shift with 0 mismatches on the routed netlists | T17, P22 |
+| Four-state reset | no control output unknown after reset | 0 unknown samples on the RTL and on the routed netlists | P22 |
+| Cells | about 30,000 a tile and 16,000 top (estimate) | tile 57,859 placed; top 20,449 placed; flat about 483,000 against about 256,000 (open) | T17, P22 |
 | Coverage | 90% of lines and branches | 100% of lines and branches | bench |
 | Mutants | 26 of 30 and 14 of 20 caught | top 100% and 90% (control); tile 90% and 90%, with every survivor argued equivalent in doc/verification.rst | bench |
 
@@ -77,8 +78,8 @@ and weaknesses that pass their limits are listed with them:
   counted 7,200. The specification plans the sizes from the first synthesis
   (52,700 a tile, 9,600 at the top).
 - The hold stages time hold at FF alone and leave setup at SS to the final
-  report and the sign-off, where it is met at +22.5 ps (T16) and +33.5 ps
-  (P21). The routed repair still extracts with the layout
+  report and the sign-off, where it is met at +22.5 ps (T17) and +33.5 ps
+  (P22). The routed repair still extracts with the layout
   tool, which reads hold up to 6 ps better than the sign-off, and repairs
   hold there only where it misses ([runs/hold_correlation.rst](runs/hold_correlation.rst)).
 - The worst flat hold, +4.8 ps at FF, runs from a tile into its stub bank,
@@ -103,7 +104,9 @@ from an empty build, `make handoff` with stand-alone constraints, CI, and
 release 1.0 with its release notes and integration notes at the release
 run's figures, the hold stages that agree with the sign-off within 1 ps on
 the 200 worst endpoints of each level, and the divided clock's root at its
-divider. Open: the release run of release 1.1.
+divider, and release 1.1 with its release run, release notes, integration
+notes and layout pictures at the release run's figures. Open: the cell
+count against the estimate.
 
 ## Tools
 
