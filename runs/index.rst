@@ -66,6 +66,8 @@ P25     top      routed, s/o slack   +31.4    0         5.9     n/a       0     
 M1      tile     ECO, partial s/o    +20.4    0         7.1     n/a       0      9,364.5      59,395    eco_stage.rst
 M2      top      ECO, partial s/o    +31.4    0         5.9     n/a       n/a    2,760.4      17,892    eco_stage.rst
 M3      top      ECO, flow report    -21.0    -21.0     6.1     n/a       0      n/a          n/a       eco_stage.rst
+T21     tile     routed, s/o slack   +20.4    0         7.1     n/a       n/a    n/a          n/a       spare_cells.rst
+P26     top      routed, s/o slack   +31.4    0         5.9     n/a       n/a    n/a          n/a       spare_cells.rst
 ======  =======  ==================  =======  ========  ======  ========  =====  ===========  ========  ==================================
 
 (1) Cell area after the scan swap, before placement repair.
@@ -100,3 +102,6 @@ M3      top      ECO, flow report    -21.0    -21.0     6.1     n/a       0     
     sign-off runs; M2 is the frozen top with M1's tile views. M3 is a
     planted change of the top on P25, with the slacks of the ECO step's own
     report.
+(8) T21 and P26 are the merged head with spares and flow hooks, built at 6
+    threads and judged by the sign-off's slack, electrical, parasitics and
+    clocks checks alone.

@@ -166,7 +166,29 @@ rate and latency, because the bench was not in the run and its figures
 were missing. The outline goal passed. The block's power at TT is 258.9 mW
 (estimate), against 257.5 mW for release 1.1.
 
-4  Not run
+4  Head at 6 threads
+====================
+
+The merged head, with the flow hooks of ``flow_hooks.rst``, was built from
+the RTL in an empty build folder at 6 threads, the thread count of the
+releases (runs T21 and P26), and judged by the sign-off's checks
+``parasitics``, ``slack``, ``electrical`` and ``clocks`` alone. All four
+passed at both levels. Its worst slacks in ps are given below.
+
+===================  ==============  ==============
+Slack, ps            T21 (tile)      P26 (top)
+===================  ==============  ==============
+Setup, func SS       +20.4           +31.4
+Hold, func FF        +7.1            +5.9
+Hold, func SS        +9.6            +14.4
+Setup, shift SS      +5,664.8        +700.4
+===================  ==============  ==============
+
+The figures are those of T20 and P25. The flow's final reports read +20.9
+and +7.1 ps in the tile and +30.5 and +6.1 ps at the top. No other check
+was run on T21 and P26.
+
+5  Not run
 ==========
 
 No whole sign-off run was made on either level, so lock, design, levels,
