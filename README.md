@@ -30,8 +30,8 @@ repair only the ends that miss, and the divided clock's root placed at its
 divider. Hold buffers fell from 1,567 to 1,065 in the tile and from 6,838
 to 1,303 at the top, and the clock-path slew from 95.6 to 83.1 ps
 ([runs/release_1_1_recovery.rst](runs/release_1_1_recovery.rst)). The
-commits after 347d2aa change only documents, run records and layout
-pictures, and the release notes name them.
+commits after 347d2aa up to acc7adf change only documents, run records and
+layout pictures, and the release notes name them.
 
 **Release 1.0** is built from commit 283627a, whose RTL, constraints and
 flow are those of commit 5e2bcbc, with the same commands. Both levels were
