@@ -50,7 +50,10 @@ and layout pictures, and no file that the build reads:
 - the commit that follows them brings these notes, the integration notes,
   the README, the run table, the records ``runs/release_1_1.rst``,
   ``runs/release_1_1_figures.rst`` and ``runs/release_1_1_recovery.rst``
-  and the layout pictures to the release run.
+  and the layout pictures to the release run (acc7adf).
+
+The commits after acc7adf prepare release 1.2 (flow hooks, spare cells and
+the metal-only ECO stage) and are not part of release 1.1.
 
 The release run gave layouts that are the same, bit for bit, as those of
 runs T16 and P21. It is recorded as runs T17 (tile) and P22 (top) in
