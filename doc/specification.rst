@@ -974,11 +974,11 @@ nearest its anchor. Every logic cell of the tile must lie within 25 um,
 centre to centre, of a spare NAND2, NOR2, inverter and flop.
 
 The top's islands are listed below. They stand beside each tile's and each
-stub bank's pins along the spine, and by the units at the centres of
-clusters of their registers. The parser and the register block get two
-clusters each, because their registers lie both in the head column and in
-the spine. None stands in a plain channel between tiles, whose rows are
-removed (section 7.1).
+stub bank's pins along the spine, by the units at the centres of clusters
+of their registers, and where logic cells would otherwise lie out of reach.
+The parser and the register block get two clusters each, because their
+registers lie both in the head column and in the spine. None stands in a
+plain channel between tiles, whose rows are removed (section 7.1).
 
 ============  ===================================================  ================
 Island        Place                                                Clock of the flop
@@ -991,7 +991,28 @@ Island        Place                                                Clock of the 
 19, 20        register block                                       ``ctrl_clk``
 21            result collector                                     ``clk``
 22            output repacker                                      ``clk``
+23 and up     reach islands, where logic cells lie farthest from   the clock root of
+              a spare                                              most of the 16
+                                                                   nearest registers
 ============  ===================================================  ================
+
+Every logic cell of the top must lie within 40 um, centre to centre, of a
+spare NAND2, NOR2, inverter and flop. The reach islands are placed on the
+globally placed top after the other islands, one at a time, farthest cell
+first. Each stands at the mean place of the cells out of reach within half
+the reach of the farthest one, and is placed until every cell lies within
+36 um of a spare of each of those functions, or until 35 islands stand.
+The placement reach is 4 um inside the limit, because legalization and
+repair move the cells afterwards. Cells that global placement left between
+row segments are first moved to the nearest row, as legalization will move
+them. The flop of a reach island is clocked like the registers around it
+(clock gates are followed back to ``clk`` or ``ctrl_clk``), so the reach
+island in the register block's part of the head column is on ``ctrl_clk``.
+Ten reach islands were needed on the placed top, four in the head column,
+and the farthest cell then lay 36.1 um from a spare flop. The limit is
+held on the released layout, counting every spare. After an ECO the check
+reports the reach only, because a change takes the spares nearest its
+cells.
 
 11.5  Names
 ===========
@@ -1013,19 +1034,20 @@ tie nets         ``spare_NN_lo``, ``spare_NN_hi``
 11.6  Budget
 ============
 
-The spare set is about 1% of each level's placed cells at release 1.1. In
-the tile the spare and tie cells are held to 70 um2, about half of the
+In the tile the spare and tie cells are held to 70 um2, about half of the
 130 um2 that the core holds below the 58% utilization limit at release
-1.1's 57.2%. If the routed tile passes 58%, the set is sized down. The
-sign-off's size check counts the synthesized netlist, which holds no
-spares, so the set is bounded by its area and by the routed tile's
-utilization. The planned set is given below.
+1.1's 57.2%. If the routed tile passes 58%, the set is sized down. At the
+top the spares, ties apart, are held to 2% of the placed cells (all cells
+but fill, decap, tap and end cap cells), which allows 35 islands of 10
+spares. The sign-off's size check counts the synthesized netlist, which
+holds no spares, so the set is bounded by its area, its share and by the
+routed tile's utilization. The set of the placed layouts is given below.
 
 =====  =======  ======  =====  ==========  ===========================
 Level  Islands  Spares  Ties   Cell area   Share of placed cells
 =====  =======  ======  =====  ==========  ===========================
-tile   35       525     70     64.3 um2    0.91% of 57,859
-top    23       230     46     29.8 um2    1.12% of 20,449
+tile   35       525     70     64.3 um2    0.88% of 59,395
+top    33       330     66     42.8 um2    1.98% of 16,701 (placed top)
 =====  =======  ======  =====  ==========  ===========================
 
 11.7  Checks
@@ -1041,9 +1063,9 @@ simulation, the floorplan checks and the spare cell check (Verification
 plan, section 7) take the spare flops by their names as off the chains.
 The spare cell check gives the spares of each level by function and
 island, every spare input that is not on a tie cell, every loaded spare
-output and every spare flop without a clock, the spare area, and the
-largest distance from each unit's cells to the nearest spare of each
-function.
+output and every spare flop without a clock, the spare area and share of
+the placed cells, and the largest distance from each unit's cells to the
+nearest spare of each function.
 
 ==========================
 12  Metal-only ECOs

@@ -299,9 +299,12 @@ spare cell check                          Each level holds its spare islands (at
                                           the tile, 200 at the top), every spare input is on a tie
                                           cell, every spare output is unloaded and every spare flop
                                           is clocked. The tile's spare and tie cells take at most
-                                          70 um2, and every logic cell of the tile lies within 25 um
-                                          of a spare NAND2, NOR2, inverter and flop. Its faults are
-                                          planted in a small case by ``make checks-test``.
+                                          70 um2, and every logic cell lies within 25 um (tile) or
+                                          40 um (top) of a spare NAND2, NOR2, inverter and flop,
+                                          counting every spare. The top's spares are at most 2% of
+                                          its placed cells. After an ECO the reach is reported
+                                          only. Its faults are planted in a small case by
+                                          ``make checks-test``.
 floorplan check (in CI)                   The placed design keeps the utilization, keep-outs, pin
                                           sides, macro orientations, scan chains and routing layers
                                           that the Specification gives.

@@ -6,9 +6,28 @@ proc spare_microns {value} {
     format %.4f [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+# Clock root of a register: its clock net, followed back through clock gates
+proc spare_clock_root {net} {
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                break
+            }
+        }
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            return [$net getName]
+        }
+        set net [[[$driver getInst] findITerm CLK] getNet]
+    }
+    return -
+}
+
 # Input table of flow/spare_place.py: core, rows, keep-outs (fixed cells,
-# blockages and the given instances), registers, anchors and the widths of
-# the island's masters.
+# blockages and the given instances), registers with their clock roots, the
+# logic cells where a reach is set, anchors and the widths of the island's
+# masters.
 proc write_spare_inputs {file anchors keepout_insts} {
     set block [ord::get_db_block]
     set db    [ord::get_db]
@@ -30,11 +49,15 @@ proc write_spare_inputs {file anchors keepout_insts} {
             puts $out [join [list keepout [spare_microns [$box xMin]] [spare_microns [$box yMin]] \
                                          [spare_microns [$box xMax]] [spare_microns [$box yMax]]] \t]
         }
+        set box [$inst getBBox]
+        set x [spare_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [spare_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
         if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
-            set box [$inst getBBox]
-            puts $out [join [list register [$inst getName] \
-                                 [spare_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                                 [spare_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \t]
+            puts $out [join [list register [$inst getName] $x $y \
+                                 [spare_clock_root [[$inst findITerm CLK] getNet]]] \t]
+        }
+        if {[info exists ::spare_reach] && ![$inst isFixed] && [[$inst getMaster] getType] eq "CORE"} {
+            puts $out [join [list cell $x $y] \t]
         }
     }
     foreach blockage [$block getBlockages] {
@@ -75,19 +98,25 @@ proc insert_spares {cells_file clock_of_anchor} {
     gets $handle
     set islands {}
     while {[gets $handle line] >= 0} {
-        lassign [split $line \t] island tag name master x y orient
+        lassign [split $line \t] island tag name master x y orient clock
         if {![dict exists $islands $island]} {
-            dict set islands $island $tag
+            dict set islands $island [list $tag $clock]
         }
         dict lappend cells $island [list $name $master $x $y $orient]
     }
     close $handle
 
     set count 0
-    dict for {island tag} $islands {
+    dict for {island anchor} $islands {
+        lassign $anchor tag clock_name
         set low  [odb::dbNet_create $block spare_${island}_lo]
         set high [odb::dbNet_create $block spare_${island}_hi]
-        if {[dict exists $clock_of_anchor $tag]} {
+        if {$clock_name ne "-"} {
+            set clock [$block findNet $clock_name]
+            if {$clock eq "NULL"} {
+                error "island $island: no clock net $clock_name"
+            }
+        } elseif {[dict exists $clock_of_anchor $tag]} {
             set clock [dict get $clock_of_anchor $tag]
         } else {
             set clock [dict get $clock_of_anchor default]
@@ -136,8 +165,8 @@ proc insert_spares {cells_file clock_of_anchor} {
     puts "spares: [dict size $islands] islands, $count cells with their ties"
 }
 
-# Islands at the given anchors, and at the grid and cluster anchors of the
-# level's settings
+# Islands at the given anchors, at the grid and cluster anchors of the
+# level's settings, and where a reach is set, where cells lie out of it
 proc place_spares {anchors keepout_insts clock_of_anchor} {
     set inputs $::build_dir/spare_inputs.tsv
     set cells  $::build_dir/spare_cells.tsv
@@ -154,6 +183,10 @@ proc place_spares {anchors keepout_insts clock_of_anchor} {
     }
     foreach {pattern count} [expr {[info exists ::spare_clusters] ? $::spare_clusters : {}}] {
         lappend options --cluster $pattern $count
+    }
+    if {[info exists ::spare_reach]} {
+        lappend options --reach $::spare_reach --reach-kinds {*}$::spare_reach_kinds \
+            --max-islands $::spare_island_limit
     }
     exec $::env(PYTHON) flow/spare_place.py {*}$options > $::report_dir/spare_place.rpt 2>@ stderr
     insert_spares $cells $clock_of_anchor

@@ -68,6 +68,7 @@ M2      top      ECO, partial s/o    +31.4    0         5.9     n/a       n/a   
 M3      top      ECO, flow report    -21.0    -21.0     6.1     n/a       0      n/a          n/a       eco_stage.rst
 T21     tile     routed, s/o slack   +20.4    0         7.1     n/a       n/a    n/a          n/a       spare_cells.rst
 P26     top      routed, s/o slack   +31.4    0         5.9     n/a       n/a    n/a          n/a       spare_cells.rst
+P27     top      global placement    0.0      0         n/a     n/a       n/a    n/a          16,701    spare_cells.rst
 ======  =======  ==================  =======  ========  ======  ========  =====  ===========  ========  ==================================
 
 (1) Cell area after the scan swap, before placement repair.
@@ -105,3 +106,6 @@ P26     top      routed, s/o slack   +31.4    0         5.9     n/a       n/a   
 (8) T21 and P26 are the merged head with spares and flow hooks, built at 6
     threads and judged by the sign-off's slack, electrical, parasitics and
     clocks checks alone.
+(9) P27 is the top with its reach islands at placement, built at 6 threads
+    on the tile of T21; its slack is the flow's placed report with ideal
+    clocks, and its cells are the spare check's placed cells.

@@ -188,7 +188,66 @@ The figures are those of T20 and P25. The flow's final reports read +20.9
 and +7.1 ps in the tile and +30.5 and +6.1 ps at the top. No other check
 was run on T21 and P26.
 
-5  Not run
+5  Top reach islands (run P27)
+============================
+
+The top's check now holds every logic cell within 40 um of a spare NAND2,
+NOR2, inverter and flop (specification section 11.4). On P26 it failed, with
+cells up to 74.2 um from an inverter in the head column and 52 to 60 um in
+the spine near the parser, the collector and the repacker. Reach islands
+were added at placement, where the check found cells beyond 36 um, farthest
+first. The first try stopped with ``island 23 (reach) finds no site within
+20.0 um of (172.8, 5.3)``, because five globally placed cells stood between
+row segments under a tile, where legalization would move them. Cells off
+the rows are now moved to the nearest row before the distances are taken,
+and an island that finds no site leaves its cells to the check.
+
+The second try (P27, ``make top-place`` and ``make top-check`` at 6
+threads) placed ten reach islands, four of them in the head column, and
+the tile's scan stitching stage gave a database bit for bit equal to T21's.
+The reach island in the register block's part of the head column takes
+``ctrl_clk`` from the registers around it, the others ``clk``::
+
+    island 23: reach at (23.9, 76.6), 4 rows of 1.35 um at (21.92, 76.14), 1.4 um off, clock ctrl_clk_o
+    island 24: reach at (467.7, 183.9), 1 rows of 4.81 um at (465.32, 183.87), 0.1 um off, clock clk
+    ...
+    island 32: reach at (502.2, 158.8), 1 rows of 4.81 um at (499.77, 158.76), 0.1 um off, clock clk
+    every cell within 32.6 um of a spare of each judged kind
+
+The check on the placed DEF gave the largest distances below, in um, by
+unit and function.
+
+=====================  =====  =====  =====  =====  =====
+Unit                   NAND2  NOR2   INV    SDFH   P26
+=====================  =====  =====  =====  =====  =====
+u_control_reset        21.8   21.9   22.2   20.7   61.3
+u_core_bridge          31.0   31.2   31.4   31.9   56.4
+u_ctrl_rst_sync        29.2   28.8   28.6   31.8   56.3
+u_output_repacker      30.6   30.6   29.9   31.5   52.3
+u_register_block       32.2   32.1   32.1   31.9   73.0
+u_result_collector     31.3   31.6   31.1   31.4   52.4
+u_spine_feeder         31.8   31.5   31.6   31.8   52.2
+u_stream_parser        35.3   35.9   35.7   36.1   60.6
+u_track_counters       26.2   26.2   26.5   26.0   47.3
+u_track_dispatcher     28.6   28.4   27.9   29.8   47.5
+cells of no unit       32.0   32.3   31.7   31.7   74.2
+=====================  =====  =====  =====  =====  =====
+
+The last column is the largest of the four on P26's final layout. The
+check's lines on P27 were::
+
+    330 spares in 33 islands, 66 ties, 0 taken by a change, 16305 logic cells, 16701 placed cells
+    top_spare_share_pct 1.98 limit 2.00 PASS
+    top_spare_distance_inv_um 35.7 limit 40.0 PASS
+    top_spare_distance_sdfh_um 36.1 limit 40.0 PASS
+
+The placed top met setup after its repair, as P26 did (``wns max 0.0``,
+worst slack 25.5 ps on the flow's placed report), and the floorplan check
+passed with 33 spare flops off the chains. The share of 1.98% is that of
+the placed top, before the clock tree and hold buffers add cells. The
+routed figures come from the release candidate.
+
+6  Not run
 ==========
 
 No whole sign-off run was made on either level, so lock, design, levels,
@@ -199,7 +258,7 @@ the final netlists, whose spare flops start from random values, are still
 to be seen. The record ``runs/signoff.csv`` was not renewed: the tile's
 setup slack is 9.7% below the recorded one, so the next release run must
 write it again. No run without spares was made at 4 threads, so the part
-of the tile's extra setup repair that the spares cause is not known. The
-top has no limit on the distance to a spare, and its farthest cells, in the
-head column between the south-west corner and the spine, lie 74 um from
-one.
+of the tile's extra setup repair that the spares cause is not known. On
+T20 and P25 the top had no limit on the distance to a spare, and its
+farthest cells, in the head column between the south-west corner and the
+spine, lay 74 um from one; section 5 adds the reach islands.

@@ -71,6 +71,22 @@ class SpareCellCheck(unittest.TestCase):
             os.unlink(used.name)
         self.assertEqual(status, 0, output)
 
+    def test_share_over_limit_fails(self):
+        status, output = self.run_check(options=JUDGED + ["--share-limit", "40"])
+        self.assertEqual(status, 1, output)
+        self.assertIn("spare_share_pct 50.00 limit 40.00 FAIL", output)
+
+    def test_reach_after_a_change_is_reported(self):
+        edits = FAULTS["logic out of reach"][0]
+        with tempfile.NamedTemporaryFile("w", suffix=".txt", delete=False) as used:
+            used.write("spare_00_buf2_0\n")
+        try:
+            status, output = self.run_check(edits, JUDGED + ["--used", used.name, "--min-spares", "4"])
+        finally:
+            os.unlink(used.name)
+        self.assertEqual(status, 0, output)
+        self.assertIn("spares taken by a change", output)
+
     def test_missing_layout_is_an_error(self):
         status, output = self.run_check(layout_name="none.def")
         self.assertEqual(status, 2, output)

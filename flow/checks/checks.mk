@@ -122,7 +122,8 @@ check-spares:
 	        $(if $(CHECK_SPARES_USED_TILE),--used $(CHECK_SPARES_USED_TILE)); tile=$$?; \
 	    $(PYTHON) $(CHECKS)/spare_cells.py --def $(CHECK_TOP_DEF) \
 	        --lef $(CHECK_LEFS) $(CHECK_MACRO_LEFS) $(CHECK_TILE_LEF) --top $(TOP_DESIGN) \
-	        --prefix top --min-spares 200 $(if $(CHECK_SPARES_USED_TOP),--used $(CHECK_SPARES_USED_TOP)); top=$$?; \
+	        --prefix top --min-spares 200 --distance-limit 40 --judged NAND2 NOR2 INV SDFH --share-limit 2 \
+	        $(if $(CHECK_SPARES_USED_TOP),--used $(CHECK_SPARES_USED_TOP)); top=$$?; \
 	    exit $$(( tile > top ? tile : top )); } | tee $(CHECKS_BUILD)/spare_cells.rpt
 
 # -----------------------------------------------------------------------------

@@ -112,6 +112,7 @@ def main():
     parser.add_argument("--area-limit", type=float, help="um2 of spare and tie cells")
     parser.add_argument("--min-spares", type=int, required=True, help="fewest spares the level must hold")
     parser.add_argument("--prefix", default="", help="level word in front of each figure's name")
+    parser.add_argument("--share-limit", type=float, help="percent of the placed cells that spares may be")
     parser.add_argument("--used", help="spares that a change has taken, one name a line")
     arguments = parser.parse_args()
 
@@ -159,6 +160,7 @@ def main():
             logic.add(name)
     if not logic:
         raise CheckError(f"{arguments.def_file}: no logic cells")
+    placed = len(logic) + len(spares) + len(ties) + len(used) + len(clock_drivers)
 
     # -------------------------------------------------------------------------
     # Ties and loads
@@ -191,7 +193,7 @@ def main():
     functions = sorted(by_function)
 
     figures.note(f"{len(spares)} spares in {len(islands)} islands, {len(ties)} ties, "
-                 f"{len(used)} taken by a change, {len(logic)} logic cells")
+                 f"{len(used)} taken by a change, {len(logic)} logic cells, {placed} placed cells")
     figures.note("spares by function: " + ", ".join(f"{function} {by_function[function]}" for function in functions))
     figures.note("island   x um     y um     " + " ".join(f"{function:>6}" for function in functions))
     for island in sorted(islands):
@@ -237,10 +239,20 @@ def main():
         figures.limit(f"{prefix}spare_area_um2", area, arguments.area_limit)
     else:
         figures.unjudged(f"{prefix}spare_area_um2", area, "no area budget at this level")
+    share = 100.0 * (len(spares) + len(used)) / placed
+    if arguments.share_limit is not None:
+        figures.limit(f"{prefix}spare_share_pct", share, arguments.share_limit, digits=2)
+    else:
+        figures.unjudged(f"{prefix}spare_share_pct", share, "no share limit at this level", digits=2)
+
+    # The reach is held on the released layout. A change takes the spares
+    # nearest its cells, so after it the reach is only reported.
     for function in functions:
         distance, cell = max(worst[(name, function)] for name in unit_cells)
         label = f"{prefix}spare_distance_{function.lower()}_um"
-        if function in arguments.judged and arguments.distance_limit is not None:
+        if function in arguments.judged and arguments.distance_limit is not None and used:
+            figures.unjudged(label, distance, f"{function}: {len(used)} spares taken by a change")
+        elif function in arguments.judged and arguments.distance_limit is not None:
             figures.limit(label, distance, arguments.distance_limit)
             if distance > arguments.distance_limit:
                 figures.note(f"{cell} ({unit[cell]}) is {distance:.1f} um from the nearest {function}")

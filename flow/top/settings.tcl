@@ -116,6 +116,14 @@ set spare_clusters {
 set spare_radius     20.0
 set spare_spacing    0.5
 
+# Reach islands follow where logic cells lie farther than the reach from a
+# spare NAND2, NOR2, inverter or flop, farthest first. The reach is 4 um
+# inside the check's 40 um, because legalization and repair still move the
+# cells. 35 islands of 10 spares keep within 2% of the placed cells.
+set spare_reach        36.0
+set spare_reach_kinds  {nand2 nor2 inv1,inv2 flop}
+set spare_island_limit 35
+
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
