@@ -243,10 +243,13 @@ include flow/eco/eco.mk
 # routed views that the sign-off runs export. Each ECO under eco/ follows on
 # its own layouts. Every step runs even after a failure, and the target fails
 # unless each run says SIGNOFF PASS and every own check passes.
-# SIGNOFF_RECORD=1 renews runs/signoff.csv.
-SIGNOFF_JOBS   ?= 6
-SIGNOFF_RECORD ?=
-signoff_args    = -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record)
+# SIGNOFF_RECORD=1 renews runs/signoff.csv. SIGNOFF_RELEASE=1 runs both
+# levels under the release bars, with nothing left open, so that a release
+# run is make signoff SIGNOFF_RELEASE=1 followed by make handoff.
+SIGNOFF_JOBS    ?= 6
+SIGNOFF_RECORD  ?=
+SIGNOFF_RELEASE ?=
+signoff_args     = -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--release)
 
 # A level's run is repeated only when what it reads has changed: the
 # sources, benches, cases, its constraints and configuration, its own rows

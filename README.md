@@ -156,7 +156,10 @@ own checks on the routed views (flat timing, clock insertion, skew and slew,
 capture timing, utilization, channels, SLVT share, the slice check, scan
 shift through every chain and the four-state reset run). It fails unless both
 levels read SIGNOFF PASS and every check passes. A stage or run is repeated
-only when the content of its inputs changed. `make handoff` gathers GDS, LEF,
+only when the content of its inputs changed. `SIGNOFF_RECORD=1` has both runs
+renew `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` passes `--release` to both,
+so that a release run is `make signoff SIGNOFF_RELEASE=1 SIGNOFF_JOBS=8`
+followed by `make handoff`. `make handoff` gathers GDS, LEF,
 Liberty per corner, netlists, SPEF per corner and the SDC of each mode of both
 levels, with a manifest, in `build/handoff/`, and has the timer write the SDC
 of each mode and corner with plain port delays, which must give every port the
