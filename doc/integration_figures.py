@@ -24,6 +24,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow" / "checks"))
+import layout_files  # noqa: E402
+
 TOP = "esker_trf"
 TILE = "refit_tile"
 CORNERS = (("slow", "SS"), ("typical", "TT"), ("fast", "FF"))
@@ -332,6 +335,82 @@ def compare_line(path):
 
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+SPARE = re.compile(r"^spare_(\d+)_([a-z]+[0-9]*)_(\d+)$")
+DIVIDED_ROOT = "u_clock_divider.u_select"
+
+
+def spare_islands(path):
+    """Spares of a final DEF by island: centre, kinds and the clock root of
+    the island's flop, traced back through buffers, inverters and clock gates."""
+    design = layout_files.read_def(str(need(path)), nets=True)
+    masters = {layout_files.plain_name(c.name): c.master for c in design.components}
+    places = {layout_files.plain_name(c.name): (c.x, c.y) for c in design.components}
+    net_of, driver_of = {}, {}
+    for net in design.nets:
+        for instance, pin in net.pins:
+            if instance == "PIN":
+                if pin in ("clk",):
+                    driver_of[net.name] = ("PIN", pin)
+                continue
+            name = layout_files.plain_name(instance)
+            net_of[(name, pin)] = net.name
+            if pin in ("Y", "GCLK"):
+                driver_of[net.name] = (name, pin)
+
+    def root(net):
+        for _ in range(64):
+            if net not in driver_of:
+                raise FigureError(f"{path}: clock net {net} has no driver")
+            name, pin = driver_of[net]
+            if name == "PIN":
+                return pin
+            if name == DIVIDED_ROOT:
+                return "ctrl_clk"
+            master = masters[name]
+            if master.startswith("ICG"):
+                net = net_of[(name, "CLK")]
+            elif master.startswith(("BUF", "INV", "CKINV", "HB")):
+                net = net_of[(name, "A")]
+            else:
+                raise FigureError(f"{path}: clock of a spare flop passes {name} ({master})")
+        raise FigureError(f"{path}: clock trace from {net} does not end")
+
+    islands = {}
+    for name, master in masters.items():
+        match = SPARE.match(name)
+        if not match:
+            continue
+        island = islands.setdefault(match.group(1), {"kinds": {}, "points": [], "clock": None})
+        kind = match.group(2)
+        island["kinds"][kind] = island["kinds"].get(kind, 0) + 1
+        island["points"].append(places[name])
+        if kind == "flop":
+            island["clock"] = root(net_of[(name, "CLK")])
+    if not islands:
+        raise FigureError(f"{path}: no spare cells")
+    return islands
+
+
+def spare_rows(islands):
+    """Islands grouped by kinds and clock: count, islands, kinds."""
+    rows = []
+    groups = {}
+    for number in sorted(islands):
+        island = islands[number]
+        if island["clock"] is None:
+            raise FigureError(f"island {number} has no spare flop")
+        key = (tuple(sorted(island["kinds"].items())), island["clock"])
+        groups.setdefault(key, []).append(int(number))
+    for (kinds, clock), numbers in groups.items():
+        spares = [(kind, count) for kind, count in kinds if kind not in ("tielo", "tiehi")]
+        rows.append((ranges(numbers), len(numbers), sum(count for _, count in spares), clock,
+                     ", ".join(f"{kind} {count}" for kind, count in spares)))
+    return rows
+
+
+# -----------------------------------------------------------------------------
 # Output
 # -----------------------------------------------------------------------------
 def table(out, header, rows):
@@ -536,6 +615,15 @@ def main():
         out.extend("    " + line for line in
                    need(build / "checks" / "slice_check.rpt").read_text().strip().splitlines())
         out.append("")
+
+        for design, path in ((TILE, build / "tile" / f"{TILE}.final.def"),
+                             (TOP, build / "top" / f"{TOP}.final.def")):
+            title = f"Spare cells, {design} (final DEF)"
+            out.append(title)
+            out.append("-" * len(title))
+            islands = spare_islands(path)
+            table(out, ["Islands", "Count", "Spares each", "Flop clock", "Spares in each island"],
+                  spare_rows(islands))
 
         out.append("Own checks")
         out.append("----------")

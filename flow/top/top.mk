@@ -141,7 +141,8 @@ IMAGE_LEFS  := $(TECH_LEF) $(CELL_LEFS) $(TOP_BLOCK_LEFS)
 IMAGE_BUILD ?= $(TOP_BUILD)/images
 TOP_IMAGES  := doc/images/$(TOP_DESIGN)_routed.png doc/images/$(TILE_DESIGN)_routed.png \
                doc/images/$(TOP_DESIGN)_overview.png doc/images/$(TOP_DESIGN)_small.png \
-               doc/images/$(TILE_DESIGN)_slices.png
+               doc/images/$(TILE_DESIGN)_slices.png doc/images/$(TOP_DESIGN)_spares.png \
+               doc/images/$(TILE_DESIGN)_spares.png
 
 # $(call layout_image,DEF,WIDTH)
 define layout_image
@@ -186,6 +187,13 @@ doc/images/$(TOP_DESIGN)_small.png: doc/images/$(TOP_DESIGN)_overview.png
 
 doc/images/$(TILE_DESIGN)_slices.png: $(IMAGE_TILE_DEF) $(IMAGE_SLOTS) flow/tile/slice_image.tcl
 	$(call marked_image,flow/tile/slice_image.tcl,IMAGE_DEF=$< IMAGE_SLOTS=$(IMAGE_SLOTS),800)
+
+# Both levels with their spare cell islands numbered
+doc/images/$(TOP_DESIGN)_spares.png: $(IMAGE_TOP_DEF) flow/spare_image.tcl
+	$(call marked_image,flow/spare_image.tcl,IMAGE_DEF=$< IMAGE_LABEL_OFFSET=6 IMAGE_LABEL_SIZE=12,1200)
+
+doc/images/$(TILE_DESIGN)_spares.png: $(IMAGE_TILE_DEF) flow/spare_image.tcl
+	$(call marked_image,flow/spare_image.tcl,IMAGE_DEF=$< IMAGE_LABEL_OFFSET=2.5 IMAGE_LABEL_SIZE=12,800)
 
 top-images: $(TOP_IMAGES)
 
