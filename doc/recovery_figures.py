@@ -3,7 +3,8 @@
 # recovery_figures.py : two builds' area, power and timing side by side
 # =============================================================================
 """Print one reStructuredText table that sets the figures of two build
-folders side by side: cells and area, cells by origin, power, IR drop, wire
+folders side by side: cells and area, cells by origin and spares by kind,
+utilization and SLVT share, power, IR drop, wire
 length, sign-off and flat timing, and the clock's insertion, skew and slew.
 
 Usage: python3 doc/recovery_figures.py BEFORE AFTER --names N1 N2 --runs R1 R2 [--out FILE]
@@ -32,7 +33,7 @@ class FigureError(Exception):
 
 def load_build(folder):
     folder = Path(folder)
-    build = {"reports": {}, "checks": {}, "kinds": {}}
+    build = {"reports": {}, "checks": {}, "kinds": {}, "spares": {}}
     for level in (TILE, TOP):
         path = folder / "signoff" / level / "report.json"
         if not path.is_file():
@@ -53,6 +54,7 @@ def load_build(folder):
         if not path.is_file():
             raise FigureError(f"missing {path}")
         build["kinds"][level] = cell_kinds.count(path)
+        build["spares"][level] = cell_kinds.spare_kinds(path)
     return build
 
 
@@ -94,11 +96,18 @@ def rows(build):
     for level, label in ((TILE, "tile"), (TOP, "top")):
         for name, text in (("hold", "Hold buffers"), ("setup repair", "Setup repair cells"),
                            ("slew and load repair", "Slew and load repair cells"),
-                           ("port buffers", "Port buffers"), ("clock", "Clock tree cells")):
+                           ("port buffers", "Port buffers"), ("clock", "Clock tree cells"),
+                           ("spares", "Spare cells"), ("spare ties", "Spare tie cells")):
             listed.append((f"{text}, {label}", kind(build, level, name), "{:,.0f}"))
         listed.append((f"Cells without fill, {label}", own_cells(build, level), "{:,.0f}"))
+        spares = build["spares"][level]
+        listed.append((f"Spare cells by kind, {label}",
+                       ", ".join(f"{name} {spares[name]}" for name in sorted(spares)) or "none", "{}"))
     listed += [
         ("Hold buffers, flat", TILES * kind(build, TILE, "hold") + kind(build, TOP, "hold"), "{:,.0f}"),
+        ("Tile utilization, %", check(build, "utilization_pct"), "{:.1f}"),
+        ("SLVT share, tile, %", check(build, "slvt_share_refit_tile_pct"), "{:.1f}"),
+        ("SLVT share, top, %", check(build, "slvt_share_esker_trf_pct"), "{:.1f}"),
         ("Leakage power at TT, tile, mW", figure(build, TILE, "leakage_power_mw"), "{:.3f}"),
         ("Total power at TT, tile, mW", figure(build, TILE, "power_mw"), "{:.2f}"),
         ("Leakage power at TT, top's own cells, mW", figure(build, TOP, "leakage_power_mw"), "{:.3f}"),

@@ -17,6 +17,8 @@ KINDS = [
     ("port buffers", r"^(input|output|input_port|output_port)\d*"),
     ("clock", r"^(clk|clkbuf|bypass_delay|ctrl_clk_delay|cts)"),
     ("blocks and SRAMs", r"^u_(tile|bank|mtab)_\d+(\.u_ram)?$"),
+    ("spare ties", r"^spare_\d+_tie(lo|hi)_\d+$"),
+    ("spares", r"^spare_\d+_"),
     ("synthesized", r"."),
 ]
 
@@ -39,6 +41,19 @@ def count(def_path):
                 if re.match(pattern, name):
                     counts[kind] += 1
                     break
+    return counts
+
+
+def spare_kinds(def_path):
+    """Spare cells of a DEF by kind, from their names spare_NN_KIND_K."""
+    counts = Counter()
+    with open(def_path) as handle:
+        for line in handle:
+            match = re.match(r"\s*-\s+spare_\d+_([a-z]+[0-9]*)_\d+\s", line)
+            if match and not match.group(1).startswith("tie"):
+                counts[match.group(1)] += 1
+            elif line.startswith("END COMPONENTS"):
+                break
     return counts
 
 
