@@ -8,15 +8,17 @@ import fnmatch
 import math
 import os
 import random
+import re
 import shlex
 import subprocess
 import sys
 from collections import defaultdict
 
 from cell_library import Functions, read_liberty
-from designs import cell_positions, plain_name, read_def, read_verilog, register_key
+from designs import cell_positions, plain_name, port_positions, read_def, read_verilog, register_key
 
 SOURCE_KINDS = ("register", "latch", "clock_gate", "unknown", "macro")
+LONG_NET_BUFFER = "BUFx4_ASAP7_75t_R"
 
 
 class ChangeError(Exception):
@@ -280,6 +282,7 @@ class Spares:
         self.ties = defaultdict(list)
         self.used = []
         self.masters = {}
+        self.clocks = {}
         design = frozen.design
         for name, (master, pins) in design.cells.items():
             if not any(fnmatch.fnmatchcase(plain_name(name), pattern) for pattern in patterns):
@@ -296,6 +299,8 @@ class Spares:
                 continue
             self.masters[name] = master
             self.free[self.class_of(master, cell)].append(name)
+            if cell.kind == "register":
+                self.clocks[name] = clock_root(frozen, functions, name)
 
     def class_of(self, master, cell):
         if master not in self.classes:
@@ -307,16 +312,25 @@ class Spares:
                 self.classes[master] = (cell.kind, master)
         return self.classes[master]
 
-    def take(self, key, anchor, reach, label):
+    def take(self, key, anchor, reach, label, master=None, clock=None):
         best, best_distance = None, None
         for name in self.free.get(key, []):
+            if master and self.masters[name] != master:
+                continue
+            if clock and self.clocks.get(name) != clock:
+                continue
             gap = distance(self.positions[name], anchor)
             if best is None or gap < best_distance:
                 best, best_distance = name, gap
         if best is None or best_distance > reach:
             where = f"({anchor[0]:.1f}, {anchor[1]:.1f}) um"
-            nearest = f"; the nearest is {best_distance:.1f} um away" if best else "; none is left"
-            raise ChangeError(f"no spare for {label} within {reach:g} um of {where}{nearest}")
+            kind = f"spare flop on {clock_label(clock)}" if clock else f"spare for {label}"
+            nearest = f"; the nearest is {best} at {best_distance:.1f} um" if best else "; none is left"
+            if clock:
+                others = sum(1 for name in self.free.get(key, []) if self.clocks.get(name) != clock
+                             and distance(self.positions[name], anchor) <= reach)
+                nearest += f"; {others} free spare flops on other clocks are in reach"
+            raise ChangeError(f"no free {kind} within {reach:g} um of {where} for {label}{nearest}")
         self.free[key].remove(best)
         self.used.append(best)
         return best, best_distance
@@ -328,10 +342,58 @@ class Spares:
 
 
 # -----------------------------------------------------------------------------
+# Clock roots
+# -----------------------------------------------------------------------------
+# A clock pin is traced back through buffers, inverters and clock gates to
+# an input port or to the first other cell output, such as the divider's
+# select cell. The root is named with the inversions and gates passed.
+def clock_root(simulation, functions, instance):
+    design = simulation.design
+    inputs = {net: port for port, net in design.ports.items() if design.directions.get(port) == "input"}
+    net = design.cells[instance][1].get("CLK")
+    gates, inverted, seen = [], False, set()
+    while True:
+        if net is None:
+            return ("unclocked", tuple(gates), inverted)
+        if net in inputs:
+            return (plain_name(inputs[net]), tuple(gates), inverted)
+        driver = simulation.drivers.get(net)
+        if driver is None or net in seen:
+            return (f"net {plain_name(net)}", tuple(gates), inverted)
+        seen.add(net)
+        name, pin = driver
+        master, pins = design.cells[name]
+        cell = simulation.cells[master]
+        if cell.kind == "clock_gate":
+            gates.append(plain_name(name))
+            net = pins.get("CLK")
+            continue
+        if cell.kind == "logic" and len(cell.inputs) == 1:
+            table = functions.truth_table(master, pin, cell.inputs)
+            if table in (1, 2):
+                inverted ^= table == 1
+                net = pins.get(cell.inputs[0])
+                continue
+        return (f"{plain_name(name)}/{pin}", tuple(gates), inverted)
+
+
+def clock_label(clock):
+    root, gates, inverted = clock
+    text = ("inverted " if inverted else "") + root
+    return text + (f" through {', '.join(gates)}" if gates else "")
+
+
+# -----------------------------------------------------------------------------
 # Change list
 # -----------------------------------------------------------------------------
+# Spare flops are taken first, each on its own clock root and near the
+# changed inputs that its output reaches. The gates follow from the sinks
+# back to the sources, so that each load is placed before its driver. A
+# gate that drives a register input, or whose loads lie farther than the
+# long-net length from the mean of the cells that it joins, stands at its
+# loads. A spare BUFx4 then drives each new net longer than that length.
 class ChangeList:
-    def __init__(self, patch, module, mapped, functions, spares, positions, reach):
+    def __init__(self, patch, module, mapped, functions, spares, positions, reach, long_net, port_places):
         self.patch = patch
         self.module = module
         self.mapped = mapped
@@ -339,37 +401,54 @@ class ChangeList:
         self.spares = spares
         self.positions = positions
         self.reach = reach
+        self.long_net = long_net
+        self.port_places = port_places
         self.frozen = patch.frozen
         self.lines = []
         self.report = []
         self.created = 0
         self.net_of = {}
         self.place_of = {}
+        self.spare_of = {}
+        self.nets = {}
+        self.branches = defaultdict(list)
         self.port_keys = {port: key for key, port in module.inputs.items()}
-        self.port_of_net = {net: port for port, net in mapped.design.ports.items()} if mapped else {}
+        self.ports_of_net = defaultdict(list)
+        if mapped:
+            for port, net in mapped.design.ports.items():
+                self.ports_of_net[net].append(port)
 
-    def new_net(self):
+    def new_net(self, driver):
         self.created += 1
         name = f"eco_net_{self.created}"
-        self.lines.append(("create", name, "", ""))
+        self.nets[name] = {"driver": driver, "loads": []}
         return name
 
-    def connect(self, instance, pin, net):
-        self.lines.append(("connect", instance, pin, net))
-
-    def frozen_place(self, net):
+    # Places of frozen nets: every pin that the layout places
+    def frozen_pins(self, net):
+        pins = []
         driver = self.frozen.drivers.get(net)
         if driver and driver[0] in self.positions:
-            return self.positions[driver[0]]
-        return None
+            pins.append(self.positions[driver[0]])
+        for name, _ in self.frozen.loads.get(net, []):
+            if name in self.positions:
+                pins.append(self.positions[name])
+        for port, port_net in self.frozen.design.ports.items():
+            if port_net == net and port in self.port_places:
+                pins.append(self.port_places[port])
+        return pins
+
+    def nearest_pin(self, net, anchor):
+        pins = self.frozen_pins(net)
+        return min(pins, key=lambda pin: distance(pin, anchor)) if pins else None
 
     # Mapped nets: an input port of the patch, a constant, or a spare's output
     def origin(self, net):
         if net in self.mapped.design.constants:
             return ("constant", self.mapped.design.constants[net])
-        port = self.port_of_net.get(net)
-        if port in self.port_keys:
-            return self.port_keys[port]
+        for port in self.ports_of_net.get(net, []):
+            if port in self.port_keys:
+                return self.port_keys[port]
         driver = self.mapped.drivers.get(net)
         if driver is None:
             raise ChangeError(f"net {net} of the remapped patch has no driver")
@@ -383,116 +462,227 @@ class ChangeList:
         cell = self.mapped.cells[master]
         return len(cell.inputs) == 1 and cell.outputs[cell.output_pins()[0]].strip() == cell.inputs[0]
 
-    def place(self, origin):
-        kind, value = origin
-        if kind == "frozen":
-            places = [self.frozen_place(net) for net in value]
-            places = [place for place in places if place]
-            return places[0] if places else None
-        return self.place_of.get(origin)
-
-    def source(self, origin, anchor):
-        kind, value = origin
-        if kind == "frozen":
-            return min(value, key=lambda net: distance(self.frozen_place(net), anchor))
-        if kind == "constant":
-            return self.spares.tie(value, anchor)
-        if origin not in self.net_of:
-            raise ChangeError(f"{kind} {value} is used before it is mapped")
-        return self.net_of[origin]
-
     def mean(self, points, fallback):
         points = [point for point in points if point]
         if not points:
             return fallback
         return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
-    def build(self, target_pins):
-        sinks = {port: target_pins[label] for port, label in self.module.outputs.items()
-                 if label in target_pins}
-        sink_places = [self.positions.get(instance) for instance, _ in sinks.values() if instance]
-        centre = self.mean(sink_places, None) or self.centre()
+    # Loads of a mapped cell's output: other gates, and output ports of the
+    # patch, through the buffers that the remap may leave
+    def loads_of(self, name):
+        master, pins = self.mapped.design.cells[name]
+        nets = [pins[pin] for pin in self.mapped.cells[master].outputs if pin in pins]
+        found = []
+        while nets:
+            net = nets.pop()
+            for port in self.ports_of_net.get(net, []):
+                if port in self.module.outputs:
+                    found.append(("port", port))
+            for load, _ in self.mapped.loads.get(net, []):
+                if self.is_buffer(load):
+                    load_master, load_pins = self.mapped.design.cells[load]
+                    nets.extend(load_pins[pin] for pin in self.mapped.cells[load_master].outputs if pin in load_pins)
+                else:
+                    found.append(("cell", load))
+        return found
 
-        # Spare flops for the new registers, near the changed inputs
+    def reached_ports(self, key):
+        """Output ports of the patch that an input port's value reaches."""
+        start = self.mapped.design.ports[self.module.inputs[key]]
+        ports, nets, seen = set(), [start], set()
+        while nets:
+            net = nets.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            ports.update(port for port in self.ports_of_net.get(net, []) if port in self.module.outputs)
+            for load, _ in self.mapped.loads.get(net, []):
+                master, pins = self.mapped.design.cells[load]
+                nets.extend(pins[pin] for pin in self.mapped.cells[master].outputs if pin in pins)
+        return ports
+
+    def build(self, target_pins):
+        outputs = self.module.outputs
+        sinks = {port: target_pins[label] for port, label in outputs.items() if label in target_pins}
+        sink_places = {}
+        for port, (instance, pin) in sinks.items():
+            sink_places[port] = self.positions.get(instance) if instance else self.port_places.get(pin)
+        centre = self.mean(list(sink_places.values()), None) or self.centre()
+
+        # Spare flops on the new registers' clocks, near what they feed
         for name in self.patch.registers:
             master = self.patch.new.design.cells[name][0]
-            self.check_clock(name)
+            clock = clock_root(self.patch.new, self.functions, name)
+            if clock[1]:
+                raise ChangeError(f"register {register_key(name)} is clocked through {', '.join(clock[1])}, "
+                                  f"and the spare flops are on ungated clocks")
+            reached = [sink_places.get(port) for port in self.reached_ports(("register", name))]
+            anchor = self.mean(reached, centre)
             key = self.spares.class_of(master, self.patch.new.cells[master])
-            spare, gap = self.spares.take(key, centre, self.reach, f"register {register_key(name)}")
-            spare_pins = self.frozen.design.cells[spare][1]
-            if not spare_pins.get("CLK"):
+            spare, gap = self.spares.take(key, anchor, self.reach, f"register {register_key(name)}",
+                                          clock=clock)
+            spare_master = self.frozen.design.cells[spare][0]
+            if not self.frozen.design.cells[spare][1].get("CLK"):
                 raise ChangeError(f"spare flop {spare} has no clock")
-            output = self.new_net()
-            self.net_of[("register", name)] = output
+            output_pin = self.frozen.cells[spare_master].output_pins()[0]
             self.place_of[("register", name)] = self.positions[spare]
-            self.connect(spare, self.frozen.cells[self.frozen.design.cells[spare][0]].output_pins()[0], output)
-            self.report.append(f"register  {spare:28s} {self.frozen.design.cells[spare][0]:24s} "
-                               f"{gap:5.1f} um  {register_key(name)}")
+            self.spare_of[("register", name)] = spare
+            self.net_of[("register", name)] = self.new_net((spare, output_pin, self.positions[spare]))
+            self.report.append(f"register  {spare:28s} {spare_master:24s} {gap:5.1f} um  {register_key(name)} "
+                               f"on {clock_label(clock)}")
 
-        # Mapped gates, inputs first
+        # Gates from the sinks back to the sources
         cells = self.mapped.design.cells
-        order = topological(self.mapped)
-        register_places = {port: self.place_of[("register", label[1])]
-                           for port, label in self.module.outputs.items() if label[0] == "register_data"}
+        order = [name for name in reversed(topological(self.mapped)) if not self.is_buffer(name)]
         for name in order:
-            if self.is_buffer(name):
-                continue
             master, pins = cells[name]
             cell = self.mapped.cells[master]
+            load_places, register_places = [], []
+            for kind, value in self.loads_of(name):
+                if kind == "cell":
+                    load_places.append(self.place_of[("cell", value)])
+                    continue
+                label = outputs[value]
+                if label[0] == "register_data":
+                    place = self.place_of[("register", label[1])]
+                    register_places.append(place)
+                else:
+                    place = sink_places.get(value)
+                    if label[1][0] == "register":
+                        register_places.append(place)
+                load_places.append(place)
             origins = {pin: self.origin(pins[pin]) for pin in cell.inputs}
-            outputs = [self.port_of_net.get(net) for pin, net in pins.items() if pin in cell.outputs]
-            loads = [self.positions.get(sinks[port][0]) for port in outputs if port in sinks and sinks[port][0]]
-            loads += [register_places[port] for port in outputs if port in register_places]
-            anchor = self.mean([self.place(origin) for origin in origins.values()] + loads, centre)
-            key, order_new = self.functions.signature(master)
+            load_mean = self.mean(load_places, centre)
+            source_places = []
+            for origin in origins.values():
+                if origin[0] == "frozen":
+                    source_places.append(min((self.nearest_pin(net, load_mean) for net in origin[1]),
+                                             key=lambda place: distance(place, load_mean), default=None))
+                elif origin[0] == "register":
+                    source_places.append(self.place_of[origin])
+            anchor = self.mean(load_places + source_places, centre)
+            rule = "mean"
+            if register_places:
+                anchor, rule = self.mean(register_places, centre), "register input"
+            elif any(distance(anchor, place) > self.long_net for place in load_places if place):
+                anchor, rule = load_mean, "long net"
+            key, _ = self.functions.signature(master)
             spare, gap = self.spares.take(key, anchor, self.reach, master)
             spare_master = self.frozen.design.cells[spare][0]
-            _, order_spare = self.functions.signature(spare_master)
-            output = self.new_net()
-            self.net_of[("cell", name)] = output
+            output_pin = self.frozen.cells[spare_master].output_pins()[0]
             self.place_of[("cell", name)] = self.positions[spare]
-            for new_pin, spare_pin in zip(order_new, order_spare):
-                self.connect(spare, spare_pin, self.source(origins[new_pin], self.positions[spare]))
-            self.connect(spare, self.frozen.cells[spare_master].output_pins()[0], output)
-            self.report.append(f"gate      {spare:28s} {spare_master:24s} {gap:5.1f} um")
+            self.spare_of[("cell", name)] = spare
+            self.net_of[("cell", name)] = self.new_net((spare, output_pin, self.positions[spare]))
+            self.report.append(f"gate      {spare:28s} {spare_master:24s} {gap:5.1f} um  at {rule}")
 
-        # Changed inputs and the new registers' data
-        for port, label in self.module.outputs.items():
+        # Inputs of the gates and of the spare flops
+        for name in order:
+            master, pins = cells[name]
+            spare = self.spare_of[("cell", name)]
+            _, order_new = self.functions.signature(master)
+            _, order_spare = self.functions.signature(self.frozen.design.cells[spare][0])
+            for new_pin, spare_pin in zip(order_new, order_spare):
+                self.join(self.origin(pins[new_pin]), spare, spare_pin, self.positions[spare])
+        for port, label in outputs.items():
             origin = self.origin(self.mapped.design.ports[port])
             if label[0] == "register_data":
-                spare_place = self.place_of[("register", label[1])]
-                spare = self.spare_at(("register", label[1]))
-                self.connect(spare, "D", self.source(origin, spare_place))
+                spare = self.spare_of[("register", label[1])]
+                self.join(origin, spare, "D", self.positions[spare])
                 continue
             instance, pin = sinks[port]
-            anchor = self.positions.get(instance) if instance else centre
-            if instance is None:
-                self.lines.append(("port", pin, "", self.source(origin, anchor)))
-            else:
-                self.connect(instance, pin, self.source(origin, anchor))
+            self.join(origin, instance, pin, sink_places[port] or centre)
             self.report.append(f"rewired   {instance or 'port'}/{pin}")
 
-    def check_clock(self, name):
-        """Spare flops hang on the ungated core clock, so a new register must too."""
-        new = self.patch.new
-        net = new.design.cells[name][1].get("CLK")
-        while net in new.drivers:
-            driver, _ = new.drivers[net]
-            master, pins = new.design.cells[driver]
-            cell = new.cells[master]
-            if cell.kind != "logic" or len(cell.inputs) != 1 or cell.outputs[cell.output_pins()[0]].strip() != cell.inputs[0]:
-                raise ChangeError(f"register {register_key(name)} is clocked through {driver} ({master}), "
-                                  f"and the spare flops are on the ungated clock")
-            net = pins[cell.inputs[0]]
-        if net not in new.design.ports.values():
-            raise ChangeError(f"register {register_key(name)} has no clock from a port")
+        self.drive_long_nets()
+        self.write_lines()
 
-    def spare_at(self, origin):
-        net = self.net_of[origin]
-        for action, instance, pin, line_net in self.lines:
-            if action == "connect" and line_net == net:
-                return instance
-        raise ChangeError(f"{origin[1]} has no spare")
+    def join(self, origin, instance, pin, place):
+        kind, value = origin
+        if kind == "frozen":
+            nets = [(net, self.nearest_pin(net, place)) for net in value]
+            net, _ = min(nets, key=lambda item: distance(item[1], place))
+            self.branches[net].append((instance, pin, place))
+            return
+        if kind == "constant":
+            net = self.spares.tie(value, place)
+            self.branches[net].append((instance, pin, place))
+            return
+        if origin not in self.net_of:
+            raise ChangeError(f"{kind} {value} is used before it is mapped")
+        self.nets[self.net_of[origin]]["loads"].append((instance, pin, place))
+
+    # -------------------------------------------------------------------------
+    # Long nets
+    # -------------------------------------------------------------------------
+    # A new net is judged by the half perimeter of its pins. A branch of a
+    # frozen net is judged from the nearest pin of that net, and is left to
+    # the frozen driver when that is a buffer or inverter of its own tree, or
+    # has the drive of a BUFx4.
+    def drive_long_nets(self):
+        for name in list(self.nets):
+            net = self.nets[name]
+            places = [net["driver"][2]] + [place for _, _, place in net["loads"]]
+            if half_perimeter(places) <= self.long_net:
+                continue
+            anchor = net["driver"][2]
+            buffer, gap = self.take_buffer(anchor, f"net {name} of {half_perimeter(places):.1f} um")
+            inner = self.new_net(net["driver"])
+            self.nets[inner]["loads"].append((buffer, "A", self.positions[buffer]))
+            net["driver"] = (buffer, "Y", self.positions[buffer])
+            self.report.append(f"buffer    {buffer:28s} {LONG_NET_BUFFER:24s} {gap:5.1f} um  "
+                               f"drives {name}, {half_perimeter(places):.1f} um")
+        for net, loads in list(self.branches.items()):
+            if net.startswith("spare_") or self.strong_driver(net):
+                continue
+            far = []
+            for load in loads:
+                pin = self.nearest_pin(net, load[2])
+                if pin is not None and manhattan(pin, load[2]) > self.long_net:
+                    far.append(load)
+            if not far:
+                continue
+            tap = self.nearest_pin(net, self.mean([place for _, _, place in far], None))
+            buffer, gap = self.take_buffer(tap, f"a branch of {plain_name(net)}")
+            self.branches[net] = [load for load in loads if load not in far] + \
+                [(buffer, "A", self.positions[buffer])]
+            branch = self.new_net((buffer, "Y", self.positions[buffer]))
+            self.nets[branch]["loads"].extend(far)
+            self.report.append(f"buffer    {buffer:28s} {LONG_NET_BUFFER:24s} {gap:5.1f} um  "
+                               f"drives a branch of {plain_name(net)}")
+
+    def take_buffer(self, anchor, label):
+        cell = self.frozen.cells[LONG_NET_BUFFER]
+        key = self.spares.class_of(LONG_NET_BUFFER, cell)
+        return self.spares.take(key, anchor, self.reach, label, master=LONG_NET_BUFFER)
+
+    def strong_driver(self, net):
+        driver = self.frozen.drivers.get(net)
+        if driver is None:
+            return True
+        master = self.frozen.design.cells[driver[0]][0]
+        cell = self.frozen.cells[master]
+        if cell.kind == "logic" and len(cell.inputs) == 1:
+            return True
+        return drive_strength(master) >= 4
+
+    def write_lines(self):
+        for name in self.nets:
+            self.lines.append(("create", name, "", ""))
+        for name, net in self.nets.items():
+            driver, pin, _ = net["driver"]
+            self.lines.append(("connect", driver, pin, name))
+            for instance, load_pin, _ in net["loads"]:
+                self.connect(instance, load_pin, name)
+        for net, loads in self.branches.items():
+            for instance, pin, _ in loads:
+                self.connect(instance, pin, net)
+
+    def connect(self, instance, pin, net):
+        if instance is None:
+            self.lines.append(("port", pin, "", net))
+        else:
+            self.lines.append(("connect", instance, pin, net))
 
     def centre(self):
         xs = [x for x, _ in self.positions.values()]
@@ -530,6 +720,29 @@ def distance(first, second):
     return math.hypot(first[0] - second[0], first[1] - second[1])
 
 
+def manhattan(first, second):
+    if first is None or second is None:
+        return float("inf")
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def half_perimeter(places):
+    places = [place for place in places if place]
+    if len(places) < 2:
+        return 0.0
+    xs = [x for x, _ in places]
+    ys = [y for _, y in places]
+    return max(xs) - min(xs) + max(ys) - min(ys)
+
+
+def drive_strength(master):
+    """Drive of a kit cell from its name (NAND2x1 is 1, BUFx6f is 6, INVxp67 is 0.67)."""
+    match = re.search(r"x(p?)(\d+)[a-z]*_ASAP7", master)
+    if not match:
+        return 0.0
+    return float(("0." if match.group(1) else "") + match.group(2))
+
+
 # -----------------------------------------------------------------------------
 # Sink behind the hold and repair buffers
 # -----------------------------------------------------------------------------
@@ -558,6 +771,8 @@ def main():
     parser.add_argument("--spares", nargs="+", required=True, help="name patterns of spare and tie cells")
     parser.add_argument("--ignore", nargs="*", default=[], help="name patterns of compare points left out")
     parser.add_argument("--reach", type=float, default=25.0, help="farthest spare from its anchor, um")
+    parser.add_argument("--long-net", type=float, required=True,
+                        help="longest new net that an x1 gate drives, um")
     parser.add_argument("--max-gates", type=int, default=200)
     parser.add_argument("--width", type=int, default=4096, help="random patterns")
     parser.add_argument("--seed", type=int, default=1)
@@ -617,7 +832,8 @@ def main():
         positions = cell_positions(frozen_design)
         spares = Spares(frozen, functions, args.spares, positions)
         mapped = remap(module, spares, cells, functions, args) if outputs else None
-        change = ChangeList(patch, module, mapped, functions, spares, positions, args.reach)
+        change = ChangeList(patch, module, mapped, functions, spares, positions, args.reach, args.long_net,
+                            port_positions(frozen_design))
         if outputs:
             change.build(target_pins)
     except ChangeError as error:

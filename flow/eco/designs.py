@@ -27,6 +27,7 @@ class Design:
     ports: dict = field(default_factory=dict)
     directions: dict = field(default_factory=dict)
     places: dict = field(default_factory=dict)
+    port_places: dict = field(default_factory=dict)
     constants: dict = field(default_factory=dict)
     units: int = 1000
 
@@ -92,6 +93,9 @@ def read_def(path):
                     raise DesignError(f"{path}: cannot read pin '{statement.strip()[:100]}'")
                 design.ports[found.group(1)] = found.group(2)
                 design.directions[found.group(1)] = direction.group(1).lower()
+                place = PLACEMENT.search(statement)
+                if place:
+                    design.port_places[found.group(1)] = (int(place.group(2)), int(place.group(3)))
     if not design.cells:
         raise DesignError(f"{path} has no components")
     return design
@@ -123,3 +127,7 @@ def read_verilog(path, top):
 
 def cell_positions(design):
     return {name: (x / design.units, y / design.units) for name, (x, y) in design.places.items()}
+
+
+def port_positions(design):
+    return {name: (x / design.units, y / design.units) for name, (x, y) in design.port_places.items()}

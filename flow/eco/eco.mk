@@ -21,6 +21,11 @@ ECO_IGNORE  := scan_out*
 ECO_REACH_tile ?= 25
 ECO_REACH_top  ?= 75
 
+# Longest new net that an x1 spare gate drives, in um. An x1 NAND2 at SS
+# reaches a transition of a tenth of the core period at 5.4 fF, which is
+# 25 um of wire at 0.18 fF/um. A longer new net gets a spare BUFx4.
+ECO_LONG_NET ?= 25
+
 ECO_CHANGE_LIST := flow/eco/change_list.py flow/eco/cell_library.py flow/eco/designs.py \
                    flow/checks/verilog_netlist.py
 
@@ -79,7 +84,8 @@ $$(ECO_$(1)_BUILD)/changes.tsv: $$(ECO_$(1)_NETLIST) $$(ECO_$(1)_START).def $(EC
 	        > $$(ECO_$(1)_BUILD)/spares_used.list; else \
 	    $(PYTHON) flow/eco/change_list.py --frozen-def $$(ECO_$(1)_START).def --netlist $$(ECO_$(1)_NETLIST) \
 	        --top $$(ECO_$(1)_DESIGN) --lib $(SLOW_LIBS) $$(ECO_$(1)_MACRO_LIBS) --spares '$(ECO_SPARES)' \
-	        --ignore '$(ECO_IGNORE)' --reach $$(ECO_REACH_$$(ECO_$(1)_LEVEL)) --remap "$(ECO_REMAP)" --work $$(ECO_$(1)_BUILD)/remap \
+	        --ignore '$(ECO_IGNORE)' --reach $$(ECO_REACH_$$(ECO_$(1)_LEVEL)) \
+	        --long-net $(ECO_LONG_NET) --remap "$(ECO_REMAP)" --work $$(ECO_$(1)_BUILD)/remap \
 	        --out $$@.new --used $$(ECO_$(1)_BUILD)/spares_used.list --report $$(ECO_$(1)_BUILD)/changes.rpt \
 	    && mv $$@.new $$@; fi
 
