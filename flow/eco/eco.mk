@@ -26,6 +26,9 @@ ECO_REACH_top  ?= 75
 # 25 um of wire at 0.18 fF/um. A longer new net gets a spare BUFx4.
 ECO_LONG_NET ?= 25
 
+# Modes of the timing stop, named as the level's constraints are
+ECO_MODES := func shift
+
 ECO_CHANGE_LIST := flow/eco/change_list.py flow/eco/cell_library.py flow/eco/designs.py \
                    flow/checks/verilog_netlist.py
 
@@ -90,12 +93,33 @@ $$(ECO_$(1)_BUILD)/changes.tsv: $$(ECO_$(1)_NETLIST) $$(ECO_$(1)_START).def $(EC
 	    && mv $$@.new $$@; fi
 
 # Layout: the change list on the frozen database, rerouted
-$$(ECO_$(1)_FINAL).def $$(ECO_$(1)_FINAL).v $$(ECO_$(1)_LAYOUT)/finish.odb &: $$(ECO_$(1)_BUILD)/changes.tsv \
-        $$(ECO_$(1)_START).odb flow/eco/eco.tcl
+$$(ECO_$(1)_LAYOUT)/eco_route.odb: $$(ECO_$(1)_BUILD)/changes.tsv $$(ECO_$(1)_START).odb flow/eco/eco.tcl
 	@mkdir -p $$(ECO_$(1)_LAYOUT)/logs $$(ECO_$(1)_LAYOUT)/views
 	ECO_LEVEL=$$(ECO_$(1)_LEVEL) ECO_START=$$(ECO_$(1)_START).odb ECO_CHANGES=$$< \
 	    TILE_BUILD=$$(ECO_$(1)_LAYOUT) TOP_BUILD=$$(ECO_$(1)_LAYOUT) \
 	    $$(call run_layout,flow/eco/eco.tcl,$$(ECO_$(1)_LAYOUT)/logs/eco)
+
+$$(ECO_$(1)_LAYOUT)/extract/eco.spef: $$(ECO_$(1)_LAYOUT)/eco_route.odb flow/eco/eco_extract.tcl \
+        flow/common/extract.tcl
+	ECO_LEVEL=$$(ECO_$(1)_LEVEL) TILE_BUILD=$$(ECO_$(1)_LAYOUT) TOP_BUILD=$$(ECO_$(1)_LAYOUT) \
+	    $$(call run_layout,flow/eco/eco_extract.tcl,$$(ECO_$(1)_LAYOUT)/logs/eco_extract)
+
+# Timing stop: every mode at both corners, one session each, and the final
+# views only when all of them meet. The old views are removed first, so that
+# a miss leaves nothing that make could take as up to date.
+ECO_$(1)_SDC = constraints/$$(ECO_$(1)_DESIGN).$$(mode).sdc
+ECO_$(1)_TIMING = ECO_LEVEL=$$(ECO_$(1)_LEVEL) TILE_BUILD=$$(ECO_$(1)_LAYOUT) TOP_BUILD=$$(ECO_$(1)_LAYOUT) \
+                  ECO_MODES="$(ECO_MODES)" ECO_CHANGES=$$(ECO_$(1)_BUILD)/changes.tsv
+
+$$(ECO_$(1)_FINAL).def $$(ECO_$(1)_FINAL).v $$(ECO_$(1)_FINAL).odb $$(ECO_$(1)_LAYOUT)/finish.odb &: \
+        $$(ECO_$(1)_LAYOUT)/eco_route.odb $$(ECO_$(1)_LAYOUT)/extract/eco.spef flow/eco/eco_timing.tcl \
+        flow/eco/eco_final.tcl $$(foreach mode,$(ECO_MODES),$$(ECO_$(1)_SDC))
+	rm -f $$(ECO_$(1)_FINAL).def $$(ECO_$(1)_FINAL).v $$(ECO_$(1)_FINAL).odb $$(ECO_$(1)_LAYOUT)/finish.odb \
+	    $$(ECO_$(1)_LAYOUT)/reports/eco_timing*.rpt
+	$$(foreach mode,$(ECO_MODES),$$(foreach corner,slow fast,$$(ECO_$(1)_TIMING) ECO_MODE=$$(mode) \
+	    ECO_CORNER=$$(corner) ECO_SDC=$$(ECO_$(1)_SDC) \
+	    $$(call run_layout,flow/eco/eco_timing.tcl,$$(ECO_$(1)_LAYOUT)/logs/eco_timing_$$(mode)_$$(corner)) &&)) true
+	$$(ECO_$(1)_TIMING) $$(call run_eco_final,flow/eco/eco_final.tcl,$$(ECO_$(1)_LAYOUT)/logs/eco_final)
 
 $$(ECO_$(1)_LAYOUT)/$$(ECO_$(1)_DESIGN).gds: $$(ECO_$(1)_FINAL).def
 ifeq ($$(ECO_$(1)_LEVEL),tile)

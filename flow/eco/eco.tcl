@@ -15,8 +15,9 @@ if {$level eq "top"} {
 }
 
 # The ECO writes into its own folder and never over its start.
-set result $build_dir/$design.final.odb
-if {[file normalize $start] in [list [file normalize $result] [file normalize $build_dir/finish.odb]]} {
+set routed $build_dir/eco_route.odb
+if {[file normalize $start] in [list [file normalize $routed] [file normalize $build_dir/$design.final.odb] \
+                                    [file normalize $build_dir/finish.odb]]} {
     error "the ECO would write over its start $start"
 }
 file mkdir $report_dir
@@ -223,20 +224,8 @@ if {$route_faults || $antenna_faults} {
 run_hook [expr {$level eq "top" ? "top_metal_eco" : "metal_eco"}]
 
 # -----------------------------------------------------------------------------
-# ECO database, DEF and netlist
+# Routed database
 # -----------------------------------------------------------------------------
-set physical_cells [lsort -unique [concat $tap_cell $fill_cells]]
-write_def $build_dir/$design.final.def
-write_verilog -remove_cells $physical_cells $build_dir/$design.final.v
-write_db $result
-write_db $build_dir/finish.odb
-
-# -----------------------------------------------------------------------------
-# Routed timing
-# -----------------------------------------------------------------------------
-set lefs [concat $::env(TECH_LEF) $::env(CELL_LEFS)]
-if {$level eq "top"} {
-    lappend lefs {*}$::env(TOP_BLOCK_LEFS)
-}
-read_signoff_parasitics final $lefs
-report_stage_timing $report_dir/eco_timing.rpt
+# The final DEF, netlist and database are written by eco_final.tcl, and only
+# once the routed change meets timing in every mode and corner.
+write_db $routed
