@@ -881,12 +881,24 @@ Target                                   Builds
                                          level, and for a tile ECO of the top, and the sums of the
                                          frozen final DEFs (``LEVEL=top`` for a top ECO)
 ``make eco-NAME``                        the patched copy of the sources, its synthesis, the
-                                         change list, the changed layout in ``build/eco/NAME``,
-                                         its GDS, and for a tile ECO the tile's LEF and Liberty
-                                         views and the top's GDS with the changed tile merged
+                                         change list, the routed change and its timing in
+                                         ``build/eco/NAME``, and once that meets, the changed
+                                         layout, its GDS, and for a tile ECO the tile's LEF and
+                                         Liberty views and the top's GDS with the changed tile
+                                         merged
 ``make eco-NAME-signoff``                the ECO's sign-off runs and the own checks on its views
 ``make signoff``                         both levels, then every ECO under ``eco/``
 =======================================  ==========================================================
+
+The routed change is extracted and timed in both modes at the slow and
+the fast corner before any final view is written (Specification, section
+12.3). When setup or hold misses anywhere, ``make eco-NAME`` prints the
+summary and the failing paths, writes no final DEF, netlist or database,
+and fails. The routed database ``eco_route.odb`` is kept, so a second call
+times it again and fails again, until the patch or the change list is
+mended. The timing covers the changed level alone. A tile ECO is timed in
+the tile with the tile's own constraints, and the top with the changed
+tile's views is judged by the top's sign-off and flat timing below.
 
 A tile ECO changes the GDS, netlist, LEF and Liberty that the top uses
 eight times, so it is judged at both levels. The tile's sign-off runs on
@@ -906,7 +918,7 @@ sign-off and the same own checks.
 
 The ECO is signed off when each of its runs says SIGNOFF PASS and every own
 check passes. The figures of the layout change, the change list and the
-spares used are in ``build/eco/NAME`` (``changes.rpt`` and the
-``eco_figures.rpt`` report of the layout step). The hand-off views of an
+spares used are in ``build/eco/NAME`` (``changes.rpt``, and the reports
+``eco_figures.rpt`` and ``eco_timing.rpt`` of the layout step). The hand-off views of an
 ECO are those in ``build/eco/NAME``. ``make handoff`` still copies those of
 the frozen design.

@@ -1115,23 +1115,83 @@ changed RTL as follows (``flow/eco/change_list.py``).
    the patch.
 5. The patch is synthesized as a module of its own, in which only the
    masters of the free spare gates may be used.
-6. Each gate of the mapped patch takes the nearest free spare of the same
-   function within reach of the mean place of the cells that it connects.
-   The reach is 25 um in the tile, the distance within which the spare
-   cells' own check holds every cell of a unit, and 75 um at the top, whose
-   islands stand by units with every cell within 74.2 um of a spare of each
-   function (run P25).
-   A new register takes a spare flop, which keeps its clock on the leaf of
-   the core clock tree. A constant input comes from the nearest spare tie
-   net.
-7. A changed input is reconnected where its chain of buffers begins, so
+6. Each new register takes the free spare flop on its own clock root
+   (below) that lies nearest the mean place of the changed inputs that the
+   register's output reaches.
+7. The gates of the mapped patch are placed from the sinks back to the
+   sources, so that every load of a gate has its place before the gate. A
+   gate that drives a register input, of a changed register or of a new
+   one, takes the free spare of its function nearest that register. A
+   gate whose loads lie farther than the long-net length L from the mean
+   place of the cells that it joins takes the spare nearest the mean place
+   of its loads. Any other gate takes the spare nearest the mean place of
+   the cells that it joins. A constant input comes from the nearest spare
+   tie net.
+8. A new net whose pins span more than L, as the half perimeter of their
+   places, is driven by a spare BUFx4 next to its driver. A branch of a
+   frozen net that runs farther than L from the nearest pin of that net
+   gets a spare BUFx4 beside that pin, unless the net is driven by an
+   input port, by a buffer or inverter, or by a cell at least as strong as
+   a BUFx4. Each input joins
+   the copy of its frozen net (the output of a frozen buffer or inverter)
+   whose nearest pin lies closest to the spare, so a frozen net with its
+   own buffer tree keeps driving its long wire.
+9. A changed input is reconnected where its chain of buffers begins, so
    that the hold buffers of the frozen layout stay in its path.
+
+Every spare, flop or gate or BUFx4, is taken within a reach of its anchor.
+The reach is 25 um in the tile, the distance within which the spare cells'
+own check holds every cell of a unit, and 75 um at the top, whose islands
+stand by units with every cell within 74.2 um of a spare of each function
+(run P25).
+
+The long-net length L is 25 um. It is the wire at which an x1 NAND2, the
+weakest spare gate, reaches an output transition of 88.9 ps, a tenth of the
+888.9 ps core period, at the slow corner with a 40 ps input transition and
+one x1 gate input (0.93 fF) at the far end. The wire is taken at 0.18 fF/um,
+the median of the sign-off's extraction on M3 and M5 of the routed tile,
+whose layers give 0.16 to 0.19 fF/um from M2 to M6. The figures of the slow
+Liberty at that transition are listed below.
+
+=============  ===================  ==============  =====================
+Cell           Load at 88.9 ps      Wire            Delay at that load
+=============  ===================  ==============  =====================
+NAND2x1        5.41 fF              24.9 um         58.2 ps
+NOR2x1         5.82 fF              27.2 um         56.5 ps
+INVx1          5.90 fF              27.6 um         56.2 ps
+BUFx4          22.54 fF             120.0 um        81.6 ps
+=============  ===================  ==============  =====================
+
+A spare flop keeps the clock that it was inserted on (section 11.2). The
+derivation traces the clock pin of each free spare flop in the frozen DEF
+back through buffers, inverters and clock gates to its root, which is an
+input port or the first other cell output. The clock pin of each new
+register is traced the same way in the new netlist. The roots of the
+release layouts are listed below.
+
+=====  ================================  ============  ========================
+Level  Root                              Clock         Spare flops on it
+=====  ================================  ============  ========================
+tile   port ``clk``                      ``clk``       every island, 35
+top    port ``clk``                      ``clk``       islands 00 to 18, 21, 22
+top    ``u_clock_divider.u_select/Y``    ``ctrl_clk``  islands 19 and 20
+=====  ================================  ============  ========================
+
+A new register takes only a free spare flop with the same root and the
+same polarity. Every spare flop is on an ungated clock, so a new register
+behind a clock gate cannot take one.
 
 Equal words show that two nets are equal only with high likelihood. The
 equivalence check of the ECO's sign-off proves the result. The derivation
-stops, and names the reason, on a new clock gate or port, on a new register
-behind a clock gate, on more than 200 gates in the patch, and on a gate for
-which no free spare lies in reach.
+stops, and names the reason, in the following cases:
+
+* a new clock gate or port,
+* a new register behind a clock gate,
+* a new register with no free spare flop on its clock root in reach, where
+  the message names the root, the nearest free spare flop on it and the
+  count of free spare flops on other roots in reach,
+* more than 200 gates in the patch,
+* a gate or BUFx4 for which no free spare lies in reach.
 
 The change list is a tab-separated file with one action a line, as
 follows.
@@ -1156,11 +1216,9 @@ completes them, while it may also move neighbouring wires. A pin of an
 untouched net that loses its access (DRT-1231) has that net rerouted too,
 up to three attempts. The step compares every instance with the start and
 stops on any cell that was added, removed, resized or moved. It also stops
-on routing violations. It writes the ECO's database, DEF and netlist into
-``build/eco/NAME``, never over the start, followed by the GDS and, for a
-tile ECO, the LEF abstract and the Liberty view of each corner, each in a
-session of its own. The figures below are written to
-``eco_figures.rpt``.
+on routing violations. It writes the routed change as
+``build/eco/NAME/<level>/eco_route.odb``, never over the start. The
+figures below are written to ``eco_figures.rpt``.
 
 =====================  ========================================  ============
 Figure                 Meaning                                   Required
@@ -1173,3 +1231,35 @@ Figure                 Meaning                                   Required
 ``nets_rerouted``      nets whose wires were removed and routed  as measured
                        again
 =====================  ========================================  ============
+
+The routed change is then extracted as the finish stages and the sign-off
+extract it (``flow/common/extract.tcl``), and timed in four sessions, each
+with one corner loaded, because with both corners in one session the fast
+corner takes the slow clock latencies. Each session reads one mode's own
+constraints (``constraints/<design>.func.sdc`` or ``.shift.sdc``) and
+reports the worst setup and hold slack of the level. Every figure must be
+0 ps or more, the limit that the sign-off applies, since the limits files
+set no other. The timing stop (``flow/eco/eco_final.tcl``) writes the
+summary ``eco_timing.rpt``, with the worst setup and hold of each mode and
+corner and the slack at each data input that the change list rewired. On a
+miss it prints the summary and each failing path and writes no final view.
+The final DEF, netlist and database of the previous run are removed before
+the sessions start, so that ``make`` never takes them as up to date and
+runs the stop again at its next call. Only when every figure is met are
+the ECO's DEF, netlist and database written from the routed change,
+followed by the GDS and, for a tile ECO, the LEF abstract and the Liberty
+view of each corner, each in a session of its own.
+
+The trial runs M4 to M6 on the layouts of runs T21 and P26 gave the
+figures below, in ps, against the frozen layouts' own.
+
+=============================  =========  =========  ==================  ===================
+Run                            func SS    func FF    shift SS            Rewired inputs,
+                               setup      hold       setup, FF hold      worst setup, hold
+=============================  =========  =========  ==================  ===================
+T21 tile, P26 top (frozen)     +20.9,     +7.1,      n/a                 n/a
+                               +30.5      +6.1
+M4 tile, ``trk_ready``         +20.9      +7.1       +5,666.5, +7.1      +76.5, +25.8
+M5 top, stream parser          +30.5      +6.1       +700.3, +6.1        +108.4, +27.7
+M6 top, register block         +30.5      +6.1       +700.3, +6.1        +395.0, +69.7
+=============================  =========  =========  ==================  ===================
