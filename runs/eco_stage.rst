@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. eco_stage.rst : metal-only ECO stage on a planted change
+.. eco_stage.rst : metal-only ECO stage on planted changes
 .. ===========================================================================
 
 #####################################################
-Runs M1 to M3: Metal-Only ECO on Spare Cells
+Runs M1 to M7: Metal-Only ECO on Spare Cells
 #####################################################
 
 1  Result
@@ -186,7 +186,8 @@ The two gates of that input were drawn to the port buffers that feed them,
 so that an x1 NOR drives the 25 um to the spare flop. Spares are chosen by
 distance alone, and the stage leaves timing to the sign-off, which was not
 run on M3. A choice that keeps the gates by their load, where the frozen
-net's own buffer drives the long wire, is still to be made.
+net's own buffer drives the long wire, was made in runs M4 to M7 (section
+7).
 
 6  Failures and what was not checked
 ====================================
@@ -221,3 +222,222 @@ gate-level simulation were left out, because the locked testbench fails on
 the changed ``trk_ready`` by design. Power, IR drop, antennas, and at the
 top DRC, routing, equivalence and structure, were not run. The top's
 layout is the frozen one there, and only its GDS was merged again.
+
+7  Runs M4 to M7: Spare Choice by Load and Timing Stop
+======================================================
+
+The stage was changed after run M3 in three ways (Specification, sections
+12.2 and 12.3). Gates are now chosen from the sinks back, so that a gate
+that drives a register input stands at that register, and a spare BUFx4
+drives any new net longer than 25 um. A new register takes only a spare
+flop on its own clock root. The routed change is extracted and timed in
+both modes at both corners, one corner a session, before any final view is
+written, and the step fails on a slack below 0 ps. Four trial runs were
+made on the layouts of runs T21 and P26 in the project's build, with
+``make eco-new`` and ``make eco-NAME TOOL_THREADS=4``, while ``make`` took
+the frozen stages as up to date. The ECO folders were not committed, and
+their patches are printed below.
+
+7.1  Changes
+------------
+
+Run M4 is the tile change of run M1 (section 1), as the same patch. Run M5
+is the parser change of run M3 (section 5), with the reset of ``gap_q``
+written out::
+
+    --- a/rtl/stream_parser.sv
+    +++ b/rtl/stream_parser.sv
+    @@ -119,11 +119,15 @@
+         in_state_q <= state_q;
+       end
+
+    +  logic gap_q;
+    +
+       always_ff @(posedge clk) begin
+         if (core_reset) begin
+           in_valid_q <= 1'b0;
+    +      gap_q      <= 1'b0;
+         end else begin
+    -      in_valid_q <= accept;
+    +      in_valid_q <= accept && !gap_q;
+    +      gap_q      <= s_axis_tvalid && !s_axis_tlast;
+         end
+       end
+
+Run M6 adds a register on ``ctrl_clk`` in the register block, which holds
+``awready`` low for one cycle after a write response is taken::
+
+    --- a/rtl/register_block.sv
+    +++ b/rtl/register_block.sv
+    @@ -164,17 +164,21 @@
+       assign aw_full_next = b_take ? 1'b0 : (aw_full_q | aw_take);
+       assign w_full_next  = b_take ? 1'b0 : (w_full_q | w_take);
+
+    +  logic b_taken_q;
+    +
+       always_ff @(posedge ctrl_clk) begin
+         if (ctrl_reset) begin
+           aw_full_q <= 1'b0;
+           w_full_q  <= 1'b0;
+           awready_q <= 1'b0;
+           wready_q  <= 1'b0;
+    +      b_taken_q <= 1'b0;
+         end else begin
+           aw_full_q <= aw_full_next;
+           w_full_q  <= w_full_next;
+    -      awready_q <= ~aw_full_next;
+    +      awready_q <= ~aw_full_next & ~b_taken_q;
+           wready_q  <= ~w_full_next;
+    +      b_taken_q <= b_take;
+         end
+       end
+
+Run M7 is a change list written by hand for the tile, with no patch. It
+hangs the spare NAND2x1 and INVx1 of island 00, at (15, 13) um, on the data
+input of ``u_cov.lane[0].u_lane.s11_update_q[17]``, the endpoint of the
+tile's worst setup path at (82, 83) um. The pair keeps the function, with
+the NAND2's second input on the island's high tie::
+
+    create   eco_net_1
+    create   eco_net_2
+    connect  spare_00_nand2_0  A  _039300_
+    connect  spare_00_nand2_0  B  spare_00_hi
+    connect  spare_00_nand2_0  Y  eco_net_1
+    connect  spare_00_inv1_0   A  eco_net_1
+    connect  spare_00_inv1_0   Y  eco_net_2
+    connect  u_cov.lane\[0\].u_lane.s11_update_q\[17\]$_DFF_P_  D  eco_net_2
+
+7.2  Spares and routing
+-----------------------
+
+The spares that the derivation took are listed below for the two top
+runs. In M5 both gates at register inputs now stand by their registers,
+and the new register's data comes from a NOR2 of island 19, 5.8 um from the
+spare flop of island 16. Run M6 took ``spare_19_flop_0``, one of the two
+spare flops on ``ctrl_clk``, 51.3 um from ``awready_q``, although spare
+flops on ``clk`` lay closer. Its output runs 44.7 um to the gates at
+``awready_q``, so a BUFx4 of island 16 drives it, and the frozen net
+``_12153_``, driven by an x1 gate, reaches the NAND2 at the spare flop
+through a BUFx4 of island 19. The lines of ``changes.rpt`` were::
+
+    M5  register  spare_16_flop_0    SDFHx1    9.9 um  u_stream_parser.gap_q on clk
+        gate      spare_16_nor2_0    NOR2x1    7.3 um  at register input
+        gate      spare_16_inv1_0    INVx1     3.0 um  at mean
+        gate      spare_16_nand2_0   NAND2x1   1.5 um  at mean
+        gate      spare_19_nor2_0    NOR2x1    5.8 um  at register input
+        gate      spare_19_nand2_0   NAND2x1   9.4 um  at mean
+    M6  register  spare_19_flop_0    SDFHx1   51.3 um  u_register_block.b_taken_q on u_clock_divider.u_select/Y
+        gate      spare_16_inv2_0    INVx2     3.5 um  at register input
+        gate      spare_19_nand2_0   NAND2x1   6.6 um  at mean
+        gate      spare_09_nor2_0    NOR2x1   18.2 um  at register input
+        gate      spare_09_inv1_0    INVx1    21.3 um  at mean
+        gate      spare_09_nand2_0   NAND2x1  11.5 um  at mean
+        buffer    spare_16_buf4_0    BUFx4     2.5 um  drives eco_net_1, 44.7 um
+        buffer    spare_19_buf4_0    BUFx4    22.8 um  drives a branch of _12153_
+
+Run M4 took the spare flop and five gates of island 30, all within 3.2 um
+of their anchors, where M1 had taken two gates of island 27 up to 10.9 um
+away. No run changed, added or moved a cell, and each routed without a
+violation or a wiring fault after its last detailed routing iteration.
+The figures are listed below.
+
+=====  =====  ============  ===========  ===========  ================
+Run    Level  Spares used   Changes      Nets         Detailed route
+                                         rerouted
+=====  =====  ============  ===========  ===========  ================
+M4     tile   6             22           11           2.1 s
+M5     top    6             23           14           9.2 s
+M6     top    8             28           16           4.1 s
+M7     tile   2             8            5            2.6 s
+=====  =====  ============  ===========  ===========  ================
+
+7.3  Timing
+-----------
+
+The timing stop gave the worst slacks below, in ps, with the sign-off's
+extraction and one corner a session. The frozen layouts' own final reports
+read +20.9 ps setup at SS and +7.1 ps hold at FF in the tile, and +30.5 ps
+and +6.1 ps at the top, so none of the passing changes moved the worst
+setup at SS or the worst hold at FF of its level. The last column gives the worst setup and hold of the
+data inputs that the change list rewired, over both modes and corners.
+
+=====  ==============  ==============  ===============  ===============  =================
+Run    func SS         func FF         shift SS         shift FF         Rewired inputs
+       setup, hold     setup, hold     setup, hold      setup, hold      setup, hold
+=====  ==============  ==============  ===============  ===============  =================
+M4     +20.9, +11.5    +166.4, +7.1    +5666.5, +11.5   +5810.9, +7.1    +76.5, +25.8
+M5     +30.5, +14.5    +180.1, +6.1    +700.3, +14.5    +781.3, +6.1     +108.4, +27.7
+M6     +30.5, +14.5    +191.8, +6.1    +700.3, +14.5    +781.3, +6.1     +395.0, +69.7
+M7     -326.0, +11.5   +167.5, +7.1    +5666.3, +11.5   +5812.0, +7.1    -326.0, +245.6
+=====  ==============  ==============  ===============  ===============  =================
+
+The new register of M5 now meets setup by 153.5 ps at SS, where M3 missed
+by 21.0 ps. Its NOR2 drives 1.6 fF instead of 21.4 fF, and the frozen
+BUFx6f of the port drives the long wire::
+
+    s_axis_tlast (in)                           12.2 fF  slew 47.9   996.6
+    rebuffer9271/Y (BUFx12f_ASAP7_75t_SL)       22.9 fF  slew 24.9  1030.9
+    rebuffer564/Y (BUFx6f_ASAP7_75t_SL)         23.3 fF  slew 40.4  1079.0
+    spare_19_nor2_0/Y (NOR2x1_ASAP7_75t_R)       1.6 fF  slew 44.9  1136.7
+    spare_16_flop_0/D (SDFHx1_ASAP7_75t_R)                          1137.0
+    slack (MET)                                                      153.5
+
+Run M7 stopped twice in a row. The first ``make eco-m7`` routed the change
+and stopped in the timing stop with the path printed, and the second,
+21.6 seconds long, timed the kept routed database again and stopped in the
+same way. Neither wrote ``refit_tile.final.def``, ``.v`` or ``.odb``. The
+end of the printed report was::
+
+    timing stop: the routed ECO misses 1 checks
+    mode    corner    setup (ps)     hold (ps)  verdict
+    func    slow          -326.0         +11.5  missed
+    ...
+    failing path, func slow setup, slack -326.0 ps:
+      19.9  219.0   91.1 1116.5 ^ _083549_/Y (INVx1_ASAP7_75t_SL)
+       0.9   40.5   61.7 1178.2 v spare_00_nand2_0/Y (NAND2x1_ASAP7_75t_R)
+      19.4  304.6  136.8 1315.0 ^ spare_00_inv1_0/Y (INVx1_ASAP7_75t_R)
+            311.6   26.8 1341.8 ^ u_cov.lane[0].u_lane.s11_update_q[17]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+                        -326.0   slack (VIOLATED)
+    Error: eco_final.tcl, 67 timing stop: no final view is written
+
+The clock root stop was seen to fail on a copy of M6 with the top's reach
+set to 40 um (``make eco-m6_reach ECO_REACH_top=40``), which stopped in
+the derivation after 44.5 seconds::
+
+    change_list: stopped: no free spare flop on u_clock_divider.u_select/Y within 40 um of
+        (136.1, 133.1) um for register u_register_block.b_taken_q; the nearest is
+        spare_19_flop_0 at 51.3 um; 2 free spare flops on other clocks are in reach
+
+7.4  Times
+----------
+
+The steps took the times below at 4 threads, with another run sharing the
+machine. The timing stop covers the four timing sessions and the final
+views.
+
+=============================================  ==========  ==========  ==========  ==========
+Step                                           M4          M5          M6          M7
+=============================================  ==========  ==========  ==========  ==========
+Patched copy and synthesis                     42 s        3 s         3 s         40 s
+Change list, with the remap                    43 s        51 s        53 s        4 s
+Layout change                                  10 s        16 s        11 s        12 s
+Sign-off extraction                            47 s        36 s        36 s        44 s
+Timing stop                                    17 s        9 s         10 s        37 s
+GDS, views of three corners, top GDS           3 min 2 s   1 min 8 s   1 min 17 s  not built
+Whole ``make eco-NAME``                        5 min 42 s  3 min 4 s   3 min 11 s  1 min 56 s
+=============================================  ==========  ==========  ==========  ==========
+
+7.5  What was not checked
+-------------------------
+
+No sign-off run was made on M4 to M6, so the equivalence of the changes,
+the ``frozen`` count of rerouted nets, DRC, LVS, antennas, clocks, slew
+and capacitance limits are unproven for them, and the equivalence rests on
+the derivation's random simulation. The changed tile of M4 was timed alone
+with the tile's constraints. The top was not timed with M4's tile views,
+and flat timing, scan shift and the four-state reset run were not repeated.
+The testbench was not run on any of the changes, whose function was not
+judged. Every change list was derived on T21 and P26, not on the release
+candidate. A change that needs a BUFx4 beside the frozen pin of a weakly
+driven net was met only once (M6), and one whose output net exceeds the
+reach of every BUFx4 was not met.

@@ -68,6 +68,10 @@ M2      top      ECO, partial s/o    +31.4    0         5.9     n/a       n/a   
 M3      top      ECO, flow report    -21.0    -21.0     6.1     n/a       0      n/a          n/a       eco_stage.rst
 T21     tile     routed, s/o slack   +20.4    0         7.1     n/a       n/a    n/a          n/a       spare_cells.rst
 P26     top      routed, s/o slack   +31.4    0         5.9     n/a       n/a    n/a          n/a       spare_cells.rst
+M4      tile     ECO, timing stop    +20.9    0         7.1     n/a       0      n/a          n/a       eco_stage.rst
+M5      top      ECO, timing stop    +30.5    0         6.1     n/a       0      n/a          n/a       eco_stage.rst
+M6      top      ECO, timing stop    +30.5    0         6.1     n/a       0      n/a          n/a       eco_stage.rst
+M7      tile     ECO, stopped        -326.0   -326.0    7.1     n/a       0      n/a          n/a       eco_stage.rst
 ======  =======  ==================  =======  ========  ======  ========  =====  ===========  ========  ==================================
 
 (1) Cell area after the scan swap, before placement repair.
@@ -105,3 +109,9 @@ P26     top      routed, s/o slack   +31.4    0         5.9     n/a       n/a   
 (8) T21 and P26 are the merged head with spares and flow hooks, built at 6
     threads and judged by the sign-off's slack, electrical, parasitics and
     clocks checks alone.
+(9) Runs M4 to M7 are trial ECOs on the layouts of T21 and P26, built at 4
+    threads, with the slacks of the ECO step's own timing stop: sign-off
+    extraction, one corner a session, setup at SS and hold at FF in the
+    functional mode. M7 is a change list written by hand that the stop
+    refused, so it has no final layout. The DRC column counts the router's
+    violations of the change.
