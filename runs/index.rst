@@ -68,6 +68,10 @@ M2      top      ECO, partial s/o    +31.4    0         5.9     n/a       n/a   
 M3      top      ECO, flow report    -21.0    -21.0     6.1     n/a       0      n/a          n/a       eco_stage.rst
 T21     tile     routed, s/o slack   +20.4    0         7.1     n/a       n/a    n/a          n/a       spare_cells.rst
 P26     top      routed, s/o slack   +31.4    0         5.9     n/a       n/a    n/a          n/a       spare_cells.rst
+M4      tile     ECO, timing stop    +20.9    0         7.1     n/a       0      n/a          n/a       eco_stage.rst
+M5      top      ECO, timing stop    +30.5    0         6.1     n/a       0      n/a          n/a       eco_stage.rst
+M6      top      ECO, timing stop    +30.5    0         6.1     n/a       0      n/a          n/a       eco_stage.rst
+M7      tile     ECO, stopped        -326.0   -326.0    7.1     n/a       0      n/a          n/a       eco_stage.rst
 P27     top      global placement    0.0      0         n/a     n/a       n/a    n/a          16,701    spare_cells.rst
 ======  =======  ==================  =======  ========  ======  ========  =====  ===========  ========  ==================================
 
@@ -109,3 +113,9 @@ P27     top      global placement    0.0      0         n/a     n/a       n/a   
 (9) P27 is the top with its reach islands at placement, built at 6 threads
     on the tile of T21; its slack is the flow's placed report with ideal
     clocks, and its cells are the spare check's placed cells.
+(10) Runs M4 to M7 are trial ECOs on the layouts of T21 and P26, built at 4
+    threads, with the slacks of the ECO step's own timing stop: sign-off
+    extraction, one corner a session, setup at SS and hold at FF in the
+    functional mode. M7 is a change list written by hand that the stop
+    refused, so it has no final layout. The DRC column counts the router's
+    violations of the change.
