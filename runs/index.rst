@@ -114,8 +114,8 @@ P27     top      global placement    0.0      0         n/a     n/a       n/a   
     on the tile of T21; its slack is the flow's placed report with ideal
     clocks, and its cells are the spare check's placed cells.
 (10) Runs M4 to M7 are trial ECOs on the layouts of T21 and P26, built at 4
-    threads, with the slacks of the ECO step's own timing stop: sign-off
-    extraction, one corner a session, setup at SS and hold at FF in the
-    functional mode. M7 is a change list written by hand that the stop
-    refused, so it has no final layout. The DRC column counts the router's
-    violations of the change.
+     threads, with the slacks of the ECO step's own timing stop: sign-off
+     extraction, one corner a session, setup at SS and hold at FF in the
+     functional mode. M7 is a change list written by hand that the stop
+     refused, so it has no final layout. The DRC column counts the router's
+     violations of the change.

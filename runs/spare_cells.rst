@@ -189,7 +189,7 @@ and +7.1 ps in the tile and +30.5 and +6.1 ps at the top. No other check
 was run on T21 and P26.
 
 5  Top reach islands (run P27)
-============================
+==============================
 
 The top's check now holds every logic cell within 40 um of a spare NAND2,
 NOR2, inverter and flop (specification section 11.4). On P26 it failed, with
