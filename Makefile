@@ -255,7 +255,7 @@ signoff_args     = -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) $(if $(SI
 # sources, benches, cases, its constraints and configuration, its own rows
 # of the pending list and its build files.
 SIGNOFF_STAMPS  := build/signoff/stamps
-signoff_sources  = $(wildcard rtl/*.sv tb/*.sv sim/*.sv designs/*.json tests/cases/*) \
+signoff_sources  = $(wildcard rtl/*.sv tb/*.sv sim/*.sv designs/*.json) $(shell find tests/cases -type f | sort) \
                    $(wildcard constraints/$(1).*.sdc signoff/$(1).*)
 signoff_pending  = $(shell grep -h '^$(1):' signoff/pending | sha256sum | cut -c1-16)
 TILE_SIGNED      = $(TILE_NETLIST) $(TILE_FINAL).def $(TILE_GDS)
