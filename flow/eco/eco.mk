@@ -29,6 +29,11 @@ ECO_LONG_NET ?= 25
 # Modes of the timing stop, named as the level's constraints are
 ECO_MODES := func shift
 
+# Checks of the ECO's sign-off runs, all when empty. A planted change that
+# the locked testbench cannot pass is judged without the bench group.
+ECO_SIGNOFF_ONLY_TILE ?=
+ECO_SIGNOFF_ONLY_TOP  ?=
+
 ECO_CHANGE_LIST := flow/eco/change_list.py flow/eco/cell_library.py flow/eco/designs.py \
                    flow/checks/verilog_netlist.py
 
@@ -167,7 +172,8 @@ eco-$(1)-signoff: eco-$(1)
 	@failed=""; \
 	for config in $$(wildcard eco/$(1)/$(TILE_DESIGN).toml) eco/$(1)/$(TOP_DESIGN).toml; do \
 	    level=$$$$(basename $$$$config .toml); \
-	    signoff run $$$$config -j $$(SIGNOFF_JOBS) --out $$(ECO_$(1)_SIGNOFF)/$$$$level 2>&1 \
+	    if [ $$$$level = $(TILE_DESIGN) ]; then only='$$(ECO_SIGNOFF_ONLY_TILE)'; else only='$$(ECO_SIGNOFF_ONLY_TOP)'; fi; \
+	    signoff run $$$$config -j $$(SIGNOFF_JOBS) $$$${only:+--only $$$$only} --out $$(ECO_$(1)_SIGNOFF)/$$$$level 2>&1 \
 	        | tee $$(ECO_$(1)_SIGNOFF)/$$$$level.log; \
 	    tail -1 $$(ECO_$(1)_SIGNOFF)/$$$$level.log | grep -q '^SIGNOFF PASS' || failed="$$$$failed $$$$level"; \
 	done; \
