@@ -864,8 +864,56 @@ and 397 of the top's 1,984, at the release too, and the markers of
 the rules that stock blocks break too are not judged. The kit has no
 antenna rules.
 
+==================
+13  Spare cells
+==================
+
+Both levels carry islands of spare cells for a logic change in metal
+alone (Specification, section 11). Every spare is a regular-threshold
+cell. Its inputs are held by the island's low tie cell and its output is
+left open, and each island has a high tie cell for a constant one. The
+spare gates, the tie cells and the tie nets are marked dont_touch in the
+layout database, the flops are not. The islands of each level are given
+below by their contents and the clock root of their flop, as
+``doc/integration_figures.py`` reads them from the final DEF files of the
+release candidate (runs T22 and P28).
+
+=======  ===========  ===========  ============  ===========================================================
+Level    Islands      Spares each  Flop clock    Spares in each island
+=======  ===========  ===========  ============  ===========================================================
+tile     0 to 34      15           ``clk``       flop 1, nand2 2, nor2 2, aoi21 1, oai21 1, aoi22 1, oai22 1,
+                                                 xor2 1, inv1 1, inv2 1, buf2 2, buf4 1
+top      0 to 18,     10           ``clk``       flop 1, nand2 1, nor2 1, aoi21 1, oai21 1, xor2 1, inv1 1,
+         21, 22,                                 inv2 1, buf2 1, buf4 1
+         24 to 32
+top      19, 20, 23   10           ``ctrl_clk``  as the other islands of the top
+=======  ===========  ===========  ============  ===========================================================
+
+The tile holds 525 spares and 70 tie cells (64.3 um2), the top 330 spares
+and 66 tie cells (42.8 um2), so the flat block holds 4,530 spares, 525
+under each tile instance. The tile's islands stand on five shifted lines
+over the core and at the register clusters of the update sequencer and
+the covariance engine. The top's stand beside each tile's pin edge and
+each stub bank, at the units' register clusters, and ten reach islands
+(23 to 32) where logic cells lay farthest from a spare. Every logic cell of
+the tile lies within 19.6 um, centre to centre, of a spare NAND2, NOR2,
+inverter and flop (limit 25 um), and every one of the top within 36.1 um
+(limit 40 um). The pictures below mark the islands with their numbers.
+
+.. image:: images/refit_tile_spares.png
+
+.. image:: images/esker_trf_spares.png
+
+The spare flops are off the scan chains. A change that takes one and
+needs it scanned must link it into a chain in metal, and the scan shift
+simulation must then cover that link. Until then the changed level has one
+functional register that scan does not reach. The spares need no
+constraint and no entry in the sign-off, because they have no timing path
+and the sign-off's structure check passes their tied inputs and open
+outputs.
+
 ==============================
-13  Metal-only ECOs
+14  Metal-only ECOs
 ==============================
 
 A change after the release is made in metal on the spare cells of the

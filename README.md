@@ -169,7 +169,7 @@ slack of the project's own SDC within 1 ps. Other targets: `make tile-final`,
 A metal-only ECO on the spare cells stands in a folder `eco/NAME` of its own,
 with its RTL patch and sign-off configurations, and is built by
 `make eco-NAME` and judged by `make eco-NAME-signoff` (specification section
-12, integration notes section 13). `make signoff` then runs every ECO after
+12, integration notes section 14). `make signoff` then runs every ECO after
 the two levels. No ECO has been made, so the repository has no `eco/` folder
 and `make signoff` runs nothing more.
 
