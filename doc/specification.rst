@@ -935,7 +935,13 @@ the flop is inserted, so that the clock tree builder balances it with the
 registers around it. A clock pin joined after tape-out would hang an
 unbalanced load on a leaf of the tree. In the tile every spare flop is on
 ``clk``. At the top the flops of the register block's islands are on
-``ctrl_clk``, the clock of that unit, and every other one on ``clk``. No
+``ctrl_clk``, the clock of that unit, and every other one on ``clk``. The
+divided tree has few sinks over a long span, and the reach island's flop
+in the head column put one level more into it, 38 ps later at every
+control register (run T22 and P28 of the first release 1.2 candidate). The
+spare flops of ``ctrl_clk`` are therefore left out of the tree builder's
+sinks and joined, once the tree is built, to the leaf net of the nearest
+control register, and they are routed and repaired with it. No
 ASAP7 scan flop has a reset pin and the logic uses synchronous resets
 (section 5.2), so a fix that needs a reset puts a spare NOR2 or AOI21 in
 front of D, driven from the unit's synchronous reset.

@@ -318,11 +318,48 @@ foreach inst $hand_built {
     }
 }
 
+# The divided tree has few sinks over a long span. The reach island's spare
+# flop in the head column put one level more into it, 38 ps at every
+# control register, so the spare flops of ctrl_clk stay out of the tree and
+# join the leaf net of the nearest control register once it is built.
+set divided_spares {}
+foreach iterm [$divided_root getITerms] {
+    if {![$iterm isOutputSignal] && [regexp {^spare_[0-9]+_flop_[0-9]+$} [[$iterm getInst] getName]]} {
+        lappend divided_spares $iterm
+    }
+}
+foreach iterm $divided_spares {
+    $iterm disconnect
+}
+
 global_connect
 detailed_placement
 set tree_nets [lmap net [concat $group_roots [list $divided_root]] { $net getName }]
 run_hook top_clock_tree_build
 report_cts -out_file $report_dir/clock_tree.rpt
+
+foreach spare $divided_spares {
+    lassign [pin_centre $spare] spare_x spare_y
+    set best ""
+    foreach leaf [leaf_nets $control_net] {
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+            lassign [pin_centre $iterm] x y
+            set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+                set best_pin [[$iterm getInst] getName]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "no leaf of the divided tree for [[$spare getInst] getName]"
+    }
+    $spare connect $best
+    puts [format "%s joins %s beside %s, %.1f um" [[$spare getInst] getName] [$best getName] $best_pin \
+              $best_distance]
+}
 
 # The forwarded control clock leaves beside the control tree's leaf nearest
 # its port, at the insertion of the AXI4-Lite registers. Strong buffers at
