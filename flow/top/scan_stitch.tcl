@@ -243,9 +243,12 @@ run_hook top_placed_repair
 # The timer gives a constant net no slew, so test_mode, which is held in
 # both modes, would keep one long unbuffered wire to the tiles and the
 # divider. It is freed for one more repair, which gives that wire its
-# repeaters.
+# repeaters. No later stage sees the net, because the routed repairs hold
+# test_mode by case analysis, so this repair keeps a margin of the slew
+# limit for the routed wire: without it one repeater's input read 324.5 ps
+# against 320 ps at sign-off.
 unset_case_analysis [get_ports test_mode]
-run_hook top_placed_repair
+repair_design -slew_margin $test_mode_slew_margin
 set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 estimate_parasitics -placement

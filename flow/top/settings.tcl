@@ -85,6 +85,10 @@ set scan_flop_map    {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # -----------------------------------------------------------------------------
 set place_density    0.60
 
+# Percent of the slew limit kept in hand on the test_mode repeaters, whose
+# wires no routed repair sees
+set test_mode_slew_margin 10
+
 # -----------------------------------------------------------------------------
 # Spare cells
 # -----------------------------------------------------------------------------
