@@ -441,3 +441,37 @@ judged. Every change list was derived on T21 and P26, not on the release
 candidate. A change that needs a BUFx4 beside the frozen pin of a weakly
 driven net was met only once (M6), and one whose output net exceeds the
 reach of every BUFx4 was not met.
+
+8  Runs M8 to M10: the Planted Changes on the First Candidate
+=============================================================
+
+The three changes of runs M4 to M6 were put through the stage again on the
+layouts of the first release 1.2 candidate (runs T22 and P28), in a fresh
+clone of its record commit 6d9ec6c beside the checkout, whose ``build/``
+was a copy of the candidate's. ``make tile-final top-gds`` there ran no
+stage and printed nothing, so ``make`` found the frozen layouts up to date
+without ``-o``. The folders were written by ``make eco-new`` (``planted_tile``,
+``planted_parser`` and ``planted_control``) with the patches of section 7.1,
+and their start sums equalled the candidate's final DEF and netlist sums
+(tile DEF ``1065786f...a9ddc``, top DEF ``3982ed72...06577``, top netlist
+``ce380cf5...de3bd``). Each ``make eco-NAME`` ran at 6 threads, one after
+the other.
+
+=====  ==========  ======  ===========  ========  =======  ===============  ===============
+Run    Change      Time    Spares used  Nets      Cells    func SS setup,   Rewired inputs,
+                                        rerouted  changed  FF hold, ps      setup, hold, ps
+=====  ==========  ======  ===========  ========  =======  ===============  ===============
+M8     tile        317 s   6            11        0        +20.9, +7.1      +76.5, +43.9
+M9     parser      170 s   6            14        0        +44.0, +6.1      +121.0, +40.2
+M10    control     161 s   8            16        0        +44.0, +6.1      +292.2, +175.1
+=====  ==========  ======  ===========  ========  =======  ===============  ===============
+
+Every change met setup and hold in both modes at both corners in the
+stage's own report, with no routing or antenna violation. The control
+change took ``spare_19_flop_0`` on ``u_clock_divider.u_select/Y``
+(``ctrl_clk``), 51.3 um from ``awready_q``, with a BUFx4 on its 44.7 um
+output net. No sign-off run was made on M8 to M10: the first candidate's
+divided clock tree had grown by one level (``spare_cells.rst``, section
+6), so a second candidate replaced it before the proof's sign-off runs.
+These runs show the stage on a layout signed off whole, and the make
+behaviour of the scratch copy, and are not the proof of the release.

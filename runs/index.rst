@@ -73,6 +73,16 @@ M5      top      ECO, timing stop    +30.5    0         6.1     n/a       0     
 M6      top      ECO, timing stop    +30.5    0         6.1     n/a       0      n/a          n/a       eco_stage.rst
 M7      tile     ECO, stopped        -326.0   -326.0    7.1     n/a       0      n/a          n/a       eco_stage.rst
 P27     top      global placement    0.0      0         n/a     n/a       n/a    n/a          16,701    spare_cells.rst
+T22     tile     whole s/o           +20.4    0         7.1     n/a       0      9,364.5      59,395    candidates_1_2.rst
+P28     top      whole s/o           +44.0    0         6.1     n/a       0      2,761.4      17,793    candidates_1_2.rst
+M8      tile     ECO, timing stop    +20.9    0         7.1     n/a       0      n/a          n/a       eco_stage.rst
+M9      top      ECO, timing stop    +44.0    0         6.1     n/a       0      n/a          n/a       eco_stage.rst
+M10     top      ECO, timing stop    +44.0    0         6.1     n/a       0      n/a          n/a       eco_stage.rst
+P29     top      GDS, stopped        n/a      n/a       n/a     n/a       n/a    n/a          n/a       candidates_1_2.rst
+P31     top      routed, s/o slack   +36.7    0         5.9     n/a       n/a    n/a          n/a       spare_cells.rst
+T24     tile     whole s/o           +20.4    0         7.1     n/a       0      9,364.5      59,395    candidates_1_2.rst
+P30     top      whole s/o           +27.1    0         6.1     n/a       0      2,675.7      17,825    candidates_1_2.rst
+P32     top      routed, s/o slack   +61.3    0         6.0     n/a       n/a    n/a          n/a       spare_cells.rst
 ======  =======  ==================  =======  ========  ======  ========  =====  ===========  ========  ==================================
 
 (1) Cell area after the scan swap, before placement repair.
@@ -119,3 +129,11 @@ P27     top      global placement    0.0      0         n/a     n/a       n/a   
      functional mode. M7 is a change list written by hand that the stop
      refused, so it has no final layout. The DRC column counts the router's
      violations of the change.
+(11) T22 to T24 and P28 to P30 are the release 1.2 candidates, each a
+     whole ``make signoff`` from an empty build in a fresh clone at 6
+     threads; their tiles are T21's, bit for bit. P29 was stopped after a
+     trial build of its top, P31, equal to it bit for bit, failed the
+     electrical check. P31 and P32 are tops built in the checkout on T21
+     and judged by the sign-off's slack, electrical, parasitics and clocks
+     checks alone. M8 to M10 are trial ECOs on the layouts of T22 and P28,
+     with the slacks of the ECO step's own timing stop.

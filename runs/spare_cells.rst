@@ -247,7 +247,86 @@ passed with 33 spare flops off the chains. The share of 1.98% is that of
 the placed top, before the clock tree and hold buffers add cells. The
 routed figures come from the release candidate.
 
-6  Not run
+6  The divided tree of the first candidate (runs T22 and P28)
+=============================================================
+
+The first release 1.2 candidate, ``make signoff SIGNOFF_RECORD=1`` from an
+empty build in a fresh clone of f66305d, gave SIGNOFF PASS on both levels
+and passed 13 of 13 own checks in 113 minutes. Its tile is T21's, bit for
+bit. Its top met setup at +44.0 ps and hold at +6.1 ps, but the flat skew
+across the levels rose to 98.3 ps (limit 100 ps), from 61.8 ps in P25, and
+the divided insertion to 602.0 ps, from 561.9 ps::
+
+    func_SS: earliest u_mtab_3.u_ram/clk at 503.7 ps, latest u_register_block.ar_word_q[2]$_DFFE_PP_/CLK at 602.0 ps
+    clock_skew_func_SS_ps 98.3 limit 100.0 PASS
+
+Every control register was late, by 30 ps on the mean (598.4 ps against
+568.3 ps in release 1.1), with a spread of only 9 ps. The tree builder's
+report gave the cause: the divided tree had one level more than in P26,
+with the same settings and one sink more, the flop of reach island 23 in
+the head column::
+
+    P26  Sinks 574  Path depth 6 - 6  Latency 193.0 - 195.8 ps
+    P28  Sinks 575  Path depth 7 - 7  Latency 230.5 - 235.7 ps
+    P28  ctrl_clk: 0 delay buffers, mean arrival 576.0 to 576.0 ps, target 539.8 ps
+
+The clock repair pads a tree that lands early, but cannot take back a tree
+that lands late. The spare flops of ``ctrl_clk`` are therefore left out of
+the divided tree's sinks and joined to the leaf net of the nearest control
+register once the tree is built (``flow/top/clock_tree.tcl``,
+Specification section 11.2). The top flow at 6 threads then gave::
+
+    Sinks 572  Latency 190.3 - 193.6 ps
+    spare_19_flop_0 joins clknet_leaf_12_clk_divided_root_net beside u_register_block.read_tile_q\[1\]$_DFFE_PP_, 1.6 um
+    spare_20_flop_0 joins clknet_leaf_0_clk_divided_root_net beside u_register_block.aw_word_q\[8\]$_DFFE_PP_, 1.9 um
+    spare_23_flop_0 joins clknet_leaf_1_clk_divided_root_net beside u_register_block.aw_word_q\[7\]$_DFFE_PP_, 62.1 um
+    ctrl_clk: 0 delay buffers, mean arrival 533.0 to 533.0 ps, target 539.8 ps
+    routed timing func slow: worst setup +35.8 ps, worst hold +13.8 ps
+    routed timing func fast: worst setup +205.9 ps, worst hold +6.1 ps
+
+The flop of island 23 lies 62.1 um from the nearest control register, so
+its clock comes over a stub of that length, and a change that takes it
+must be timed with that arrival, which the ECO stage's timing stop does.
+This top (run P31) then failed the sign-off's electrical check on one
+repeater of the ``test_mode`` wire (324.5 ps against 320 ps,
+``candidates_1_2.rst`` section 3), and the placed repair of that wire now
+keeps 10% of the slew limit in hand.
+
+That repair resized 18 cells and moved the placement enough that the
+divided tree came out at depth 7 again, with 572 sinks and no spare flop
+among them (run P30, the third candidate)::
+
+    P30  Sinks 572  Path depth 7 - 7  Latency 208.0 - 210.4 ps
+    P30  ctrl_clk: 0 delay buffers, mean arrival 551.1 to 551.1 ps, target 539.8 ps
+
+The depth of the divided tree thus turns on small moves of the placement,
+not on the spare flops alone. A last trial (run P32) gave the far spare
+flop a buffer of its own on the parent net of the nearest leaf, in place
+of the 62.1 um stub. Its sign-off slack check read setup +61.3 ps and hold
++6.0 ps, but the flop's clock still arrived last (588.6 ps), the flat skew
+stayed at 85.4 ps and the flat hold at FF fell to +2.9 ps, so the change
+was not kept. The figures of the three tops are set beside P25's below,
+from the sign-off's slack and clock checks and the project's flat checks.
+
+========================================  ========  ========  ========  ========
+Figure                                    P25       P28       P30       P32
+========================================  ========  ========  ========  ========
+Sign-off setup, top, SS, ps               +31.4     +44.0     +27.1     +61.3
+Sign-off hold, top, FF, ps                +5.9      +6.1      +6.1      +6.0
+Flat hold, ``func`` FF, ps                +3.6      +3.5      +3.2      +2.9
+Insertion, divided, ``func`` SS, ps       561.9     602.0     589.2     588.6
+Skew across levels, ``func`` SS, ps       61.8      98.3      85.0      85.4
+Divided tree depth, latency, ps           6, 193    7, 231    7, 208    7, 208
+========================================  ========  ========  ========  ========
+
+Every figure is within the specification's limits (100 ps of skew, 714 ps
+of divided insertion, hold met), but the divided insertion, the skew and
+the flat hold are worse than those of the spare-cell runs, to which the
+work order holds the top. The divided tree's depth must be held by the
+flow, not left to the placement, before a candidate can be the release
+candidate.
+
+7  Not run
 ==========
 
 No whole sign-off run was made on either level, so lock, design, levels,
