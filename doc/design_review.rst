@@ -195,18 +195,18 @@ are given below.
 +------+------------------------------------------+----------+------------------------------------------+------------------------------+
 | ID   | Failing case                             | Severity | Fix, or reason for none                  | Covered by                   |
 +======+==========================================+==========+==========================================+==============================+
-| F1   | A new register is given the nearest      | high     | Each new register is traced through      | planted register-block       |
-|      | spare flop by its master alone, so a     |          | buffers and clock gates to its clock     | change on ctrl_clk (runs M6  |
-|      | register-block change on ctrl_clk is     |          | root, clk or ctrl_clk at the divider's   | and M11)                     |
-|      | refused at the divider's select cell, or |          | output, and takes only a free spare flop |                              |
-|      | a clk register near the register block's |          | on that root. The derivation stops with  |                              |
+| F1   | A new register is given the nearest      | high     | Each new register is traced through      | register-block change on     |
+|      | spare flop by its master alone, so a     |          | buffers and clock gates to its clock     | ctrl_clk in the stage (runs  |
+|      | register-block change on ctrl_clk is     |          | root, clk or ctrl_clk at the divider's   | M6, M10) and its stop at a   |
+|      | refused at the divider's select cell, or |          | output, and takes only a free spare flop | 40 um reach; the proof's     |
+|      | a clk register near the register block's |          | on that root. The derivation stops with  | sign-off is still to run     |
 |      | islands takes a ctrl_clk flop and fails  |          | the reason when none is in reach.        |                              |
 |      | equivalence.                             |          |                                          |                              |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------+
-| F2   | A top island holds one NAND2, NOR2 and   | high     | The 40 um limit is held on the released  | spare cell check on the      |
-|      | flop, so a 40 um limit held after an     |          | layout, counting every spare. After an   | candidate (P28) and on the   |
-|      | ECO, or a 40 um derivation reach, fails  |          | ECO the check reports the reach only,    | planted top changes (M10,    |
-|      | the first top change that takes an       |          | and the derivation's top reach stays at  | M11)                         |
+| F2   | A top island holds one NAND2, NOR2 and   | high     | The 40 um limit is held on the released  | spare cell check on P28 and  |
+|      | flop, so a 40 um limit held after an     |          | layout, counting every spare. After an   | P30 (36.1 um) and its        |
+|      | ECO, or a 40 um derivation reach, fails  |          | ECO the check reports the reach only,    | planted case after a change; |
+|      | the first top change that takes an       |          | and the derivation's top reach stays at  | top changes M9 and M10       |
 |      | island's only NOR2.                      |          | 75 um, with the stage's timing stop      |                              |
 |      |                                          |          | guarding long wires.                     |                              |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------+
@@ -217,16 +217,16 @@ are given below.
 |      | layout that missed timing.               |          |                                          |                              |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------+
 | F4   | 230 spares in 17,892 placed cells leave  | medium   | The cap is 2% of the placed cells, ties  | run P27 at placement (36.1   |
-|      | about three islands under a 1.5% cap,    |          | apart. The reach islands were tried at   | um, 1.98%), candidate P28    |
-|      | which may not close the head column's 74 |          | placement and the distances read by unit |                              |
+|      | about three islands under a 1.5% cap,    |          | apart. The reach islands were tried at   | um, 1.98%); candidates P28   |
+|      | which may not close the head column's 74 |          | placement and the distances read by unit | and P30 (1.85%)              |
 |      | um, and a miss shows only after a two-   |          | before the candidate started.            |                              |
 |      | hour candidate.                          |          |                                          |                              |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------+
-| F5   | A candidate run in the working checkout  | high     | The candidate runs in a fresh clone of   | proof on the release commit  |
-|      | while the ECO stage is edited reads      |          | the commit with the islands and the      | (M8 to M11), the release     |
-|      | whichever script is on disk, so the      |          | release switch. The stage's fix touches  | run's SHA-256 comparison     |
-|      | proof on the release commit can run the  |          | only its own files and lands, with its   |                              |
-|      | old distance-only choice.                |          | stops seen, before the record commit.    |                              |
+| F5   | A candidate run in the working checkout  | high     | Each candidate runs in a fresh clone of  | candidates in fresh clones   |
+|      | while the ECO stage is edited reads      |          | its commit, and the stage's fix landed,  | (runs T22 to T24); the       |
+|      | whichever script is on disk, so the      |          | with its stops seen, before the first    | release run's SHA-256        |
+|      | proof on the release commit can run the  |          | candidate started.                       | comparison is still to be    |
+|      | old distance-only choice.                |          |                                          | made                         |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------+
 
 Test and run names are those of the Verification plan. Testbench runs are

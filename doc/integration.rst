@@ -876,7 +876,7 @@ spare gates, the tie cells and the tie nets are marked dont_touch in the
 layout database, the flops are not. The islands of each level are given
 below by their contents and the clock root of their flop, as
 ``doc/integration_figures.py`` reads them from the final DEF files of the
-release candidate (runs T22 and P28).
+third release 1.2 candidate (runs T24 and P30).
 
 =======  ===========  ===========  ============  ===========================================================
 Level    Islands      Spares each  Flop clock    Spares in each island

@@ -6,6 +6,159 @@
 ESKER-TRF Release Notes
 #######################
 
+***********************************
+Release 1.2 (in preparation)
+***********************************
+
+=============
+1  Contents
+=============
+
+Release 1.2 adds spare cells at both levels and a metal-only ECO stage
+that builds a logic change on them, so that a fix after tape-out can be
+made in the metal layers alone. Its RTL, constraints, limits and outlines
+are those of release 1.1, and its floorplans differ only by the spare
+islands. Release 1.2 is not released: no candidate has yet met every
+condition of the release, and no release run has been made. Release 1.1
+remains the released design.
+
+Between release 1.1 and the head the flow changed as follows:
+
+- The flow scripts keep to OpenROAD's commands. The layout tool's own
+  commands and options stand in hooks under ``tools/hooks/``, and both
+  levels built with them gave the layouts of release 1.1, bit for bit
+  (runs T18 and P23, ``runs/flow_hooks.rst``).
+- Both levels carry spare cell islands (Specification, section 11): 35
+  islands of 15 spares in the tile (525 spares and 70 ties, 64.3 um2) and
+  33 islands of 10 at the top (330 spares and 66 ties, 42.8 um2), ten of
+  them reach islands where the top's logic cells lay farthest from a spare
+  (``runs/spare_cells.rst``, run P27). Every logic cell lies within 19.6 um
+  of a spare NAND2, NOR2, inverter and flop in the tile (limit 25 um) and
+  within 36.1 um at the top (limit 40 um), and the top's spares are 1.85%
+  of its placed cells (limit 2%).
+- The spare flops of ``ctrl_clk`` join the divided tree after it is
+  built, and the placed repair of the ``test_mode`` wire keeps 10% of the
+  slew limit in hand (``runs/spare_cells.rst``, section 6).
+- The metal-only ECO stage (Specification, section 12, ``flow/eco/``)
+  derives a change list from a patched RTL, places each gate of the patch
+  on a free spare by its load, puts a spare BUFx4 on every new net longer
+  than 25 um, gives a new register only a spare flop on its own clock
+  root, reroutes the touched nets, and times the change with the sign-off's
+  extraction in both modes at SS and FF before it writes any final view
+  (``runs/eco_stage.rst``).
+- ``make signoff SIGNOFF_RELEASE=1`` passes ``--release`` to both sign-off
+  runs, so that a release run is ``make signoff`` with the switch followed
+  by ``make handoff``.
+
+=============
+2  Candidates
+=============
+
+Three candidates were built from empty build folders in fresh clones at
+the releases' thread counts (``runs/candidates_1_2.rst``). The first
+(T22, P28) and the third (T24, P30) gave SIGNOFF PASS on both levels and
+passed every own check, the spare cell check among them. The second was
+stopped when a trial of its top failed the electrical check. The record
+``runs/signoff.csv`` is that of the third candidate (T24, P30).
+
+Both passing candidates miss one condition that the release holds them
+to: the top's divided insertion, flat skew and flat hold must be no worse
+than those of the spare-cell runs (P25), and they are not. The figures are
+given below, with the limits of the specification.
+
+========================================  ========  ========  ========  ==========
+Figure                                    P25       P28       P30       Limit
+========================================  ========  ========  ========  ==========
+Insertion, divided, ``func`` SS, ps       561.9     602.0     589.2     714
+Skew across levels, ``func`` SS, ps       61.8      98.3      85.0      100
+Flat hold, ``func`` FF, ps                +3.6      +3.5      +3.2      met (+3)
+Sign-off setup, top, SS, ps               +31.4     +44.0     +27.1     met
+========================================  ========  ========  ========  ==========
+
+The divided tree came out one level deeper than in P25, 15 to 38 ps later
+at every control register, first because of the reach island's spare flop
+and then, with that flop joined after the tree, because of a small move of
+the placement. The flow must hold that tree's depth before the next
+candidate.
+
+=====================================
+3  Against release 1.1
+=====================================
+
+``doc/recovery_figures.py`` read the build folders of the release run of
+release 1.1 and of the third candidate and wrote
+``runs/candidate_1_2_recovery.rst``. Its main rows are given below; the
+spares' cost is measured there at the same thread count.
+
+========================================  ======================  ===========================
+Figure                                    Release 1.1 (T17, P22)  Third candidate (T24, P30)
+========================================  ======================  ===========================
+Placed cells, tile                        57,859                  59,395
+Placed cells, top                         20,449                  17,825
+Cell area, tile, um2                      9,262.9                 9,364.5
+Cell area, top, um2                       2,772.5                 2,675.7
+Hold buffers, tile                        1,065                   1,189
+Setup repair cells, tile                  2,934                   3,796
+Spare cells, tile                         0                       525
+Hold buffers, top                         1,303                   971
+Setup repair cells, top                   7,062                   3,773
+Spare cells, top                          0                       330
+Tile utilization, %                       57.2                    57.9
+SLVT share, tile, %                       22.4                    24.9
+SLVT share, top, %                        19.2                    15.8
+Total power at TT, tile, mW               20.97                   21.10
+Total power at TT, block, mW (estimate)   257.5                   258.6
+Static IR drop, top, %                    1.62                    1.62
+Sign-off setup, tile, SS, ps              +22.5                   +20.4
+Sign-off setup, top, SS, ps               +33.5                   +27.1
+Sign-off hold, top, FF, ps                +6.1                    +6.1
+Flat hold, func FF, ps                    +4.8                    +3.2
+Insertion, divided, func SS, ps           578.3                   589.2
+Skew across levels, func SS, ps           80.7                    85.0
+Clock-path slew, SS, ps                   83.1                    85.8
+========================================  ======================  ===========================
+
+The spares cost the tile 862 setup repair cells, 124 hold buffers, 2.5
+points of SLVT share, 0.7 points of utilization, 2.1 ps of setup slack and
+0.13 mW at TT; its hold is unchanged. The top's figures moved with its new
+placement as much as with its spares: its setup repair cells fell from
+7,062 to 3,773, its setup slack from +33.5 to +27.1 ps, and the flat hold
+from +4.8 to +3.2 ps.
+
+=============================
+4  ECO stage
+=============================
+
+The stage was tried on planted changes: on the layouts of runs T21 and
+P26 (runs M4 to M7) and of the first candidate (runs M8 to M10), where the
+tile change, the parser change and a register added on ``ctrl_clk`` met
+setup and hold in both modes at both corners in the stage's own report,
+with no cell added, removed, resized or moved. A change list that hangs a
+far x1 gate on a register input stopped ``make eco-NAME`` twice in a row
+(M7). The proof on the release candidate's layouts, with the sign-off's
+timing checks and the top's sign-off and flat timing on a changed tile,
+has not been made, because no candidate is the release candidate yet.
+
+=============================
+5  Open and weak items
+=============================
+
+- **Divided tree.** As section 2 gives; this blocks the release.
+- **Proof and release run.** Not made (section 4); the hand-off views of
+  release 1.2 have not been written.
+- **Spare flops and scan.** A spare flop is off the scan chains. A fix
+  that takes one and needs it scanned must link it into a chain in metal,
+  and the scan shift simulation must then cover the link.
+- **Reach.** The top's reach limit is 40 um against the tile's 25 um,
+  because the top's logic lies in a head column and a spine between
+  tiles. The flop of reach island 23 lies 62.1 um from the nearest control
+  register and takes its clock over a stub of that length.
+- **Items of release 1.1.** The cell count against the estimate, the SRAM
+  power counted twice, the assumed bump pads, the 1,027 compare points of
+  the tile left to random runs, the DRC sample of windows, one set of
+  extraction rules for every corner, and the worst flat hold running into
+  a stub bank, as the notes of release 1.1 give them.
+
 ***********
 Release 1.1
 ***********

@@ -38,25 +38,24 @@ flow are those of commit 5e2bcbc, with the same commands. Both levels were
 signed off at the release bars (runs T13 and P17,
 [runs/release_1_0.rst](runs/release_1_0.rst)).
 
-**After release 1.1.** The later commits prepare release 1.2 and are not
-signed off. The flow scripts keep to OpenROAD's commands, with the layout
-tool's own commands and options in hooks under `tools/hooks/`, which
-rebuilt both levels with the layouts of release 1.1, bit for bit (runs T18
-and P23, [runs/flow_hooks.rst](runs/flow_hooks.rst)). Both levels now carry
-spare cell islands, 525 spares in the tile and 230 at the top with their
-tie cells (specification section 11,
-[runs/spare_cells.rst](runs/spare_cells.rst)), and a metal-only ECO stage
-builds an ECO on them from a patch in `eco/` (specification section 12),
-shown on planted changes in a scratch copy (runs M1 to M3,
-[runs/eco_stage.rst](runs/eco_stage.rst)). The spares change both layouts.
-Partial sign-off runs on them kept every measured figure of release 1.1
-within its target, but no whole sign-off, candidate record or release run
-has been made, and `runs/signoff.csv` still holds the figures of release
-1.1, so the `record` check of `make signoff` is expected to fail on this
-head (the tile's setup slack moved by more than its tolerance) until `make
-signoff SIGNOFF_RECORD=1` writes a new record. Built at 6 threads, the head
-meets setup at +20.4 ps and hold at +7.1 ps in the tile and +31.4 and +5.9
-ps at the top (sign-off slack checks alone, runs T21 and P26).
+**Release 1.2 is in preparation and not released.** The head holds the
+flow hooks, spare cell islands at both levels (525 spares in the tile and
+330 at the top with their tie cells, every logic cell within 19.6 um of a
+spare in the tile and 36.1 um at the top), the metal-only ECO stage with
+its load-aware spare choice and timing stop, and the release switch
+`SIGNOFF_RELEASE=1` (specification sections 11 and 12,
+[runs/spare_cells.rst](runs/spare_cells.rst),
+[runs/eco_stage.rst](runs/eco_stage.rst)). Two candidates built from empty
+folders in fresh clones gave SIGNOFF PASS on both levels with every own
+check passed (T22/P28 on f66305d, T24/P30 on 2ab7eff,
+[runs/candidates_1_2.rst](runs/candidates_1_2.rst)), and `runs/signoff.csv`
+is the record of the third candidate (T24, P30). Neither is the release candidate: the top's
+divided clock tree came out one level deeper than in the spare-cell runs,
+so the divided insertion (589.2 ps in P30), the flat skew (85.0 ps) and
+the flat hold (+3.2 ps) are worse than there (561.9 ps, 61.8 ps, +3.6 ps),
+though within the specification's limits. The proof of the ECO stage on
+the release candidate's layouts and the release run are still to be made
+([doc/release.rst](doc/release.rst)).
 
 The figures below come from the release run of release 1.1 (T17, P22) and
 its `make checks`, on the layouts of commit 347d2aa; [runs/index.rst](runs/index.rst)
@@ -126,10 +125,11 @@ run's figures, the hold stages that agree with the sign-off within 1 ps on
 the 200 worst endpoints of each level, and the divided clock's root at its
 divider, and release 1.1 with its release run, release notes, integration
 notes and layout pictures at the release run's figures, and the flow
-scripts' own tool commands in hooks. Open: the cell count against the
-estimate, and release 1.2 with its spare cells and ECO stage (whole
-sign-off, record and release run not made; the planted top change M3
-missed setup by 21 ps in the ECO step's own report).
+scripts' own tool commands in hooks, the spare cells of both levels with
+the top's reach islands, the ECO stage's spare choice by load and its
+timing stop, and the release switch. Open: the cell count against the
+estimate, and release 1.2 (the divided tree's depth, then a release
+candidate, the proof of the ECO stage on its layouts and the release run).
 
 ## Tools
 
