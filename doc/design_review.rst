@@ -187,7 +187,7 @@ the same way. Its five cases are given below.
 4  Release 1.2 completion review
 =================================
 
-The work order that completes release 1.2 (the top's reach islands, the
+The plan that completes release 1.2 (the top's reach islands, the
 ECO stage's spare choice and timing stop, the candidate, the proof on its
 layouts and the release run) was reviewed in the same way. Its five cases
 are given below.

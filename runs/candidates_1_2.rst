@@ -48,7 +48,7 @@ commit) before the figures were set beside those of the spare-cell runs,
 and it is not the release commit. The top's setup slack rose to +44.0 ps, but
 the flat skew rose from 61.8 to 98.3 ps and the divided insertion from
 561.9 to 602.0 ps, because the divided tree had one level more
-(``spare_cells.rst``, section 6). The work order holds the top's insertion
+(``spare_cells.rst``, section 6). The release plan holds the top's insertion
 and skew to the spare-cell runs' figures, so T22 and P28 are not the
 release candidate. The ECO stage was tried on their layouts (runs M8 to
 M10, ``eco_stage.rst`` section 8).
@@ -84,7 +84,7 @@ and P28::
 Its top's final DEF (``6af7b150...a203a``) equals that of the top built in
 the checkout beforehand, on which the project's flat checks had been run.
 Its record replaced that of T22 and P28 in ``runs/signoff.csv``. The
-figures that the work order names are given below beside those of the
+figures that the release plan names are given below beside those of the
 spare-cell runs (T20, P25) and of T22 and P28.
 
 ========================================  ==============  ==============  ==============  ==========

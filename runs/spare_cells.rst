@@ -322,7 +322,7 @@ Divided tree depth, latency, ps           6, 193    7, 231    7, 208    7, 208
 Every figure is within the specification's limits (100 ps of skew, 714 ps
 of divided insertion, hold met), but the divided insertion, the skew and
 the flat hold are worse than those of the spare-cell runs, to which the
-work order holds the top. The divided tree's depth must be held by the
+release plan holds the top. The divided tree's depth must be held by the
 flow, not left to the placement, before a candidate can be the release
 candidate.
 
