@@ -15,7 +15,7 @@ KINDS = [
     ("setup repair", r"^(rebuffer|split|clone|gate_clone)\d"),
     ("slew and load repair", r"^(load_slew|max_length|max_cap|wire\d)"),
     ("port buffers", r"^(input|output|input_port|output_port)\d*"),
-    ("clock", r"^(clk|clkbuf|bypass_delay|ctrl_clk_delay|cts)"),
+    ("clock", r"^(clk|clkbuf|bypass_delay|ctrl_clk_|cts)"),
     ("blocks and SRAMs", r"^u_(tile|bank|mtab)_\d+(\.u_ram)?$"),
     ("spare ties", r"^spare_\d+_tie(lo|hi)_\d+$"),
     ("spares", r"^spare_\d+_"),

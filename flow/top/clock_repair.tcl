@@ -87,7 +87,22 @@ close $handle
 if {![string is double -strict $tile_insertion]} {
     error "no mean insertion in $::env(TILE_INSERTION)"
 }
-set control_clock_pins [register_clock_pins $control_net]
+# The spare flops of ctrl_clk hang on the nearest leaf and are timed by the
+# ECO stage when a change takes one; the target is the logic registers'.
+proc logic_pins {pins} {
+    return [lsearch -all -inline -not -regexp [lmap pin $pins { get_full_name $pin }] {^spare_[0-9]+_flop_[0-9]+/}]
+}
+set control_clock_pins [get_pins [logic_pins [register_clock_pins $control_net]]]
+
+# Roots of the divided clock: the tree at the divider and a root for each
+# group of far registers
+set divided_roots {}
+foreach inst [$block getInsts] {
+    if {[regexp {^clk_divided_(root|far_[0-9]+)$} [$inst getName]]} {
+        lappend divided_roots [$inst getName] \
+            [get_pins [logic_pins [register_clock_pins [[$inst findITerm Y] getNet]]]]
+    }
+}
 
 proc tile_registers {} {
     return [expr {[mean_arrival $::tile_clock_pins] + $::tile_insertion}]
@@ -145,12 +160,35 @@ dict for {root entry} $roots {
         [list -load_pins [get_pins $root/A]]
 }
 
-# The divided clock's delay buffers stand at its root, which clock_tree.tcl
-# placed on the divider's tap, so that none of them drives a long wire.
-set divided_root [$block findInst clk_divided_root]
-set divided_point [pin_centre [$divided_root findITerm A]]
-pad_clock ctrl_clk $control_clock_pins [expr {[tile_registers] + [dict get $group_offsets divided]}] 0.0 \
-    [list -load_pins [get_pins clk_divided_root/A] -location $divided_point]
+# The divided clock's delay buffers stand at each of its roots: the tree's
+# root, which clock_tree.tcl placed on the divider's tap, and the far
+# groups' roots at their centres, so that none of them drives a long wire.
+# Padding can only delay a root. One that the tree builder left later than
+# the target by more than the tolerance stops the stage with its figure,
+# and every run prints how early each root lands before padding.
+set divided_target [expr {[tile_registers] + [dict get $group_offsets divided]}]
+set late_roots {}
+dict for {root pins} $divided_roots {
+    set margin [expr {$divided_target - [mean_arrival $pins]}]
+    puts [format "%s: %d registers, mean arrival %.1f ps before padding, early margin %.1f ps\
+                  against the target %.1f ps (tolerance %.1f ps)" $root [llength $pins] \
+              [mean_arrival $pins] $margin $divided_target $padding_tolerance]
+    if {$margin < -$padding_tolerance} {
+        lappend late_roots [format "%s %.1f ps late" $root [expr {-$margin}]]
+    }
+}
+if {[llength $late_roots]} {
+    error "the divided clock lands later than its target of [format %.1f $divided_target] ps by more than\
+           the padding's tolerance of $padding_tolerance ps, which padding cannot mend: [join $late_roots {, }]"
+}
+set before [mean_arrival $control_clock_pins]
+dict for {root pins} $divided_roots {
+    set point [pin_centre [[$block findInst $root] findITerm A]]
+    set name [string map {clk_divided_root ctrl_clk clk_divided_far ctrl_clk_far} $root]
+    pad_clock $name $pins $divided_target 0.0 [list -load_pins [get_pins $root/A] -location $point]
+}
+puts [format "ctrl_clk: mean arrival %.1f to %.1f ps, target %.1f ps" $before \
+          [mean_arrival $control_clock_pins] $divided_target]
 report_balance "balanced"
 
 # -----------------------------------------------------------------------------
@@ -166,10 +204,11 @@ pad_clock bypass $control_clock_pins $divided_mean 0.0 \
     [list -load_pins [get_pins u_clock_divider.u_select/A1]]
 set_case_analysis 0 [get_ports test_mode]
 
-# The trunk, the tile and spine trees and the bypass delay stay as they are
-# through the repairs.
+# The trunk, the tile and spine trees, the divided roots with their
+# repeaters and delays, and the bypass delay stay as they are through the
+# repairs.
 foreach inst [$block getInsts] {
-    if {![regexp {^(clk_(trunk|tiles|spine)_|bypass_delay)} [$inst getName]]} continue
+    if {![regexp {^(clk_(trunk|tiles|spine|divided)_|bypass_delay|ctrl_clk_)} [$inst getName]]} continue
     set_dont_touch [get_cells [$inst getName]]
     set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
 }
@@ -185,6 +224,7 @@ foreach inst [$block getInsts] {
     lassign [pin_centre [$inst findITerm A]] x y
     set farthest [expr {max($farthest, abs($x - $select_x) + abs($y - $select_y))}]
 }
+set divided_root [$block findInst clk_divided_root]
 lassign [pin_centre [$divided_root findITerm A]] root_x root_y
 puts [format "clk_divided_root at (%.1f, %.1f), %.1f um from the divider's output,\
               its delays within %.1f um" $root_x $root_y \

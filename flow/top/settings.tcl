@@ -137,6 +137,14 @@ set trunk_cell       BUFx16f_ASAP7_75t_SL
 set trunk_step       120.0
 set branch_step      100.0
 set divider_tap_cell BUFx4_ASAP7_75t_L
+# The divider's clock: "spine", the net of the spine tree's first buffer,
+# or "trunk", the trunk net nearest the divider
+set divider_tap_source spine
+# Control registers farther than the reach from the divider get a root of
+# their own, fed by repeaters; registers within the span of a far group's
+# first register share its root.
+set divided_reach    100.0
+set divided_far_span 50.0
 set clock_root       BUFx12_ASAP7_75t_L
 set clock_buffers    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew   30
@@ -170,6 +178,9 @@ set group_offsets {
 set padding_cell     BUFx4_ASAP7_75t_L
 set padding_limit    16
 set padding_step     28
+# A root that the tree builder leaves later than its target by more than
+# half a padding step can no longer be padded to it, and clock_repair stops.
+set padding_tolerance [expr {$padding_step / 2.0}]
 set scan_budget      355.5
 set hold_uncertainty 8
 set shift_hold_margin 15

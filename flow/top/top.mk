@@ -91,6 +91,18 @@ $(eval $(call top_stage,finish,$(TOP_BUILD)/hold_shift.odb $(TILE_FAST_LIB) tool
 top-floorplan: $(TOP_BUILD)/scan_swap.odb
 top-place: $(TOP_BUILD)/scan_stitch.odb
 
+# The divided clock's depth, arrivals and lead over the core bridge after the
+# tree and after the balance, one corner a session (flow/top/divided_report.tcl)
+DIVIDED_REPORT_STAGES := clock_tree clock_repair
+.PHONY: top-divided-report
+top-divided-report: $(TOP_BUILD)/clock_repair.odb
+	@for stage in $(DIVIDED_REPORT_STAGES); do for corner in slow fast; do \
+	    echo "divided report: $$stage $$corner"; \
+	    DIVIDED_STAGE=$$stage DIVIDED_CORNER=$$corner \
+	        $(call run_layout,flow/top/divided_report.tcl,$(TOP_BUILD)/logs/divided_$${stage}_$$corner) || exit 1; \
+	    cat $(TOP_BUILD)/reports/divided_$${stage}_$$corner.rpt; \
+	done; done
+
 # -----------------------------------------------------------------------------
 # Routed top: DEF, netlist and the merged GDS
 # -----------------------------------------------------------------------------
