@@ -165,12 +165,17 @@ timing_sessions    = $(call timing_sessions_at,$(1),$(CHECK_CORNERS))
 # take clk through the divider's bypass, on the same tree, and keep the
 # divided clock's limit.
 CHECK_DIVIDER_SINK ?= *u_divider_reg/CLK
+# The spare flops hang on the nearest leaf of their clock. Their arrivals
+# are listed apart, and the insertion and skew are given again for the logic
+# registers alone, which the release figures compare, since a change that
+# takes a spare flop is timed by the ECO stage.
+CHECK_SPARE_FLOPS ?= spare_*_flop_*/CLK
 
 check-clock-insertion: $(addsuffix /timing.tsv,$(call timing_sessions_at,func shift,$(CHECK_SLOW_CORNER)))
 	set -o pipefail; $(PYTHON) $(CHECKS)/clock_insertion.py \
 	    --session $(call timing_sessions_at,func shift,$(CHECK_SLOW_CORNER)) \
 	    --limit 595 --divided-limit 714 --skew-limit 100 --block-skew-limit 80 \
-	    --skew-exclude '$(CHECK_DIVIDER_SINK)' | tee $(CHECKS_BUILD)/clock_insertion.rpt
+	    --skew-exclude '$(CHECK_DIVIDER_SINK)' --apart '$(CHECK_SPARE_FLOPS)' | tee $(CHECKS_BUILD)/clock_insertion.rpt
 
 check-clock-slew: $(addsuffix /timing.tsv,$(call timing_sessions,func shift))
 	set -o pipefail; $(PYTHON) $(CHECKS)/clock_slew.py --session $(call timing_sessions,func shift) \

@@ -31,9 +31,10 @@ def check_session(folder, arguments, figures):
     rows = read_table(path, COLUMNS)
     if not rows:
         raise CheckError(f"{path} lists no clock sink")
-    for pattern in arguments.skew_exclude:
-        if not any(fnmatch.fnmatchcase(row["pin"], pattern) for row in rows):
-            raise CheckError(f"{name}: --skew-exclude {pattern} matches no sink")
+    for option, patterns in (("--skew-exclude", arguments.skew_exclude), ("--apart", arguments.apart)):
+        for pattern in patterns:
+            if not any(fnmatch.fnmatchcase(row["pin"], pattern) for row in rows):
+                raise CheckError(f"{name}: {option} {pattern} matches no sink")
 
     # Sinks that the timer lists under a clock but that no clock reaches
     unreached = [row for row in rows if "none" in (row["early_ps"], row["late_ps"])]
@@ -74,6 +75,27 @@ def check_session(folder, arguments, figures):
                  f"latest {latest[1]['pin']} at {latest[0]:.1f} ps, {len(late) - len(skewed)} sinks left out")
     figures.limit(f"clock_skew_{name}_ps", latest[0] - earliest[0], arguments.skew_limit)
 
+    # The same figures for the logic registers alone, with the sinks set
+    # apart (spare flops, which a change times when it takes one) listed.
+    if arguments.apart:
+        apart = [(time, row) for time, row in late if excluded(row, arguments.apart)]
+        logic = [(time, row) for time, row in late if not excluded(row, arguments.apart)]
+        for time, row in sorted(apart, key=lambda sink: sink[0], reverse=True):
+            figures.note(f"{name}: apart {row['pin']} ({row['tree']}) at {time:.1f} ps")
+        for tree, suffix, bound in (("core", "", arguments.limit), ("divided", "divided_", arguments.divided_limit)):
+            sinks = [sink for sink in logic if sink[1]["tree"] == tree]
+            if not sinks:
+                raise CheckError(f"{name}: no logic sink on the {tree} tree")
+            worst = max(sinks, key=lambda sink: sink[0])
+            figures.note(f"{name}: latest logic sink on the {tree} tree {worst[1]['pin']}")
+            figures.limit(f"clock_insertion_{suffix}logic_{name}_ps", worst[0], bound)
+        skewed_logic = [sink for sink in skewed if not excluded(sink[1], arguments.apart)]
+        earliest = min(skewed_logic, key=lambda sink: sink[0])
+        latest = max(skewed_logic, key=lambda sink: sink[0])
+        figures.note(f"{name}: logic sinks, earliest {earliest[1]['pin']} at {earliest[0]:.1f} ps, "
+                     f"latest {latest[1]['pin']} at {latest[0]:.1f} ps")
+        figures.limit(f"clock_skew_logic_{name}_ps", latest[0] - earliest[0], arguments.skew_limit)
+
     blocks = defaultdict(list)
     for time, row in skewed:
         if row["block"] != "-":
@@ -95,6 +117,8 @@ def main():
     parser.add_argument("--block-skew-limit", type=float, required=True, help="ps, inside each hardened block")
     parser.add_argument("--skew-exclude", nargs="*", default=[],
                         help="sink pins left out of the skew, with the reason in the caller")
+    parser.add_argument("--apart", nargs="*", default=[],
+                        help="sink pins whose arrivals are listed apart from the logic registers' figures")
     arguments = parser.parse_args()
 
     figures = Figures()
