@@ -229,5 +229,61 @@ are given below.
 |      | old distance-only choice.                |          |                                          | made                         |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------+
 
+=============================================
+5  Divided clock tree and release 1.2 review
+=============================================
+
+The plan for the divided clock tree and the release of 1.2 (a divided tree
+that lands ahead of its target at any placement, the release candidate, the
+proof on its layouts and the release run) was read once against the
+requirements, the plan, the Specification's clock section, the top's clock
+tree and clock repair scripts and settings, and the records of the release
+1.2 candidates, of the spare-cell runs and of release 1.1. No flow was run
+for the review. Its five cases are given below.
+
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+| ID   | Failing case                             | Severity | Fix, or reason for none                  | Covered by                   |
++======+==========================================+==========+==========================================+==============================+
+| G1   | Padding judged at the slow corner alone: | high     | The divider takes the spine tree's first | runs P34 to P37 (make        |
+|      | a tree that lands 40 ps early gets one   |          | net, so each divided root needs one      | top-divided-report); the     |
+|      | to three BUFx4 at its root, which gain   |          | delay buffer or less. Each trial records | candidate's flat hold from   |
+|      | more from SS to FF than the core tree's  |          | the control registers' arrival at SS and | ctrl_clk to clk at FF in     |
+|      | wires, so the control registers move     |          | FF, their lead over the core bridge at   | func and shift               |
+|      | ahead of the core bridge at FF, where    |          | FF and the bypass in shift, from         |                              |
+|      | the top's hold is +6.1 ps and the flat   |          | one-corner sessions; the lead did not    |                              |
+|      | hold +3.2 ps; the bypass in shift moves  |          | change and the target stays at T + 30.   |                              |
+|      | with it.                                 |          |                                          |                              |
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+| G2   | A tolerance finer than the padding step: | high     | The tolerance is half the padding step,  | runs P36 and P37: both roots |
+|      | the padding stops within half a BUFx4    |          | 14 ps, stated in the Specification,      | end within 14 ps after       |
+|      | delay (28 ps) of the target, so a result |          | section 8.1; no finer trim cell was      | padding                      |
+|      | within 5 ps of it comes by chance.       |          | added.                                   |                              |
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+| G3   | An insertion bar set by a spare flop's   | high     | The release 1.1 bar judges the logic     | clock insertion check with   |
+|      | clock stub: the far ctrl_clk spare flop  |          | registers: the clock insertion check     | its unit tests; the          |
+|      | arrives last over a 62.1 um stub, so a   |          | lists the spare flops apart and gives    | candidate's clock figures    |
+|      | tree padded exactly to its target still  |          | insertion and skew for the logic         |                              |
+|      | reads about release 1.1's 578.3 ps.      |          | registers alone; the spare flops'        |                              |
+|      |                                          |          | arrivals are reported against 714 ps and |                              |
+|      |                                          |          | 100 ps.                                  |                              |
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+| G4   | A stop at the design margin, with a      | high     | The clock repair stops only where        | the stop seen to fire on     |
+|      | fallback that removes it: a stop at the  |          | padding can no longer reach the target   | P28's own clock tree (36.2   |
+|      | target less the margin stops a tree that |          | (later than the target plus 14 ps),      | ps late); the margins        |
+|      | padding can still reach, and a fallback  |          | prints each root's early margin on every | printed in runs P34 to P37   |
+|      | that turns the stop into a figure leaves |          | run, and has no fallback.                | and the candidate            |
+|      | a late tree unguarded.                   |          |                                          |                              |
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+| G5   | A plan that does not fit the session,    | medium   | The fix and the candidate run in one     | the candidate; the release   |
+|      | and causes asked for without their runs: |          | session with the documents; the release  | run's SHA-256 comparison is  |
+|      | the fix, a two-hour candidate and three  |          | run and the proof beside it on a copy of | still to be made             |
+|      | ECOs with sign-off exceed six hours;     |          | the candidate's build come first in the  |                              |
+|      | P26's build is gone; a measured cause of |          | next. P31's placement stands for P26's   |                              |
+|      | each figure worse than release 1.1's     |          | (it equals P28's bit for bit). A cause   |                              |
+|      | needs builds without spares.             |          | is given where a run shows it, otherwise |                              |
+|      |                                          |          | it is said to be unmeasured, with the    |                              |
+|      |                                          |          | run that would measure it.               |                              |
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+
 Test and run names are those of the Verification plan. Testbench runs are
 named by their ``+test`` argument.

@@ -611,9 +611,36 @@ Each register group is split at the columns, and each part gets a root on
 its column's spine tap, from which the tree builder grows a local tree. The
 four SRAMs of a column share one buffer on the column's spine tap, and each
 SRAM clock pin has a buffer of its own beside it. Delay buffers ahead of
-every root bring its mean arrival to the target of its group. The divider
-takes its clock from an early tap of the trunk, and the divided tree is
-delayed to its target in the same way.
+every root bring its mean arrival to the target of its group.
+
+The divider takes its clock from the net of the spine tree's first buffer,
+one buffer past the trunk's end and ahead of the column taps. The control
+registers within 100 um of the divider hang on one tree that the tree
+builder grows from a root beside the divider. Registers farther away, the
+AXI4-Lite address registers beside their ports in the head column, form
+groups of registers within 50 um of the group's first; each group has a
+root at its centre, fed from the divider's output by a head buffer beside
+the divider and repeaters at most 100 um apart, along the divider's row and
+then the group's column, and the tree builder grows a local tree below that
+root. The spare flops of ``ctrl_clk`` join the leaf net of the nearest
+control register once the trees are built. When the far registers were the
+tree builder's sinks, the repeaters of its 280 um branch to them set the
+depth of the whole divided tree, 6 or 7 levels with 18 to 37.5 ps between
+them at every control register, and small moves of the placement chose
+between the two.
+
+Delay buffers can only make a root later, so every divided root must land
+ahead of its target before padding. The padding cell is BUFx4, about 28 ps
+a step at the slow corner, and the padding stops within half a step of the
+target, so the tolerance is 14 ps. The clock repair prints each divided
+root's early margin before padding and stops with the figure when a root
+lands later than its target plus the tolerance. The split holds the depth,
+three levels below the near root and one below the far root, so the margin
+needs to cover only the spread at that depth; the rule is an early margin
+of at least 10 ps at each divided root, with one delay buffer or less to
+reach the target. On the placements of runs P28 and P30 the near tree
+landed 28.0 to 28.7 ps and the far root 12.2 ps ahead of the target
+(runs P36 and P37).
 
 8.2  Group targets
 ==================
@@ -658,6 +685,13 @@ core bridge at the fast corner, where the bridge's copies of the control
 registers need their hold. Their paths into the bridge keep a whole core
 period for setup, and the latest control register stays below the latest
 tile register.
+
+The split of the divided tree and its tap on the spine (section 8.1) keep
+that lead. In one-corner sessions after the clock repair, on the placement
+estimate, the control registers stood 27.0 to 27.4 ps behind the core
+bridge at SS and 4.8 to 5.3 ps ahead of it at FF (runs P36 and P37),
+against 34.5 ps behind and 4.4 ps ahead for the tree of depth 6 of run P31
+at a like offset from its target. The target stays at T + 30.
 
 The SRAMs hold their inputs 50 ps past the clock, and the tiles drive those
 inputs from their registers at T, so the SRAMs are clocked as early as the
