@@ -222,6 +222,50 @@ puts $handle $report
 close $handle
 
 # -----------------------------------------------------------------------------
+# Paths between clocks
+# -----------------------------------------------------------------------------
+# Worst setup and hold from each clock to each other clock, such as the
+# control registers' paths into the core bridge (ctrl_clk to clk).
+set handle [open $out/clock_pairs.tsv w]
+puts $handle "check\tfrom\tto\tslack_ps\tstartpoint\tendpoint"
+foreach from [all_clocks] {
+    foreach to [all_clocks] {
+        if {$from eq $to} continue
+        foreach {check side} {setup max hold min} {
+            set ends [find_timing_paths -from $from -to $to -path_delay $side \
+                -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+            if {![llength $ends]} continue
+            set end [lindex $ends 0]
+            puts $handle [join [list $check [get_name $from] [get_name $to] [picoseconds [$end slack]] \
+                [get_full_name [get_property $end startpoint]] \
+                [get_full_name [get_property $end endpoint]]] \t]
+        }
+    }
+}
+close $handle
+
+# Worst setup and hold from the control registers into the core bridge's,
+# which in shift share one clock through the divider's bypass
+set handle [open $out/bridge_paths.tsv w]
+puts $handle "check\tslack_ps\tstartpoint\tendpoint"
+set bridge_from [get_pins -quiet -hierarchical u_register_block.*/CLK]
+set bridge_to   [get_pins -quiet -hierarchical u_core_bridge.*/D]
+if {![llength $bridge_from] || ![llength $bridge_to]} {
+    error "no register of u_register_block or u_core_bridge for the bridge paths"
+}
+foreach {check side} {setup max hold min} {
+    set ends [find_timing_paths -from $bridge_from -to $bridge_to -path_delay $side \
+        -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+        error "no $check path from u_register_block into u_core_bridge"
+    }
+    set end [lindex $ends 0]
+    puts $handle [join [list $check [picoseconds [$end slack]] \
+        [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]] \t]
+}
+close $handle
+
+# -----------------------------------------------------------------------------
 # Boundary paths
 # -----------------------------------------------------------------------------
 # Worst setup and hold paths through the pins of the hardened blocks, which

@@ -235,9 +235,9 @@ foreach key [lsort [array names group_pins]] {
 # -----------------------------------------------------------------------------
 # Divider on an early tap
 # -----------------------------------------------------------------------------
-# The divider register and the divider's bypass input take an early net of
-# the core clock, ahead of the spine taps, so that the control registers can
-# land at their target behind the divider and the divided clock's own tree.
+# The divider register and the divider's bypass input take the trunk net
+# nearest to them, so that the control registers can land at their target
+# behind the divider and the divided clock's own tree.
 proc nearest_net {nets x y} {
     set best ""
     foreach net $nets {
@@ -253,22 +253,44 @@ proc nearest_net {nets x y} {
     }
     return $best
 }
+# The trunk net that passes nearest the divider, counted to the straight
+# run from its driver to its load, not to its driver: the net of the
+# driver nearest the divider ran 62 um past it on the spine, and the net
+# before it passes 24 um away and one trunk buffer earlier. On a tie the
+# earlier net is taken. The tap lets the divided tree land ahead of its
+# target at either depth that the tree builder gives it, and clock_repair
+# pads it to the target.
+proc nearest_run {nets x y} {
+    set best ""
+    foreach net $nets {
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [pin_centre $iterm]
+            } else {
+                lappend loads [pin_centre $iterm]
+            }
+        }
+        foreach load $loads {
+            lassign $driver x0 y0
+            lassign $load x1 y1
+            set dx [expr {max(min($x0, $x1) - $x, 0.0, $x - max($x0, $x1))}]
+            set dy [expr {max(min($y0, $y1) - $y, 0.0, $y - max($y0, $y1))}]
+            if {$best eq "" || $dx + $dy < $best_distance} {
+                set best $net
+                set best_distance [expr {$dx + $dy}]
+            }
+        }
+    }
+    puts [format "nearest trunk run: %s, %.1f um from the divider" [$best getName] $best_distance]
+    return $best
+}
+
 # A tap buffer of its own keeps the register off the trunk's net, which is
 # then routed as a trunk.
-#
-# With the divided tree held at its depth (far registers below), the trunk
-# net nearest the divider left the control registers 70 to 90 ps ahead of
-# their target, which took seven delay buffers. The net that the spine
-# tree's first buffer drives, one trunk step later, leaves them 10 to 30 ps
-# ahead, within one delay buffer of the target (divider_tap_source).
 lassign [pin_centre [lindex $divider_pins 0]] divider_x divider_y
-if {$divider_tap_source eq "spine"} {
-    set divider_trunk [[[$block findInst clk_spine_] findITerm Y] getNet]
-} elseif {$divider_tap_source eq "trunk"} {
-    set divider_trunk [nearest_net $trunk_nets $divider_x $divider_y]
-} else {
-    error "divider_tap_source must be spine or trunk, not $divider_tap_source"
-}
+set divider_trunk [nearest_run $trunk_nets $divider_x $divider_y]
 set divider_tap [clock_buffer clk_divider_tap $divider_tap_cell $divider_x $divider_y $divider_trunk]
 foreach iterm $divider_pins {
     $iterm connect $divider_tap
@@ -303,95 +325,12 @@ foreach iterm [$control_net getITerms] {
         lappend control_loads $iterm
     }
 }
-# Registers farther than the divided reach from the divider, such as the
-# AXI4-Lite address registers beside their ports in the head column, stay
-# off the tree builder's divided tree. As its sinks they drew a branch of
-# some 280 um, whose repeaters set the depth of the whole tree and with it
-# the arrival of every control register: 6 or 7 levels, 37.5 ps apart,
-# depending on small moves of the placement. Each group of far registers
-# gets a root of its own at its centre, fed from the divider's output by
-# repeaters at most a branch step apart along the spine and then the
-# column, like the trunk. The tree builder grows a local tree below each
-# root, and clock_repair pads each root to the divided target.
-#
-# The divided tree has few sinks over a long span. The reach island's spare
-# flop in the head column put one level more into it, 38 ps at every
-# control register, so the spare flops of ctrl_clk stay out of the trees
-# and join the leaf net of the nearest control register once they are built.
-set divided_spares {}
-set near_loads {}
-set far_groups {}
-foreach iterm $control_loads {
-    if {[regexp {^spare_[0-9]+_flop_[0-9]+$} [[$iterm getInst] getName]]} {
-        $iterm disconnect
-        lappend divided_spares $iterm
-        continue
-    }
-    lassign [pin_centre $iterm] x y
-    if {abs($x - $divider_x) + abs($y - $divider_y) <= $divided_reach} {
-        lappend near_loads $iterm
-        continue
-    }
-    set joined 0
-    for {set index 0} {$index < [llength $far_groups]} {incr index} {
-        lassign [lindex $far_groups $index] first_x first_y members
-        if {abs($x - $first_x) + abs($y - $first_y) <= $divided_far_span} {
-            lset far_groups $index [list $first_x $first_y [concat $members [list $iterm]]]
-            set joined 1
-            break
-        }
-    }
-    if {!$joined} {
-        lappend far_groups [list $x $y [list $iterm]]
-    }
-}
 set divided_root [clock_buffer clk_divided_root $trunk_cell $divider_x $divider_y $control_net]
-foreach iterm $near_loads {
+foreach iterm $control_loads {
     $iterm disconnect
     $iterm connect $divided_root
 }
-puts "clk_divided_root: [llength $near_loads] registers within $divided_reach um of the divider"
-
-set divided_roots [list $divided_root]
-set index 0
-foreach group $far_groups {
-    lassign $group first_x first_y members
-    set centre_x 0.0
-    set centre_y 0.0
-    foreach iterm $members {
-        lassign [pin_centre $iterm] x y
-        set centre_x [expr {$centre_x + $x / [llength $members]}]
-        set centre_y [expr {$centre_y + $y / [llength $members]}]
-    }
-    # Along the divider's row to the group's column, then along the column
-    set run  [expr {$centre_x - $divider_x}]
-    set rise [expr {$centre_y - $divider_y}]
-    set length [expr {abs($run) + abs($rise)}]
-    set repeaters [expr {int(ceil($length / $branch_step)) - 1}]
-    # A head buffer beside the divider keeps the long wire off the select
-    # cell, which the repair otherwise buffered after the balance.
-    set net [clock_buffer clk_divided_far_${index}r0 $trunk_cell $divider_x $divider_y $control_net]
-    for {set step 1} {$step <= $repeaters} {incr step} {
-        set along [expr {$length * $step / ($repeaters + 1)}]
-        if {$along <= abs($run)} {
-            set x [expr {$divider_x + ($run < 0 ? -$along : $along)}]
-            set y $divider_y
-        } else {
-            set x $centre_x
-            set y [expr {$divider_y + ($rise < 0 ? -1 : 1) * ($along - abs($run))}]
-        }
-        set net [clock_buffer clk_divided_far_${index}r$step $trunk_cell $x $y $net]
-    }
-    set root [clock_buffer clk_divided_far_$index $trunk_cell $centre_x $centre_y $net]
-    foreach iterm $members {
-        $iterm disconnect
-        $iterm connect $root
-    }
-    lappend divided_roots $root
-    puts [format "clk_divided_far_%d: %d registers such as %s, centre (%.1f, %.1f), %.1f um from the divider, %d repeaters" \
-              $index [llength $members] [[[lindex $members 0] getInst] getName] $centre_x $centre_y $length $repeaters]
-    incr index
-}
+puts "clk_divided_root: [llength $control_loads] registers"
 
 # -----------------------------------------------------------------------------
 # Register trees
@@ -413,9 +352,23 @@ foreach inst $hand_built {
     }
 }
 
+# The divided tree has few sinks over a long span. The reach island's spare
+# flop in the head column put one level more into it, 38 ps at every
+# control register, so the spare flops of ctrl_clk stay out of the tree and
+# join the leaf net of the nearest control register once it is built.
+set divided_spares {}
+foreach iterm [$divided_root getITerms] {
+    if {![$iterm isOutputSignal] && [regexp {^spare_[0-9]+_flop_[0-9]+$} [[$iterm getInst] getName]]} {
+        lappend divided_spares $iterm
+    }
+}
+foreach iterm $divided_spares {
+    $iterm disconnect
+}
+
 global_connect
 detailed_placement
-set tree_nets [lmap net [concat $group_roots $divided_roots] { $net getName }]
+set tree_nets [lmap net [concat $group_roots [list $divided_root]] { $net getName }]
 run_hook top_clock_tree_build
 report_cts -out_file $report_dir/clock_tree.rpt
 

@@ -86,8 +86,10 @@ set scan_flop_map    {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set place_density    0.60
 
 # Percent of the slew limit kept in hand on the test_mode repeaters, whose
-# wires no routed repair sees
-set test_mode_slew_margin 10
+# wires no routed repair sees. The routed slew at a repeater's input read
+# 1.4% over the limit with no margin (run P31) and 7.2% over with 10%
+# (run P41, 343 against 320 ps), as the clock tree moved the routes.
+set test_mode_slew_margin 25
 
 # -----------------------------------------------------------------------------
 # Spare cells
@@ -137,14 +139,6 @@ set trunk_cell       BUFx16f_ASAP7_75t_SL
 set trunk_step       120.0
 set branch_step      100.0
 set divider_tap_cell BUFx4_ASAP7_75t_L
-# The divider's clock: "spine", the net of the spine tree's first buffer,
-# or "trunk", the trunk net nearest the divider
-set divider_tap_source spine
-# Control registers farther than the reach from the divider get a root of
-# their own, fed by repeaters; registers within the span of a far group's
-# first register share its root.
-set divided_reach    100.0
-set divided_far_span 50.0
 set clock_root       BUFx12_ASAP7_75t_L
 set clock_buffers    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew   30
