@@ -244,18 +244,18 @@ for the review. Its five cases are given below.
 +------+------------------------------------------+----------+------------------------------------------+------------------------------+
 | ID   | Failing case                             | Severity | Fix, or reason for none                  | Covered by                   |
 +======+==========================================+==========+==========================================+==============================+
-| G1   | Padding judged at the slow corner alone: | high     | The divider takes the spine tree's first | runs P34 to P37 (make        |
-|      | a tree that lands 40 ps early gets one   |          | net, so each divided root needs one      | top-divided-report); the     |
-|      | to three BUFx4 at its root, which gain   |          | delay buffer or less. Each trial records | candidate's flat hold from   |
-|      | more from SS to FF than the core tree's  |          | the control registers' arrival at SS and | ctrl_clk to clk at FF in     |
-|      | wires, so the control registers move     |          | FF, their lead over the core bridge at   | func and shift               |
-|      | ahead of the core bridge at FF, where    |          | FF and the bypass in shift, from         |                              |
-|      | the top's hold is +6.1 ps and the flat   |          | one-corner sessions; the lead did not    |                              |
-|      | hold +3.2 ps; the bypass in shift moves  |          | change and the target stays at T + 30.   |                              |
-|      | with it.                                 |          |                                          |                              |
+| G1   | Padding judged at the slow corner alone: | high     | The divider takes the trunk run nearest  | runs P39 and P40 (make       |
+|      | a tree that lands 40 ps early gets one   |          | it, so the tree needs one or two delay   | top-divided-report); the     |
+|      | to three BUFx4 at its root, which gain   |          | buffers at either depth. Each trial      | candidate's flat hold from   |
+|      | more from SS to FF than the core tree's  |          | records the control registers' arrival   | ctrl_clk to clk at FF in     |
+|      | wires, so the control registers move     |          | at SS and FF, their lead over the core   | func and shift               |
+|      | ahead of the core bridge at FF, where    |          | bridge at FF and the bypass in shift,    |                              |
+|      | the top's hold is +6.1 ps and the flat   |          | from one-corner sessions; the lead       |                              |
+|      | hold +3.2 ps; the bypass in shift moves  |          | follows the offset from the target as    |                              |
+|      | with it.                                 |          | before, and the target stays at T + 30.  |                              |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------+
-| G2   | A tolerance finer than the padding step: | high     | The tolerance is half the padding step,  | runs P36 and P37: both roots |
-|      | the padding stops within half a BUFx4    |          | 14 ps, stated in the Specification,      | end within 14 ps after       |
+| G2   | A tolerance finer than the padding step: | high     | The tolerance is half the padding step,  | runs P39 and P40: the tree   |
+|      | the padding stops within half a BUFx4    |          | 14 ps, stated in the Specification,      | ends within 14 ps after      |
 |      | delay (28 ps) of the target, so a result |          | section 8.1; no finer trim cell was      | padding                      |
 |      | within 5 ps of it comes by chance.       |          | added.                                   |                              |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------+
@@ -270,8 +270,8 @@ for the review. Its five cases are given below.
 | G4   | A stop at the design margin, with a      | high     | The clock repair stops only where        | the stop seen to fire on     |
 |      | fallback that removes it: a stop at the  |          | padding can no longer reach the target   | P28's own clock tree (36.2   |
 |      | target less the margin stops a tree that |          | (later than the target plus 14 ps),      | ps late); the margins        |
-|      | padding can still reach, and a fallback  |          | prints each root's early margin on every | printed in runs P34 to P37   |
-|      | that turns the stop into a figure leaves |          | run, and has no fallback.                | and the candidate            |
+|      | padding can still reach, and a fallback  |          | prints each root's early margin on every | printed in runs P39, P40 and |
+|      | that turns the stop into a figure leaves |          | run, and has no fallback.                | the candidate                |
 |      | a late tree unguarded.                   |          |                                          |                              |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------+
 | G5   | A plan that does not fit the session,    | medium   | The fix and the candidate run in one     | the candidate; the release   |

@@ -613,34 +613,29 @@ four SRAMs of a column share one buffer on the column's spine tap, and each
 SRAM clock pin has a buffer of its own beside it. Delay buffers ahead of
 every root bring its mean arrival to the target of its group.
 
-The divider takes its clock from the net of the spine tree's first buffer,
-one buffer past the trunk's end and ahead of the column taps. The control
-registers within 100 um of the divider hang on one tree that the tree
-builder grows from a root beside the divider. Registers farther away, the
-AXI4-Lite address registers beside their ports in the head column, form
-groups of registers within 50 um of the group's first; each group has a
-root at its centre, fed from the divider's output by a head buffer beside
-the divider and repeaters at most 100 um apart, along the divider's row and
-then the group's column, and the tree builder grows a local tree below that
-root. The spare flops of ``ctrl_clk`` join the leaf net of the nearest
-control register once the trees are built. When the far registers were the
-tree builder's sinks, the repeaters of its 280 um branch to them set the
-depth of the whole divided tree, 6 or 7 levels with 18 to 37.5 ps between
-them at every control register, and small moves of the placement chose
-between the two.
+The divider takes its clock from the trunk net that passes nearest it,
+counted to the straight run from the net's driver to its load, so that
+the divided tree lands ahead of its target. The tree builder grows the
+divided tree over all control registers from a root beside the divider.
+Its depth follows its longest branch, the one to the AXI4-Lite address
+registers beside their ports in the head column, some 280 um away, and
+small moves of the placement give it 6 or 7 levels. The spare flops of
+``ctrl_clk`` join the leaf net of the nearest control register once the
+tree is built, since one of them as a sink put one level more into it.
 
-Delay buffers can only make a root later, so every divided root must land
-ahead of its target before padding. The padding cell is BUFx4, about 28 ps
-a step at the slow corner, and the padding stops within half a step of the
-target, so the tolerance is 14 ps. The clock repair prints each divided
-root's early margin before padding and stops with the figure when a root
-lands later than its target plus the tolerance. The split holds the depth,
-three levels below the near root and one below the far root, so the margin
-needs to cover only the spread at that depth; the rule is an early margin
-of at least 10 ps at each divided root, with one delay buffer or less to
-reach the target. On the placements of runs P28 and P30 the near tree
-landed 28.0 to 28.7 ps and the far root 12.2 ps ahead of the target
-(runs P36 and P37).
+Delay buffers can only make a root later, so the divided tree must land
+ahead of its target before padding, at either depth. The padding cell is
+BUFx4, about 28 ps a step at the slow corner, and the padding stops within
+half a step of the target, so the tolerance is 14 ps. The clock repair
+prints the tree's early margin before padding and stops with the figure
+when the tree lands later than its target plus the tolerance. The rule is
+an early margin of at least the tolerance at the deeper of the two depths,
+so that a level more than seen still ends within the tolerance: the tap
+gives 17.5 ps at depth 7 and 35.6 ps at depth 6, one and two delay buffers,
+and the two depths lie 18.2 ps apart (runs P39 and P40). A split that held
+the depth, with the far registers on a root of their own fed by
+repeaters, landed them 46 ps behind the rest after routing, and the flat
+skew reached 139.5 ps (run P38).
 
 8.2  Group targets
 ==================
@@ -686,12 +681,13 @@ registers need their hold. Their paths into the bridge keep a whole core
 period for setup, and the latest control register stays below the latest
 tile register.
 
-The split of the divided tree and its tap on the spine (section 8.1) keep
-that lead. In one-corner sessions after the clock repair, on the placement
-estimate, the control registers stood 27.0 to 27.4 ps behind the core
-bridge at SS and 4.8 to 5.3 ps ahead of it at FF (runs P36 and P37),
-against 34.5 ps behind and 4.4 ps ahead for the tree of depth 6 of run P31
-at a like offset from its target. The target stays at T + 30.
+The tap of section 8.1 keeps that lead. In one-corner sessions after the
+clock repair, on the placement estimate, the control registers stood
+5.2 ps ahead of the core bridge at FF where they ended 2.6 ps after their
+target at SS (run P39), and 3.7 ps behind it where they ended 10.5 ps
+after their target (run P40). The trees of runs P31 and P30 stood 4.4 ps
+ahead at 6.4 ps before their target and 1.8 ps behind at 11.7 ps after it,
+so the target stays at T + 30.
 
 The SRAMs hold their inputs 50 ps past the clock, and the tiles drive those
 inputs from their registers at T, so the SRAMs are clocked as early as the
