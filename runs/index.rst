@@ -83,6 +83,16 @@ P31     top      routed, s/o slack   +36.7    0         5.9     n/a       n/a   
 T24     tile     whole s/o           +20.4    0         7.1     n/a       0      9,364.5      59,395    candidates_1_2.rst
 P30     top      whole s/o           +27.1    0         6.1     n/a       0      2,675.7      17,825    candidates_1_2.rst
 P32     top      routed, s/o slack   +61.3    0         6.0     n/a       n/a    n/a          n/a       spare_cells.rst
+P33     top      clock repair        n/a      n/a       n/a     n/a       n/a    n/a          n/a       divided_tree.rst
+P34     top      clock repair        n/a      n/a       n/a     n/a       n/a    n/a          n/a       divided_tree.rst
+P35     top      clock repair        n/a      n/a       n/a     n/a       n/a    n/a          n/a       divided_tree.rst
+P36     top      clock repair        n/a      n/a       n/a     n/a       n/a    n/a          n/a       divided_tree.rst
+P37     top      clock repair        n/a      n/a       n/a     n/a       n/a    n/a          n/a       divided_tree.rst
+P38     top      routed, s/o slack   +30.8    0         6.1     n/a       n/a    n/a          n/a       divided_tree.rst
+P39     top      clock repair        n/a      n/a       n/a     n/a       n/a    n/a          n/a       divided_tree.rst
+P40     top      clock repair        n/a      n/a       n/a     n/a       n/a    n/a          n/a       divided_tree.rst
+P41     top      routed, s/o slack   +40.4    0         6.0     n/a       n/a    n/a          n/a       divided_tree.rst
+P42     top      routed, s/o slack   +55.4    0         6.1     n/a       n/a    n/a          n/a       divided_tree.rst
 ======  =======  ==================  =======  ========  ======  ========  =====  ===========  ========  ==================================
 
 (1) Cell area after the scan swap, before placement repair.
@@ -137,3 +147,10 @@ P32     top      routed, s/o slack   +61.3    0         6.0     n/a       n/a   
      and judged by the sign-off's slack, electrical, parasitics and clocks
      checks alone. M8 to M10 are trial ECOs on the layouts of T22 and P28,
      with the slacks of the ECO step's own timing stop.
+(12) P33 to P37 and P39 to P40 are the clock tree and clock repair stages
+     alone, run at 6 threads on copies of the scan-stitch databases of P28
+     and P30 with the tile of T21 and judged by the repair's log and
+     ``flow/top/divided_report.tcl``. P38, P41 and P42 are tops built at
+     6 threads on T21 and judged by the sign-off's slack, electrical,
+     parasitics and clocks checks alone (P41 failed electrical) and by the
+     flat clock and timing checks.
