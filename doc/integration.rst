@@ -144,8 +144,10 @@ second tree of the same shape, each at its own target against that arrival
 (specification, section 8.2). The SRAMs are clocked 40 ps ahead of the
 tiles' registers, because they need 50 ps of hold on their inputs and the
 tiles drive those inputs straight from registers. The divider
-takes its clock from an early tap of the trunk, so that the divided clock
-reaches the control registers at the mean arrival of ``clk``. With
+takes its clock from the trunk net that passes nearest it, so that the
+divided tree lands ahead of its target, 30 ps after the tiles' registers,
+at either depth that the tree builder gives it, and delay buffers at its
+root bring it to the target (specification, section 8.1). With
 ``test_mode`` = 1 the divider's bypass passes three delay buffers, which
 bring it to the divider's latency at the slow corner.
 

@@ -30,14 +30,14 @@ the tree. The ``func`` figures below are from one-corner sessions on the
 placement estimate (``flow/top/divided_report.tcl``, ``make
 top-divided-report``), on the databases that each commit built.
 
-=====================  ========  ===========  ===========  ===============  ===========
-Database               Cells to  Control SS   Against      Control / bridge Lead at FF
-                       register  ps           target ps    FF, ps           ps
-=====================  ========  ===========  ===========  ===============  ===========
-P28 (f66305d)          8         576.4        +36.6        342.2 / 319.4    -22.8
-P30 (2ab7eff)          8         551.5        +11.7        322.9 / 321.1    -1.8
-P31 (9de3b02)          7         533.4        -6.4         315.1 / 319.4    +4.4
-=====================  ========  ===========  ===========  ===============  ===========
+=====================  ========  ===========  ===========  =================  ===========
+Database               Cells to  Control SS   Against      Control / bridge   Lead at FF
+                       register  ps           target ps    FF, ps             ps
+=====================  ========  ===========  ===========  =================  ===========
+P28 (f66305d)          8         576.4        +36.6        342.2 / 319.4      -22.8
+P30 (2ab7eff)          8         551.5        +11.7        322.9 / 321.1      -1.8
+P31 (9de3b02)          7         533.4        -6.4         315.1 / 319.4      +4.4
+=====================  ========  ===========  ===========  =================  ===========
 
 Cells to register counts the cells from the divider's output to a control
 register's clock pin, the root included. The lead is the core bridge's
@@ -119,8 +119,9 @@ P39     P30           7      520.0           17.5          1         540.0 / 315
 P40     P28 (= P31)   6      501.8           35.6          2         548.0 / 322.4, -3.7
 ======  ============  =====  ==============  ============  ========  ==========================
 
-The tap brings the tiles' registers to 507.4 ps and the target to
-537.4 ps. The two depths lie 18.2 ps apart. At depth 7 the tree lands
+Before padding the control registers stood at 303.1 ps (P39) and
+295.3 ps (P40) at FF. The tap brings the tiles' registers to 507.4 ps and
+the target to 537.4 ps. The two depths lie 18.2 ps apart. At depth 7 the tree lands
 17.5 ps early, more than the 14 ps tolerance, so that a level more than
 seen would still end within the tolerance. The lead at FF follows the
 offset from the target as before (P39: +2.6 ps at SS and 5.2 ps ahead at
@@ -170,7 +171,8 @@ depth 6, 24.5 ps ahead of its target, with one delay buffer::
     ctrl_clk: 1 delay buffers, mean arrival 513.0 to 532.4 ps, target 537.4 ps
     bypass: 3 delay buffers, mean arrival 448.8 to 525.4 ps, target 532.4 ps
 
-After the clock repair the control registers stood at 533.3 ps at SS
+Before padding they stood at 301.5 ps at FF. After the clock repair the
+control registers stood at 533.3 ps at SS
 (4.2 ps before the target) and 313.6 ps at FF, 4.7 ps ahead of the core
 bridge; through the bypass at 526.0 and 318.6 ps. Depth 6 landed 501.8 ps
 on P28's placement and 513.0 ps on this one, a spread of 11.2 ps at one
