@@ -93,6 +93,8 @@ P39     top      clock repair        n/a      n/a       n/a     n/a       n/a   
 P40     top      clock repair        n/a      n/a       n/a     n/a       n/a    n/a          n/a       divided_tree.rst
 P41     top      routed, s/o slack   +40.4    0         6.0     n/a       n/a    n/a          n/a       divided_tree.rst
 P42     top      routed, s/o slack   +55.4    0         6.1     n/a       n/a    n/a          n/a       divided_tree.rst
+T25     tile     whole s/o           +20.4    0         7.1     n/a       0      9,364.5      59,395    candidates_1_2.rst
+P43     top      whole s/o           +55.4    0         6.1     n/a       0      2,702.2      18,204    candidates_1_2.rst
 ======  =======  ==================  =======  ========  ======  ========  =====  ===========  ========  ==================================
 
 (1) Cell area after the scan swap, before placement repair.
@@ -139,7 +141,7 @@ P42     top      routed, s/o slack   +55.4    0         6.1     n/a       n/a   
      functional mode. M7 is a change list written by hand that the stop
      refused, so it has no final layout. The DRC column counts the router's
      violations of the change.
-(11) T22 to T24 and P28 to P30 are the release 1.2 candidates, each a
+(11) T22 to T25, P28 to P30 and P43 are the release 1.2 candidates, each a
      whole ``make signoff`` from an empty build in a fresh clone at 6
      threads; their tiles are T21's, bit for bit. P29 was stopped after a
      trial build of its top, P31, equal to it bit for bit, failed the

@@ -42,20 +42,23 @@ signed off at the release bars (runs T13 and P17,
 flow hooks, spare cell islands at both levels (525 spares in the tile and
 330 at the top with their tie cells, every logic cell within 19.6 um of a
 spare in the tile and 36.1 um at the top), the metal-only ECO stage with
-its load-aware spare choice and timing stop, and the release switch
-`SIGNOFF_RELEASE=1` (specification sections 11 and 12,
+its load-aware spare choice and timing stop, the release switch
+`SIGNOFF_RELEASE=1`, and a divided clock tree that lands ahead of its
+target at either depth and is padded to it, with a stop where it cannot be
+(specification sections 8.1, 11 and 12,
 [runs/spare_cells.rst](runs/spare_cells.rst),
-[runs/eco_stage.rst](runs/eco_stage.rst)). Two candidates built from empty
-folders in fresh clones gave SIGNOFF PASS on both levels with every own
-check passed (T22/P28 on f66305d, T24/P30 on 2ab7eff,
-[runs/candidates_1_2.rst](runs/candidates_1_2.rst)), and `runs/signoff.csv`
-is the record of the third candidate (T24, P30). Neither is the release candidate: the top's
-divided clock tree came out one level deeper than in the spare-cell runs,
-so the divided insertion (589.2 ps in P30), the flat skew (85.0 ps) and
-the flat hold (+3.2 ps) are worse than there (561.9 ps, 61.8 ps, +3.6 ps),
-though within the specification's limits. The proof of the ECO stage on
-the release candidate's layouts and the release run are still to be made
-([doc/release.rst](doc/release.rst)).
+[runs/eco_stage.rst](runs/eco_stage.rst),
+[runs/divided_tree.rst](runs/divided_tree.rst)). Release 1.1 is the
+reference for every figure of release 1.2. Its release candidate, T25 and
+P43 on commit cbeefdd, was built from an empty folder in a fresh clone:
+`make signoff SIGNOFF_RECORD=1` gave SIGNOFF PASS on both levels with 13
+of 13 own checks, and its record is the release commit ba77581. Against release 1.1 its divided insertion of the logic
+registers is 559.3 ps (578.3 ps) and its skew across levels 61.5 ps
+(80.7 ps); its flat hold at FF is +3.2 ps (+4.8 ps). Two earlier
+candidates passed sign-off but were not released, because their divided
+tree landed late ([runs/candidates_1_2.rst](runs/candidates_1_2.rst)).
+The release run and the proof of the ECO stage on the candidate's layouts
+are still to be made ([doc/release.rst](doc/release.rst)).
 
 The figures below come from the release run of release 1.1 (T17, P22) and
 its `make checks`, on the layouts of commit 347d2aa; [runs/index.rst](runs/index.rst)
