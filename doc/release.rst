@@ -182,17 +182,21 @@ tile change, the parser change and a register added on ``ctrl_clk`` met
 setup and hold in both modes at both corners in the stage's own report,
 with no cell added, removed, resized or moved. A change list that hangs a
 far x1 gate on a register input stopped ``make eco-NAME`` twice in a row
-(M7). The proof on the release candidate's layouts, with the sign-off's
-timing checks and the top's sign-off and flat timing on a changed tile,
-has not been made; it runs beside the release run.
+(M7). On the release candidate's layouts the three changes met setup and
+hold in both modes at both corners in the stage's own report, again with
+no cell added, removed, resized or moved (``runs/eco_stage.rst``, section
+9). Their sign-off runs, with the top's sign-off and flat timing on the
+changed tile, have not been made; they run beside the release run, and
+until they pass the stage is not proven on the release's layouts.
 
 =============================
 5  Open and weak items
 =============================
 
 - **Release run and proof.** Not made: the release run and, beside it,
-  the proof of the ECO stage on the candidate's layouts come first in the
-  next session; the hand-off views of release 1.2 have not been written.
+  the sign-off runs of the proof on the candidate's layouts come first in
+  the next session; the hand-off views of release 1.2 have not been
+  written.
 - **Divided tree depth.** The tree builder still gives the divided tree 6
   or 7 levels by placement; the tap makes both land ahead of the target
   (17.5 ps at depth 7 in run P39, 24.5 and 35.6 ps at depth 6 in P42 and

@@ -475,3 +475,40 @@ divided clock tree had grown by one level (``spare_cells.rst``, section
 6), so a second candidate replaced it before the proof's sign-off runs.
 These runs show the stage on a layout signed off whole, and the make
 behaviour of the scratch copy, and are not the proof of the release.
+
+9  The Planted Changes on the Release Candidate: the Stage
+==========================================================
+
+The proof of the stage on the release candidate's layouts (runs T25 and
+P43) began in a fresh clone of the release commit ba77581 beside the
+checkout, whose ``build/`` was a copy of the candidate's, from 01:09 UTC
+on 26 December with nothing else running. ``make tile-final top-gds``
+there ran no stage and printed nothing. The folders were written by ``make
+eco-new`` (``planted_tile``, ``planted_parser`` and ``planted_control``)
+with the patches of section 7.1, and their start sums equalled the
+candidate's (tile DEF ``1065786f...a9ddc``, top DEF ``4985ed0c...4da231``,
+top netlist ``b185802b...d120a86``). Each ``make eco-NAME`` ran at 6
+threads, one after the other.
+
+=======  ======  ======  ===========  ========  =======  ===============  ===============
+Change   Level   Time    Spares used  Nets      Cells    func SS setup,   Rewired inputs,
+                                      rerouted  changed  FF hold, ps      setup, hold, ps
+=======  ======  ======  ===========  ========  =======  ===============  ===============
+tile     tile    260 s   6            11        0        +20.9, +7.1      +76.5, +43.9
+parser   top     151 s   6            13        0        +55.4, +6.1      +120.6, +42.3
+control  top     153 s   8            16        0        +55.4, +6.1      +340.2, +159.1
+=======  ======  ======  ===========  ========  =======  ===============  ===============
+
+The slacks are the stage's own report (sign-off extraction, one corner a
+session): setup at SS and hold at FF in ``func``; ``shift`` met as well at
+both corners. The rewired inputs give the worst of the changed registers' data inputs
+in ``func`` at SS. No cell was added, removed,
+resized or moved. The control change took ``spare_19_flop_0`` on
+``u_clock_divider.u_select/Y`` (``ctrl_clk``), 51.3 um from
+``awready_q``, with a BUFx4 on its 44.7 um output net.
+
+The sign-off runs of the three changes (``make eco-NAME-signoff``), the
+top's sign-off and flat timing on the changed tile, and the divided
+clock's arrival at ``spare_19_flop_0`` in sign-off have not been run yet;
+they run beside the release run. Until they pass, the stage is not proven
+on the release's layouts.

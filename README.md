@@ -57,7 +57,8 @@ registers is 559.3 ps (578.3 ps) and its skew across levels 61.5 ps
 (80.7 ps); its flat hold at FF is +3.2 ps (+4.8 ps). Two earlier
 candidates passed sign-off but were not released, because their divided
 tree landed late ([runs/candidates_1_2.rst](runs/candidates_1_2.rst)).
-The release run and the proof of the ECO stage on the candidate's layouts
+On the candidate's layouts the ECO stage took the three planted changes
+with timing met in its own report; their sign-off runs and the release run
 are still to be made ([doc/release.rst](doc/release.rst)).
 
 The figures below come from the release run of release 1.1 (T17, P22) and
