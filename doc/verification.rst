@@ -288,7 +288,10 @@ flat timing across the hierarchy          Setup and hold slack of the routed top
                                           the slow and fast corners, is not negative.
 insertion and skew                        ``clk`` insertion at most 595 ps to every core flop and
                                           SRAM, ``ctrl_clk`` at most 714 ps, skew at most 100 ps
-                                          across the hierarchy and 80 ps inside a tile.
+                                          across the hierarchy and 80 ps inside a tile. The spare
+                                          flops are listed apart, and insertion and skew are given
+                                          again for the logic registers alone, under the same
+                                          limits.
 utilization                               The placed tile is at most 58% utilized.
 SLVT share                                SLVT cells are at most 32% of the cells at each level.
 slice check                               At least 98% of the scripted registers lie within 1 um of
