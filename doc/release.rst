@@ -185,9 +185,13 @@ far x1 gate on a register input stopped ``make eco-NAME`` twice in a row
 (M7). On the release candidate's layouts the three changes met setup and
 hold in both modes at both corners in the stage's own report, again with
 no cell added, removed, resized or moved (``runs/eco_stage.rst``, section
-9). Their sign-off runs, with the top's sign-off and flat timing on the
-changed tile, have not been made; they run beside the release run, and
-until they pass the stage is not proven on the release's layouts.
+9). The tile change's sign-off runs (tile, and top on the changed tile,
+each with the checks that a change can be judged by) passed every item
+that ran, ending SIGNOFF PARTIAL as ``--only`` runs do, and the own checks
+passed 13 of 13, flat timing on the changed tile among them (setup
++20.9 ps, hold +3.2 ps). The sign-off runs of the parser and register-block
+changes have not ended; they run again beside the release run, and until
+they pass the stage is not proven on the release's layouts.
 
 =============================
 5  Open and weak items

@@ -507,8 +507,42 @@ resized or moved. The control change took ``spare_19_flop_0`` on
 ``u_clock_divider.u_select/Y`` (``ctrl_clk``), 51.3 um from
 ``awready_q``, with a BUFx4 on its 44.7 um output net.
 
-The sign-off runs of the three changes (``make eco-NAME-signoff``), the
-top's sign-off and flat timing on the changed tile, and the divided
-clock's arrival at ``spare_19_flop_0`` in sign-off have not been run yet;
-they run beside the release run. Until they pass, the stage is not proven
-on the release's layouts.
+The tile change's sign-off ran next, ``make eco-planted_tile-signoff
+SIGNOFF_JOBS=4`` from 01:20 to 02:07 UTC with nothing else running, with
+``ECO_SIGNOFF_ONLY_TILE`` and ``ECO_SIGNOFF_ONLY_TOP`` as in section 8. The
+verdict lines read::
+
+    SIGNOFF PARTIAL refit_tile (not signed off): 21 passed; not applicable: macros, antenna; not run: bench, coverage, mutants, gatesim, power, ir, rebuilt, levels, goals, faults, record
+    SIGNOFF PARTIAL esker_trf (not signed off): 12 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, grid, routing, antenna, power, ir, drc, rebuilt, levels, goals, faults, record
+    13 of 13 checks passed
+    eco planted_tile: failed: refit_tile esker_trf
+
+Every item that ran passed. The target reports the two levels as failed,
+because it counts only SIGNOFF PASS and a run with ``--only`` ends PARTIAL.
+Left out at the tile: the bench group (bench, coverage, mutants,
+gatesim), since the locked testbench describes the unchanged design and
+cannot pass a planted change; power and ir, since the change adds, moves
+and resizes no cell and the grid is frozen; and rebuilt, levels, goals,
+faults and record, which judge a release, not a change. Left out at the top,
+whose layout the tile change does not touch: the same, and the checks of
+the top's own RTL, netlist and routing (lock, design, size, equiv, rtl,
+structure, crossings, grid, routing, antenna, drc); the top's sign-off
+read the changed tile's views, and the own checks read the changed tile's
+netlist and parasitics in place.
+
+==========================================  =============  ==============
+Figure                                      Candidate      Tile change
+==========================================  =============  ==============
+Sign-off setup, tile, SS, ps                +20.4          +20.3
+Sign-off hold, tile, FF, ps                 +7.1           +7.1
+Sign-off setup, top on the tile, SS, ps     +55.4          +55.4
+Sign-off hold, top on the tile, FF, ps      +6.1           +6.1
+Flat setup, ``func`` SS, ps                 +20.9          +20.9
+Flat hold, ``func`` / ``shift`` FF, ps      +3.2 / +3.2    +3.2 / +3.2
+==========================================  =============  ==============
+
+The sign-off runs of the parser and register-block changes were started
+after it, at 02:07 UTC, and had not ended when the session's work stopped;
+with them, the divided clock's arrival at ``spare_19_flop_0`` in sign-off
+is still to be read. They run again beside the release run. Until they
+pass, the stage is not proven on the release's layouts.

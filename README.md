@@ -58,8 +58,9 @@ registers is 559.3 ps (578.3 ps) and its skew across levels 61.5 ps
 candidates passed sign-off but were not released, because their divided
 tree landed late ([runs/candidates_1_2.rst](runs/candidates_1_2.rst)).
 On the candidate's layouts the ECO stage took the three planted changes
-with timing met in its own report; their sign-off runs and the release run
-are still to be made ([doc/release.rst](doc/release.rst)).
+with timing met in its own report, and the tile change's sign-off runs
+passed every item that ran; the other two changes' sign-off runs and the
+release run are still to be made ([doc/release.rst](doc/release.rst)).
 
 The figures below come from the release run of release 1.1 (T17, P22) and
 its `make checks`, on the layouts of commit 347d2aa; [runs/index.rst](runs/index.rst)
