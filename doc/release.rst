@@ -198,9 +198,8 @@ they pass the stage is not proven on the release's layouts.
 =============================
 
 - **Release run and proof.** Not made: the release run and, beside it,
-  the sign-off runs of the proof on the candidate's layouts come first in
-  the next session; the hand-off views of release 1.2 have not been
-  written.
+  the remaining sign-off runs of the proof on the candidate's layouts come
+  next; the hand-off views of release 1.2 have not been written.
 - **Divided tree depth.** The tree builder still gives the divided tree 6
   or 7 levels by placement; the tap makes both land ahead of the target
   (17.5 ps at depth 7 in run P39, 24.5 and 35.6 ps at depth 6 in P42 and

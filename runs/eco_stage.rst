@@ -542,7 +542,6 @@ Flat hold, ``func`` / ``shift`` FF, ps      +3.2 / +3.2    +3.2 / +3.2
 ==========================================  =============  ==============
 
 The parser change's sign-off run started after it, at 02:07 UTC, and was
-stopped at 02:17 so that the work could land before the session's end;
-the register-block change's had not started. With them, the divided
+stopped unfinished at 02:17; the register-block change's has not started. With them, the divided
 clock's arrival at ``spare_19_flop_0`` in sign-off is still to be read. They run again beside the release run. Until they
 pass, the stage is not proven on the release's layouts.
