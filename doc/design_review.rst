@@ -274,15 +274,15 @@ for the review. Its five cases are given below.
 |      | that turns the stop into a figure leaves |          | run, and has no fallback.                | the candidate                |
 |      | a late tree unguarded.                   |          |                                          |                              |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------+
-| G5   | A plan that does not fit the session,    | medium   | The fix and the candidate run in one     | the candidate; the release   |
-|      | and causes asked for without their runs: |          | session with the documents; the release  | run's SHA-256 comparison is  |
-|      | the fix, a two-hour candidate and three  |          | run and the proof beside it on a copy of | still to be made             |
-|      | ECOs with sign-off exceed six hours;     |          | the candidate's build come first in the  |                              |
-|      | P26's build is gone; a measured cause of |          | next. P31's placement stands for P26's   |                              |
-|      | each figure worse than release 1.1's     |          | (it equals P28's bit for bit). A cause   |                              |
-|      | needs builds without spares.             |          | is given where a run shows it, otherwise |                              |
-|      |                                          |          | it is said to be unmeasured, with the    |                              |
-|      |                                          |          | run that would measure it.               |                              |
+| G5   | A plan longer than one working window,   | medium   | The fix, the candidate and the documents | the candidate; the release   |
+|      | and causes asked for without their runs: |          | come first; the release run, with the    | run's SHA-256 comparison is  |
+|      | the fix, a two-hour candidate and three  |          | proof beside it on a copy of the         | still to be made             |
+|      | ECOs with sign-off exceed six hours;     |          | candidate's build, comes after them.     |                              |
+|      | P26's build is gone; a measured cause of |          | P31's placement stands for P26's (it     |                              |
+|      | each figure worse than release 1.1's     |          | equals P28's bit for bit). A cause is    |                              |
+|      | needs builds without spares.             |          | given where a run shows it, otherwise it |                              |
+|      |                                          |          | is said to be unmeasured, with the run   |                              |
+|      |                                          |          | that would measure it.                   |                              |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------+
 
 Test and run names are those of the Verification plan. Testbench runs are
