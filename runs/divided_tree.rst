@@ -98,7 +98,9 @@ flat skew across levels was 139.5 ps in ``func`` at SS against the limit of
 about 570 ps. After routing, the far chain's first wire ran 126.4 um for
 93 um between its buffers, and the chain came out about 36 ps slower than
 the placement estimate against the near tree, so two roots padded apart
-on the estimate parted after routing. The attempt was dropped.
+on the estimate parted after routing. The attempt was dropped. Commit
+d543b5c had written it into the Specification and the review rows, and
+commits 856e352 and cbeefdd replace it there.
 
 3  Second attempt: the trunk run nearest the divider
 =====================================================
