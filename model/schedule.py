@@ -21,6 +21,7 @@ TRK_LEAD      = PACKAGE["TRK_LEAD"]
 TOP_IN        = PACKAGE["LATENCY_TOP_IN"]
 TOP_OUT       = PACKAGE["LATENCY_TOP_OUT"]
 STUB_WRITES   = 5
+LATE_TRACKS   = 300
 LATENCY_LIMIT = 209
 
 
@@ -67,6 +68,22 @@ class ScheduleError(RuntimeError):
 
 
 # ============================================================================
+# Dispatcher
+# ============================================================================
+
+def choose_tile(cycle: int, ready: list[bool], last_served: int, passes: int) -> int | None:
+    # At two passes or fewer a last beat is taken only in even cycles, by the
+    # tile that owns the cycle, so every tile meets its loop on a fixed grid.
+    if passes <= 2:
+        if cycle % 2:
+            return None
+        owner = (cycle % (2 * TILES)) // 2
+        return owner if ready[owner] else None
+    order = [(last_served + 1 + step) % TILES for step in range(TILES)]
+    return next((k for k in order if ready[k]), None)
+
+
+# ============================================================================
 # Simulation
 # ============================================================================
 
@@ -78,6 +95,7 @@ class Figures:
     wait_max: int
     wait_one: int
     stall_cycles: int
+    late_stalls: int
     busy_peak: int
     latency: int
     write_margin: int
@@ -89,6 +107,25 @@ def sustained(_rng: random.Random) -> int:
 
 def random_gaps(rng: random.Random) -> int:
     return rng.choice((0, 0, 0, 0, 0, 0, 0, 1, 1, 2, 4))
+
+
+def opening(idle: dict[int, int]):
+    # Full rate but for the idle cycles before the first beat of the tracks named.
+    beats = iter(range(1 << 30))
+
+    def gaps(_rng: random.Random) -> int:
+        beat = next(beats)
+        return 0 if beat % 2 else idle.get(beat // 2, 0)
+    return gaps
+
+
+def openings() -> list[tuple[str, dict[int, int]]]:
+    cases = [("19 tracks, 7 idle", {19: 7}),
+             ("irregular start", dict(enumerate((30, 4, 0, 21, 21, 9, 8, 4))))]
+    for run in range(1, 33):
+        for gap in range(1, 41):
+            cases.append((f"{run} tracks, {gap} idle", {run: gap}))
+    return cases
 
 
 def simulate(terms_per_pass: int, tracks: int, gaps=sustained, seed: int = 1) -> Figures:
@@ -103,7 +140,7 @@ def simulate(terms_per_pass: int, tracks: int, gaps=sustained, seed: int = 1) ->
     arrivals: dict[int, tuple[int, int]] = {}
     outputs: dict[int, int] = {}
     waits = [0, 0]
-    stall_cycles = 0
+    stalls: list[int] = []
     write_margin = 1 << 30
     beat = 0
     offer = gaps(rng)
@@ -118,16 +155,18 @@ def simulate(terms_per_pass: int, tracks: int, gaps=sustained, seed: int = 1) ->
         # Source and dispatcher
         if cycle >= offer:
             if beat == 0:
-                beat = 1
-                offer = cycle + 1 + gaps(rng)
+                if passes <= 2 and cycle % 2 == 0:
+                    stalls.append(len(accepted))
+                else:
+                    beat = 1
+                    offer = cycle + 1 + gaps(rng)
             else:
                 # The tiles are empty before the first cycle, so their ready is high there.
                 ready = [tile.ready_history.get(cycle - 2, True)
                          and cycle - tile.last_dispatch >= SPACING for tile in tiles]
-                order = [(last_served + 1 + step) % TILES for step in range(TILES)]
-                chosen = next((k for k in order if ready[k]), None)
+                chosen = choose_tile(cycle, ready, last_served, passes)
                 if chosen is None:
-                    stall_cycles += 1
+                    stalls.append(len(accepted))
                 else:
                     tiles[chosen].last_dispatch = cycle
                     last_served = chosen
@@ -169,11 +208,12 @@ def simulate(terms_per_pass: int, tracks: int, gaps=sustained, seed: int = 1) ->
     if sorted(outputs) != [time + latency for time in accepted]:
         raise ScheduleError("two results due in one cycle")
 
+    settled = tracks - LATE_TRACKS
     steady = accepted[len(accepted) // 4:]
     return Figures(terms_per_pass=terms_per_pass, tracks=tracks,
                    cycles_per_track=(steady[-1] - steady[0]) / (len(steady) - 1),
                    wait_max=1 if waits[1] else 0, wait_one=waits[1],
-                   stall_cycles=stall_cycles,
+                   stall_cycles=len(stalls), late_stalls=sum(1 for index in stalls if index >= settled),
                    busy_peak=max(tile.busy_peak for tile in tiles), latency=latency,
                    write_margin=write_margin)
 
@@ -195,6 +235,26 @@ def check_claims(figures: Figures, sustained_source: bool) -> list[str]:
         failures.append(f"N={n}: {figures.cycles_per_track:.3f} cycles per track, claim is about 2.6")
     if figures.busy_peak > LOOP_STAGES:
         failures.append(f"N={n}: {figures.busy_peak} slots busy")
+    return failures
+
+
+def check_openings(sizes: list[int], tracks: int = 620) -> list[str]:
+    # Full rate after an irregular opening must settle: no stall in the last
+    # LATE_TRACKS tracks, at every sizing that claims 2.0 cycles per track.
+    failures = []
+    for n in sizes:
+        if n < 5:
+            continue
+        worst = (0, "")
+        for name, idle in openings():
+            figures = simulate(n, tracks, opening(idle))
+            if figures.late_stalls > worst[0]:
+                worst = (figures.late_stalls, name)
+        print(f"openings   {n:>2} {len(openings()):>5} cases, most stalls in the last "
+              f"{LATE_TRACKS} tracks: {worst[0]}" + (f" ({worst[1]})" if worst[0] else ""))
+        if worst[0]:
+            failures.append(f"N={n}: {worst[0]} stalls in the last {LATE_TRACKS} of {tracks} "
+                            f"full-rate tracks after the opening '{worst[1]}'")
     return failures
 
 
@@ -231,6 +291,7 @@ def main() -> int:
                   f"{figures.stall_cycles:>7} {figures.busy_peak:>9} {figures.latency:>7} "
                   f"{figures.write_margin:>12}")
             failures += check_claims(figures, gaps is sustained)
+    failures += check_openings(arguments.sizes)
     for failure in failures:
         print("FAIL " + failure)
     print("schedule claims " + ("broken" if failures else "hold"))

@@ -373,13 +373,28 @@ class Schedule(unittest.TestCase):
         self.assertTrue(schedule.check_claims(dataclasses.replace(figures, wait_max=2), True))
 
     def test_promise_breaks_without_readiness(self):
+        # At three passes the rotation relies on each tile's promise.
         original = schedule.Tile.ready_for
         schedule.Tile.ready_for = lambda self, cycle: True
         try:
             with self.assertRaises(schedule.ScheduleError):
-                schedule.simulate(5, 500, schedule.random_gaps)
+                schedule.simulate(3, 500, schedule.random_gaps)
         finally:
             schedule.Tile.ready_for = original
+
+    def test_openings_settle(self):
+        self.assertEqual(schedule.check_openings([5, 9]), [])
+
+    def test_openings_fail_in_rotation(self):
+        # The rotation of three passes, used at two, locks into stalls.
+        original = schedule.choose_tile
+        schedule.choose_tile = lambda cycle, ready, last_served, passes: original(cycle, ready, last_served, 3)
+        try:
+            failures = schedule.check_openings([5])
+        finally:
+            schedule.choose_tile = original
+        self.assertEqual(len(failures), 1)
+        self.assertIn("stalls in the last 300", failures[0])
 
 
 # ============================================================================
