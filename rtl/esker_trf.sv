@@ -84,6 +84,7 @@ module esker_trf
 
   logic                             accept_enable;
   logic                             tile_ready_next;
+  logic                             first_ready_next;
   logic                             claim;
   logic                             dispatch;
   logic                             drop;
@@ -262,30 +263,32 @@ module esker_trf
   // Input path
   // --------------------------------------------------------------------------
   stream_parser u_stream_parser (
-    .clk             (clk),
-    .core_reset      (core_reset),
-    .s_axis_tdata    (s_axis_tdata),
-    .s_axis_tvalid   (s_axis_tvalid),
-    .s_axis_tlast    (s_axis_tlast),
-    .s_axis_tready   (s_axis_tready),
-    .accept_enable   (accept_enable),
-    .tile_ready_next (tile_ready_next),
-    .claim           (claim),
-    .dispatch        (dispatch),
-    .drop            (drop),
-    .beat0           (beat0),
-    .beat1           (beat1),
-    .idle            (parser_idle),
-    .first_open      (first_open)
+    .clk              (clk),
+    .core_reset       (core_reset),
+    .s_axis_tdata     (s_axis_tdata),
+    .s_axis_tvalid    (s_axis_tvalid),
+    .s_axis_tlast     (s_axis_tlast),
+    .s_axis_tready    (s_axis_tready),
+    .accept_enable    (accept_enable),
+    .tile_ready_next  (tile_ready_next),
+    .first_ready_next (first_ready_next),
+    .claim            (claim),
+    .dispatch         (dispatch),
+    .drop             (drop),
+    .beat0            (beat0),
+    .beat1            (beat1),
+    .idle             (parser_idle),
+    .first_open       (first_open)
   );
 
   track_dispatcher u_track_dispatcher (
-    .clk             (clk),
-    .core_reset      (core_reset),
-    .trk_ready       (trk_ready),
-    .claim           (claim),
-    .target          (target),
-    .tile_ready_next (tile_ready_next)
+    .clk              (clk),
+    .core_reset       (core_reset),
+    .trk_ready        (trk_ready),
+    .claim            (claim),
+    .target           (target),
+    .tile_ready_next  (tile_ready_next),
+    .first_ready_next (first_ready_next)
   );
 
   spine_feeder u_spine_feeder (

@@ -17,6 +17,7 @@ module stream_parser
 
   input  logic                 accept_enable,
   input  logic                 tile_ready_next,
+  input  logic                 first_ready_next,
 
   output logic                 claim,
   output logic                 dispatch,
@@ -88,11 +89,12 @@ module stream_parser
     endcase
   end
 
-  // A second beat needs a tile now, a first beat only the enable. The rest of
-  // a broken packet is taken without either.
+  // A second beat needs a tile now, a first beat the enable and a cycle that
+  // the dispatcher leaves open for it. The rest of a broken packet is taken
+  // without either.
   always_comb begin
     case (state_next)
-      EXPECT_FIRST:  tready_next = accept_enable;
+      EXPECT_FIRST:  tready_next = accept_enable & first_ready_next;
       EXPECT_SECOND: tready_next = tile_ready_next;
       default:       tready_next = 1'b1;
     endcase
