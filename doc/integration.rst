@@ -203,8 +203,9 @@ Reset             Minimum low   Outputs during the reset                        
 ================  ============  ==============================================  =========================================
 ``rst_n``         16 ``clk``    ``s_axis_tready`` and ``m_axis_tvalid`` low     The core leaves reset by the 3rd ``clk``
                   cycles        from the 3rd ``clk`` edge after the fall        edge after the rise.
-``ctrl_rst_n``    16 ``clk``    AXI4-Lite ready and valid outputs low within    The divider restarts, and the control
-                  cycles        3 ``clk`` cycles, ``ctrl_clk_o`` stopped low    domain stays in reset for two more
+``ctrl_rst_n``    16 ``clk``    AXI4-Lite ready and valid outputs low within    The divider restarts by the 3rd ``clk``
+                  cycles        3 ``clk`` cycles, ``ctrl_clk_o`` stopped low    edge after the rise, and the control
+                                                                                domain stays in reset for two more
                                                                                 ``ctrl_clk`` edges.
 ================  ============  ==============================================  =========================================
 
@@ -763,21 +764,26 @@ change nothing, so software must check every write response. After power-up
 or a control reset, software loads the block as follows:
 
 #. Wait until the AXI4-Lite port accepts transfers.
-#. With CTRL.PAUSE = 1 (its reset value), load the 64 material table
-   entries. For each entry, write TABLE_ADDR with BROADCAST = 1 and the
-   entry, then write the 28-bit value to TABLE_DATA.
+#. With CTRL.PAUSE = 1 (its reset value), read STATUS until STOPPED = 1 and
+   EMPTY = 1. After a control reset alone, this waits for the tracks in
+   flight to finish.
+#. Load the 64 material table entries. For each entry, write TABLE_ADDR
+   with BROADCAST = 1 and the entry, then write the 28-bit value to
+   TABLE_DATA.
 #. Write BEAMSPOT_X, BEAMSPOT_Y, BL_VAR, INIT_COV[0] to INIT_COV[8] and
-   BIN_THR[0] to BIN_THR[6].
-#. Read STATUS until EMPTY = 1 and TABLE_BUSY = 0.
+   BIN_THR[0] to BIN_THR[6]. The block of the other half of the tracker is
+   loaded with BEAMSPOT_X and BEAMSPOT_Y negated (Interface specification,
+   section 4.10).
 #. Write CTRL.PAUSE = 0.
 
 After a control reset the tables keep their contents, but the configuration
 registers are back at their reset values and must be written again. To
 change the configuration in operation, software sets PAUSE, reads STATUS
-until EMPTY = 1, writes the new values and clears PAUSE. The tracks in
-flight when PAUSE is set are refit with the old values. Note that EMPTY
-stays low while the link has sent only the first beat of a packet. The
-registers are specified in the Interface specification, section 6.
+until STOPPED = 1 and EMPTY = 1, writes the new values and clears PAUSE.
+The tracks in flight when PAUSE is set are refit with the old values. Note
+that EMPTY stays low while the link has sent only the first beat of a
+packet. The registers are specified in the Interface specification,
+section 6.
 
 ==============================
 12  Sign-off and open items

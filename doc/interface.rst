@@ -380,6 +380,13 @@ SECTOR_COS    6393     18205    27246    32138    32138    27246    18205    639
 SECTOR_SIN    -32138   -27246   -18205   -6393    6393     18205    27246    32138
 ============  =======  =======  =======  =======  =======  =======  =======  =======
 
+The table gives the centres of one half of the tracker, -78.75 to +78.75
+degrees in steps of 22.5 degrees. The block of the other half takes sector
+s as centred 180 degrees away, and it is loaded with BEAMSPOT_X and
+BEAMSPOT_Y negated, so neither may be -131072 there. Negating both coordinates gives the same projection
+(section 4.4), bit for bit, as negating SECTOR_COS and SECTOR_SIN, which
+turns every centre by 180 degrees.
+
 The reciprocal seed is RECIP_SEED[i] = round(2^24 / (129 + 2i)), 17 bits
 unsigned. Its values, eight to a row, are given below.
 
@@ -558,9 +565,11 @@ Bit      Name            Set while
 0        STOPPED         track acceptance is stopped (PAUSE seen in the core, a table access
                          pending, or the core in reset)
 1        EMPTY           no packet is partly received and no track is in the top's pipelines,
-                         the tiles or the output path
+                         the tiles or the output path. A malformed packet counts as partly
+                         received until its closing beat with ``tlast`` = 1.
 2        CORE_RESET      the core is in reset
-3        TABLE_BUSY      an accepted table access has not completed
+3        TABLE_BUSY      a table access is in progress, from the ``ctrl_clk`` edge after the
+                         access is accepted until its response is valid
 =======  ==============  ======================================================================
 
 A write to TABLE_DATA writes bits [27:0] to entry ENTRY of the material
@@ -586,20 +595,29 @@ Guard           Rule
 ==============  ======================================================================
 none            Reads and writes complete with OKAY.
 config          Reads complete with OKAY. A write completes with OKAY and takes
-                effect only while PAUSE = 1 and EMPTY = 1. Otherwise it completes
-                with SLVERR.
+                effect only while PAUSE = 1, STOPPED = 1 and EMPTY = 1. Otherwise it
+                completes with SLVERR.
 table           A read or a write completes with OKAY only while PAUSE = 1,
-                EMPTY = 1 and the core is out of reset. Otherwise it completes with
-                SLVERR.
-core            A read completes with SLVERR while the core is in reset, or when a
-                core reset arrives before the read completes.
+                STOPPED = 1, EMPTY = 1 and CORE_RESET = 0. Otherwise it completes
+                with SLVERR.
+core            A read completes with SLVERR while the core is in reset. A read in
+                progress when the core enters reset completes with OKAY if the core
+                registered its response before that, and with SLVERR otherwise
+                (Specification, section 5.2).
 RO registers    A write completes with SLVERR.
 unmapped        A read or a write of an address not in the map completes with SLVERR.
 ==============  ======================================================================
 
+The config and table guards judge an access in the ``ctrl_clk`` cycle after
+it is accepted, with PAUSE, STOPPED, EMPTY and CORE_RESET as CTRL and STATUS
+show them in that cycle.
+
 One write and one read can be in progress at once, independently of each
-other. A new write address is not accepted until the response of the
-previous write has been accepted, and a new read address likewise.
+other. A write is accepted at the later of its address and data handshakes,
+and a read at its address handshake. A new write address or write data is
+not accepted until the response of the previous write has been accepted,
+and a new read address is not accepted until the response of the previous
+read has been accepted.
 
 ==================================
 7  Requests that meet
@@ -621,9 +639,11 @@ Material table, loop read and table      They never meet. A table access reaches
 access                                   block is paused and empty, and at other times it completes with
                                          SLVERR and reaches no tile.
 PAUSE set while tracks are accepted      A first beat accepted before the core sees PAUSE is refit normally,
-                                         and the order against the write is free. A packet whose first beat
-                                         was accepted completes. EMPTY rises after the last output beat, and
-                                         stays low while a packet is partly received.
+                                         and the order against the write is free. No first beat is accepted
+                                         after the 3rd ``clk`` edge following the ``ctrl_clk`` edge at which
+                                         the write is accepted. A packet whose first beat was accepted
+                                         completes. EMPTY rises after the last output beat, and stays low
+                                         while a packet is partly received.
 Configuration write outside a pause      SLVERR, no change. Tracks are refit with the configuration as it
                                          was.
 Configuration write while paused and     OKAY. Every track accepted after PAUSE is cleared is refit with the
@@ -632,21 +652,27 @@ Read and write accepted in one           The read returns the state before the w
 ``ctrl_clk`` cycle                       TABLE_ADDR as it was before the write.
 TABLE_DATA write and read accepted in    The write is done first, then the read. A read of the written entry
 one ``ctrl_clk`` cycle                   of the written tile returns the new value.
+TABLE_DATA read and write accepted in    They are done in the order of acceptance, also when the second is
+different ``ctrl_clk`` cycles            accepted before the response of the first.
 Write that clears PAUSE and a table      The table access is judged with PAUSE = 1 and completes with OKAY.
 access accepted in one cycle             Acceptance stays stopped until every accepted table access has
                                          completed (TABLE_BUSY = 0).
-Counter read while the counter counts    The value of one ``clk`` cycle between the acceptance of the read
-                                         and its response, all 32 bits from that cycle. Whether an event
-                                         near that cycle is counted is free.
+Counter read while the counter counts    The value of one ``clk`` cycle in the window from the acceptance of
+                                         the read to its response, all 32 bits from that cycle. Whether an
+                                         event within one ``clk`` cycle of that window is counted is free.
 STATUS read while a bit changes          The value of one ``clk`` cycle between the acceptance of the read
                                          and its response.
-Core reset during a table access or      SLVERR, read data 0. An interrupted table write leaves the old or
-counter read                             the new entry (order free).
+Core reset during a table access or      An access whose response the core registers before it enters reset
+counter read                             completes with OKAY, with the read data or the table write as
+                                         without the reset (Specification, section 5.2). Any other
+                                         completes with SLVERR and read data 0. An interrupted table write
+                                         leaves the old or the new entry (order free).
 Core reset during a packet               The accepted beats and all tracks in flight are lost without output
                                          (Specification, section 5.2).
 Control reset during an AXI4-Lite        The transaction is abandoned without a response. A table write
 transaction                              already passed to the core leaves the old or the new entry (order
-                                         free).
+                                         free). A broadcast write leaves the old entry in every tile or the
+                                         new entry in every tile.
 Control reset during a packet            The packet completes and is refit. No new first beat is accepted
                                          until software clears PAUSE.
 Access in the first cycle after          The ready outputs stay low until the control domain has seen two

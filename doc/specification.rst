@@ -436,19 +436,23 @@ Reset              Minimum low    Effect of this reset alone
 =================  =============  ================================================================
 ``rst_n``          16 ``clk``     Tiles, parser, dispatcher, collector, repacker, counters and the
                    cycles         core side of table accesses are cleared. Tracks in flight are
-                                  lost without output. ``s_axis_tready`` and ``m_axis_tvalid`` are
-                                  low from the 3rd ``clk`` edge after ``rst_n`` falls at the latest.
-                                  A table access or counter read in progress, and any access to
-                                  TABLE_DATA or a counter during the reset, completes with SLVERR.
-                                  Control registers are not touched, and ``ctrl_clk`` keeps running.
+                                  lost without output. The core enters reset at the 3rd ``clk``
+                                  edge after ``rst_n`` falls at the latest, and ``s_axis_tready``
+                                  and ``m_axis_tvalid`` are low from then. A table access or
+                                  counter read whose response the core registers before it enters
+                                  reset completes with OKAY. One still in progress then, and any
+                                  access to TABLE_DATA or a counter during the reset, completes
+                                  with SLVERR. Control registers are not touched, and ``ctrl_clk``
+                                  keeps running.
 ``ctrl_rst_n``     16 ``clk``     The divider is held, so ``ctrl_clk`` and ``ctrl_clk_o`` stop low.
                    cycles         The AXI4-Lite ready and valid outputs are low within 3 ``clk``
                                   cycles of ``ctrl_rst_n`` falling, until the control domain leaves
                                   reset. Control registers take their reset values (PAUSE = 1).
                                   Transactions in progress are abandoned without a response. The
-                                  core accepts no new packet from the cycle in which it sees the
-                                  reset, and a packet already started completes. Tracks in flight
-                                  finish with the core copy of the configuration.
+                                  core accepts no first beat after the 3rd ``clk`` edge following
+                                  the fall of ``ctrl_rst_n``, and a packet already started
+                                  completes. Tracks in flight finish with the core copy of the
+                                  configuration.
 =================  =============  ================================================================
 
 The core reset must cover its synchronizer (2 cycles), the synchronous reset
@@ -459,14 +463,13 @@ forced-low outputs (3 cycles) and let the core see the reset. Both chains
 take at most 7 cycles, so 16 leaves more than twice that margin.
 
 The core leaves reset at the 3rd ``clk`` edge after ``rst_n`` rises at the
-latest. When ``ctrl_rst_n`` rises, the divider restarts once the ``clk``
-synchronizer releases it. A counter on ``clk`` that follows the divider's
-phase (``u_control_reset.restart_edges_q``) then holds the control domain in
-reset for the first two ``ctrl_clk`` edges and releases it between
-``ctrl_clk`` edges, so every control register has seen its reset on a
-running clock. The control clock
-runs through a core reset, so a control domain that is out of reset always
-completes its transactions.
+latest. The divider restarts by the 3rd ``clk`` edge after ``ctrl_rst_n``
+rises. A counter on ``clk`` that follows the divider's phase
+(``u_control_reset.restart_edges_q``) then holds the control domain in reset
+for the first two ``ctrl_clk`` edges and releases it between ``ctrl_clk``
+edges, so every control register has seen its reset on a running clock. The
+control clock runs through a core reset, so a control domain that is out of
+reset always completes its transactions.
 
 When both resets are asserted together, both sets of effects apply. After
 both are released the control registers hold their reset values, the core
