@@ -126,11 +126,21 @@ the core is in reset. Otherwise it is high as follows:
 
 * For a first beat, it is high when the parser can hold the beat and track
   acceptance is enabled (CTRL.PAUSE = 0 as seen in the core, the control
-  domain out of reset and no table access pending).
-* For the second beat of a packet, it is high when some tile is ready. A
-  tile is ready when its ``trk_ready`` promise (section 5.2) covers the
-  track and it received no track in the last 16 cycles.
+  domain out of reset and no table access pending), and only in odd cycles
+  of the core's 16-cycle frame, which starts at 0 in the first cycle after
+  a core reset.
+* For the second beat of a packet, it is high only in even cycles of the
+  frame, when the tile that owns the cycle (tile k in cycle 2k) is ready.
+  From the 8th cycle after a core reset that tile is always ready
+  (Specification, section 2.4).
 * While the rest of a malformed packet is discarded, it is high.
+
+A stream at full rate therefore never waits. A beat offered in the other
+phase waits one cycle. These rules hold at two passes per update or fewer
+(COV_TERMS_PER_PASS of 5 or more). At three passes the first beat has no
+phase rule, and the second beat is accepted when some tile is ready, a
+tile being ready when its ``trk_ready`` promise (section 5.2) covers the
+track and it received no track in the last 16 cycles.
 
 A packet whose first beat was accepted is completed even when acceptance is
 stopped before its second beat. Gaps of any length between beats are

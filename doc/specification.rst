@@ -105,7 +105,7 @@ The units of the top are listed below. Each is one module in one file.
 Unit                     Function
 =======================  ==================================================================
 ``stream_parser``        framing, beat 0 hold, dropping of malformed packets
-``track_dispatcher``     tile choice in rotation, ``s_axis_tready``
+``track_dispatcher``     tile choice by cycle or in rotation, ``s_axis_tready``
 ``spine_feeder``         broadcast of the packed beats, valid for each tile
 ``result_collector``     merge of the tiles' results along the spine, one per cycle
 ``output_repacker``      chi-square bins, total chi-square, output register
@@ -151,12 +151,23 @@ cycle, because beat 1 of two tracks is accepted at least two cycles apart.
 2.3  Dispatch
 =============
 
-The dispatcher serves the tiles in rotation, starting from the tile after
-the last one served, and gives the track to the first tile that is ready. A
-tile is ready when both of the following hold:
+The dispatcher gives each track to a tile when its last beat is accepted.
+At one or two passes per update (N = 5 to 9) the tile is fixed by the
+cycle. The core counts a frame of 16 cycles, which starts at cycle 0 in the
+first cycle after a core reset. A last beat is accepted only in an even
+cycle of the frame, cycle 2k belongs to tile k, and the track is accepted
+when that tile's registered ``trk_ready`` is high. Section 2.4 shows that it
+is high at each of the tile's cycles. First beats are accepted only in the
+odd cycles. A packet with ``stub_count`` 7 uses the cycle of its last beat
+and reaches no tile. A packet malformed by its framing uses none.
 
-* its registered ``trk_ready`` is high, and
-* it received no track in the last 16 cycles (``DISPATCH_SPACING``).
+At three passes per update (N = 3 or 4) the dispatcher serves the tiles in
+rotation instead, starting from the tile after the last one served, and
+gives the track to the first tile that is ready. A tile is then ready when
+its registered ``trk_ready`` is high and it received no track in the last
+16 cycles (``DISPATCH_SPACING``). After a core reset the rotation starts at
+tile 0. A packet with ``stub_count`` 7 takes its turn in the rotation and
+reaches no tile, and a packet malformed by its framing takes none.
 
 ``trk_ready`` is the tile's look-ahead promise. High in cycle t, it promises
 that a track whose beat 1 reaches the tile port in cycle t + 5 (``TRK_LEAD``)
@@ -167,41 +178,51 @@ track arrives, and could send a track to a tile whose two slots are taken.
 
 The tile is chosen only when beat 1 is accepted. Beat 0 waits in the parser,
 so a gap between the two beats at ``s_axis`` delays the choice instead of
-breaking the promise. ``s_axis_tready`` for the second beat of a track is high
-when some tile is ready and the core is out of reset. For a first beat it
-is high when the parser can hold the beat and acceptance is enabled
-(section 5.2).
+breaking the promise. ``s_axis_tready`` for the second beat of a track is
+high when the tile of the next cycle is ready (at three passes, some tile)
+and the core is out of reset. For a first beat it is high when the parser
+can hold the beat, acceptance is enabled (section 5.2) and, at two passes or
+fewer, the next cycle is odd.
 
 2.4  Rate
 =========
 
 The stream carries two beats per track, so the input alone limits the block
 to one track every two cycles. A tile takes at most one track in 16 cycles,
-so eight tiles keep up with that rate only if every tile is ready in its
-turn. On this schedule tile k receives a track every 16 cycles on a fixed
-grid.
+so eight tiles keep up with that rate only if every tile is ready at each of
+its cycles.
 
-At NP = 2 a track holds its loop slot for 196 cycles, so a tile holds at
-most ceil(196 / 16) = 13 tracks in its 14 slots. Because 16 = 14 + 2, a track
-that arrives at grid point m meets the loop at phase 2m (mod 14) and enters
-at that phase or the next. The track from grid point m - j entered at phase
-2(m - j) or 2(m - j) + 1, and it is still in the loop for j up to 12. It can
-hold the arrival phase or the next only if 2j is 0, 1 or -1 (mod 14), which
-within that range holds for j = 7 alone. That track holds one of the two
-phases, so the new track waits at most one cycle and every tile is ready in
-its turn.
+At NP = 2 a track holds its loop slot for 196 cycles. Tile k receives beat 1
+only in cycles 2k + 3 of the frame, and because 16 = 14 + 2 the loop phase
+at these arrivals advances by 2 (mod 14) from one of the tile's cycles to
+the next. The arrivals therefore fall on seven pairs of phases, p and p + 1,
+and each pair returns every seventh cycle of the tile, 112 cycles later. A
+track enters at its arrival phase or the next, both in its pair, and leaves
+196 cycles later, before the pair's second return at 224 cycles. When a track
+arrives, its pair holds at most the track of the previous return, so one
+phase of the pair is free and the tile is ready. This holds after any gaps
+in the stream, because the tile's cycles are fixed by the frame and not by
+the tracks before. At NP = 1 a track holds its slot for 98 cycles, less than
+one return, and both phases are free.
+
+A stream at full rate places its last beats in the even cycles and never
+waits. A first beat offered in an even cycle, or a last beat in an odd one,
+waits one cycle, so a stream that resumes after an idle gap of odd length
+waits once and then runs at full rate.
 
 At NP = 3 (N = 3 or 4) a track holds its slot for 294 cycles, and both
-phases can be taken (j = 7 and j = 14). The slots then set the rate: 14
-slots held for 294 cycles give at most one track per 21 cycles per tile, or
-one every 294 / 14 / 8 = 2.625 cycles for the block.
+phases of a pair can be taken. The slots then set the rate: 14 slots held
+for 294 cycles give at most one track per 21 cycles per tile, or one every
+294 / 14 / 8 = 2.625 cycles for the block. Fixed cycles would leave a freed
+slot idle until its pair returns, which gives one track per 3.0 cycles, so
+this sizing keeps the rotation.
 
 The dispatch figures for each sizing are given below. The 209-cycle latency
 limit applies at the planned sizing.
 
 =====  ====  ===========  ==============  =============  ========================
 N      NP    Latency      Slot held for   Tracks held    Cycles per track
-             (cycles)     (cycles)        per tile       (block)
+             (cycles)     (cycles)        per tile       (block, full rate)
 =====  ====  ===========  ==============  =============  ========================
 3, 4   3     305          294             14             2.625 (slot bound)
 5-8    2     207          196             13             2.0
@@ -210,7 +231,10 @@ N      NP    Latency      Slot held for   Tracks held    Cycles per track
 
 Values 3 and 4 miss the rate and the latency limit, and values above 5 add
 lanes without raising the rate, so 5 is the planned value. The model's
-schedule check measures the rate and the loop wait at 3, 4, 5 and 9.
+schedule check measures the rate and the loop wait at 3, 4, 5 and 9 from an
+empty block. It also runs 620 tracks at full rate after each of 1,282
+openings (one idle gap of 1 to 40 cycles after 1 to 32 tracks back to back,
+and irregular starts) at 5 to 9, and fails on any stall in the last 300.
 
 =================
 3  Refit tile

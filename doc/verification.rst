@@ -58,7 +58,11 @@ writes that load it.
   back-to-back input, checks at N = 3, 4, 5 and 9 that no track waits more
   than one cycle for a slot and that no two tracks share a slot. It checks
   a rate of 2.0 cycles per track at 5 and 9, and at most 2.65 at 3 and 4,
-  against the slot bound of 2.625.
+  against the slot bound of 2.625. At N = 5 to 9 it also runs 620 tracks
+  at full rate after each of 1,282 openings, one idle gap of 1 to 40 cycles
+  after 1 to 32 tracks back to back and two irregular starts, and fails on
+  a stall in the last 300 tracks. The same check run with the rotation of
+  three passes at N = 5 fails, with 60 stalls in the last 300 tracks.
 
 =================
 3  Test cases
@@ -156,7 +160,10 @@ counters are read and checked at the end.
 | dispatch         | Arrival patterns that stress the tiles' promises: bursts after idle periods, tracks    |
 |                  | back to back and with one idle cycle between them, and patterns that put tracks on     |
 |                  | both loop phases of a tile. Checks every beat at its fixed cycle, with the tile        |
-|                  | assertions on slot entry and stub writes active.                                       |
+|                  | assertions on slot entry and stub writes and the dispatcher's assertion that each      |
+|                  | tile is ready at its own cycles active. At two passes or fewer it ends with 620        |
+|                  | tracks at full rate, 19 back to back, 7 idle cycles and the rest back to back, and     |
+|                  | fails when ``s_axis_tready`` drops in the last 300 of them.                            |
 +------------------+----------------------------------------------------------------------------------------+
 
 
