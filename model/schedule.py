@@ -83,6 +83,10 @@ def choose_tile(cycle: int, ready: list[bool], last_served: int, passes: int) ->
     return next((k for k in order if ready[k]), None)
 
 
+def first_beat_open(cycle: int, passes: int) -> bool:
+    return passes > 2 or cycle % 2 == 1
+
+
 # ============================================================================
 # Simulation
 # ============================================================================
@@ -96,6 +100,7 @@ class Figures:
     wait_one: int
     stall_cycles: int
     late_stalls: int
+    beat_delay_max: int
     busy_peak: int
     latency: int
     write_margin: int
@@ -128,7 +133,10 @@ def openings() -> list[tuple[str, dict[int, int]]]:
     return cases
 
 
-def simulate(terms_per_pass: int, tracks: int, gaps=sustained, seed: int = 1) -> Figures:
+def simulate(terms_per_pass: int, tracks: int, gaps=sustained, seed: int = 1,
+             timetable: list[int] | None = None) -> Figures:
+    # A timetable gives the cycle in which the source has each beat, and the
+    # source holds a beat until it is taken; gaps count from each acceptance.
     rng = random.Random(seed)
     passes = model.passes_per_update(terms_per_pass)
     hold = LOOP_STAGES * UPDATES * passes
@@ -143,7 +151,15 @@ def simulate(terms_per_pass: int, tracks: int, gaps=sustained, seed: int = 1) ->
     stalls: list[int] = []
     write_margin = 1 << 30
     beat = 0
-    offer = gaps(rng)
+    taken = 0
+    delay_max = 0
+
+    def next_offer(cycle: int) -> int:
+        if timetable is None:
+            return cycle + 1 + gaps(rng)
+        return max(cycle + 1, timetable[taken])
+
+    offer = gaps(rng) if timetable is None else timetable[0]
     cycle = 0
 
     while len(accepted) < tracks:
@@ -155,11 +171,14 @@ def simulate(terms_per_pass: int, tracks: int, gaps=sustained, seed: int = 1) ->
         # Source and dispatcher
         if cycle >= offer:
             if beat == 0:
-                if passes <= 2 and cycle % 2 == 0:
+                if not first_beat_open(cycle, passes):
                     stalls.append(len(accepted))
                 else:
+                    if timetable is not None:
+                        delay_max = max(delay_max, cycle - timetable[taken])
+                    taken += 1
                     beat = 1
-                    offer = cycle + 1 + gaps(rng)
+                    offer = next_offer(cycle)
             else:
                 # The tiles are empty before the first cycle, so their ready is high there.
                 ready = [tile.ready_history.get(cycle - 2, True)
@@ -173,8 +192,12 @@ def simulate(terms_per_pass: int, tracks: int, gaps=sustained, seed: int = 1) ->
                     arrivals[cycle + TOP_IN] = (chosen, len(accepted))
                     outputs[cycle + latency] = len(accepted)
                     accepted.append(cycle)
+                    if timetable is not None:
+                        delay_max = max(delay_max, cycle - timetable[taken])
+                    taken += 1
                     beat = 0
-                    offer = cycle + 1 + gaps(rng)
+                    if len(accepted) < tracks:
+                        offer = next_offer(cycle)
 
         # Arrival at the tile and loop entry
         if cycle in arrivals:
@@ -214,6 +237,7 @@ def simulate(terms_per_pass: int, tracks: int, gaps=sustained, seed: int = 1) ->
                    cycles_per_track=(steady[-1] - steady[0]) / (len(steady) - 1),
                    wait_max=1 if waits[1] else 0, wait_one=waits[1],
                    stall_cycles=len(stalls), late_stalls=sum(1 for index in stalls if index >= settled),
+                   beat_delay_max=delay_max,
                    busy_peak=max(tile.busy_peak for tile in tiles), latency=latency,
                    write_margin=write_margin)
 
@@ -258,6 +282,47 @@ def check_openings(sizes: list[int], tracks: int = 620) -> list[str]:
     return failures
 
 
+def timetables(rng: random.Random, tracks: int) -> list[tuple[str, list[int]]]:
+    # Sources on their own clock: one track every 2 to 9 cycles from each
+    # start, and beats with random gaps, including between the two beats.
+    tables = []
+    for period in range(2, 10):
+        for start in range(2 * TILES):
+            times = []
+            for track in range(tracks):
+                times += [start + period * track, start + period * track + 1]
+            tables.append((f"one track every {period} cycles from cycle {start}", times))
+    for number in range(20):
+        times = []
+        cycle = rng.randrange(16)
+        for _ in range(2 * tracks):
+            times.append(cycle)
+            cycle += 1 + rng.choice((0, 0, 0, 0, 1, 1, 2, 3, 5, 8, 13))
+        tables.append((f"random gaps {number}", times))
+    return tables
+
+
+def check_sources(sizes: list[int], tracks: int = 300) -> list[str]:
+    # A source that holds a beat until it is taken waits at most one cycle
+    # for each beat, whatever its rate, at every sizing of two passes or fewer.
+    failures = []
+    rng = random.Random(5)
+    tables = timetables(rng, tracks)
+    for n in sizes:
+        if n < 5:
+            continue
+        worst = (0, "")
+        for name, times in tables:
+            figures = simulate(n, tracks, timetable=times)
+            if figures.beat_delay_max > worst[0]:
+                worst = (figures.beat_delay_max, name)
+        print(f"sources    {n:>2} {len(tables):>5} timetables, longest wait of a beat: {worst[0]} cycles"
+              + (f" ({worst[1]})" if worst[0] > 1 else ""))
+        if worst[0] > 1:
+            failures.append(f"N={n}: a beat waited {worst[0]} cycles with the source '{worst[1]}'")
+    return failures
+
+
 def check_package() -> list[str]:
     failures = []
     planned = PACKAGE["COV_TERMS_PER_PASS"]
@@ -292,6 +357,7 @@ def main() -> int:
                   f"{figures.write_margin:>12}")
             failures += check_claims(figures, gaps is sustained)
     failures += check_openings(arguments.sizes)
+    failures += check_sources(arguments.sizes)
     for failure in failures:
         print("FAIL " + failure)
     print("schedule claims " + ("broken" if failures else "hold"))

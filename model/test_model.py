@@ -386,15 +386,32 @@ class Schedule(unittest.TestCase):
         self.assertEqual(schedule.check_openings([5, 9]), [])
 
     def test_openings_fail_in_rotation(self):
-        # The rotation of three passes, used at two, locks into stalls.
-        original = schedule.choose_tile
-        schedule.choose_tile = lambda cycle, ready, last_served, passes: original(cycle, ready, last_served, 3)
+        # The rotation of three passes, used at two with first beats in any
+        # cycle, locks into stalls.
+        choose, first = schedule.choose_tile, schedule.first_beat_open
+        schedule.choose_tile = lambda cycle, ready, last_served, passes: choose(cycle, ready, last_served, 3)
+        schedule.first_beat_open = lambda cycle, passes: True
         try:
             failures = schedule.check_openings([5])
         finally:
-            schedule.choose_tile = original
+            schedule.choose_tile, schedule.first_beat_open = choose, first
         self.assertEqual(len(failures), 1)
         self.assertIn("stalls in the last 300", failures[0])
+
+    def test_sources_wait_at_most_one_cycle(self):
+        self.assertEqual(schedule.check_sources([5, 9]), [])
+
+    def test_sources_fail_on_a_slow_dispatcher(self):
+        # Last beats taken only in every fourth cycle make beats wait longer.
+        choose = schedule.choose_tile
+        schedule.choose_tile = lambda cycle, ready, last_served, passes: (
+            choose(cycle, ready, last_served, passes) if cycle % 4 == 0 else None)
+        try:
+            failures = schedule.check_sources([5])
+        finally:
+            schedule.choose_tile = choose
+        self.assertEqual(len(failures), 1)
+        self.assertIn("a beat waited", failures[0])
 
 
 # ============================================================================
