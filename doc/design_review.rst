@@ -20,13 +20,14 @@ finding that was not taken, with the reason.
 +------+------------------------------------------+----------+------------------------------------------+------------------------------+
 | ID   | Failing case                             | Severity | Fix, or reason for none                  | Covered by                   |
 +======+==========================================+==========+==========================================+==============================+
-| R1   | With dispatch tied to a two-cycle slot   | high     | The dispatcher gives each track to the   | model/test_model.py          |
-|      | owner, a tile can use only loop phases   |          | next ready tile in rotation. A tile is   | (schedule at 3, 4, 5 and 9), |
-|      | 2m and 2m + 1 at its grid point m. At 3  |          | ready on its look-ahead promise and the  | workload (rate and latency   |
-|      | passes per update a freed slot idles     |          | dispatcher's 16-cycle record. The        | figures), dispatch           |
-|      | until its phase pair returns, and the    |          | latency is 11 + 98 x NP at every sizing. |                              |
-|      | block takes one track per 3.0 cycles     |          |                                          |                              |
-|      | instead of 2.6.                          |          |                                          |                              |
+| R1   | With dispatch tied to a two-cycle slot   | high     | At three passes per update the           | model/test_model.py          |
+|      | owner, a tile can use only loop phases   |          | dispatcher gives each track to the next  | (schedule at 3, 4, 5 and 9), |
+|      | 2m and 2m + 1 at its grid point m. At 3  |          | ready tile in rotation. A tile is ready  | workload (rate and latency   |
+|      | passes per update a freed slot idles     |          | on its look-ahead promise and the        | figures), dispatch           |
+|      | until its phase pair returns, and the    |          | dispatcher's 16-cycle record. At two     |                              |
+|      | block takes one track per 3.0 cycles     |          | passes or fewer the tiles take turns by  |                              |
+|      | instead of 2.6.                          |          | cycle (section 6). The latency is 11 +   |                              |
+|      |                                          |          | 98 x NP at every sizing.                 |                              |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------+
 | R2   | A table read-back is accepted, a core    | high     | The control clock runs through a core    | core_reset, ctrl_reset,      |
 |      | reset clears the pending request and     |          | reset, and the divider is held by the    | both_resets, reset_transfer, |
@@ -283,6 +284,71 @@ for the review. Its five cases are given below.
 |      | needs builds without spares.             |          | given where a run shows it, otherwise it |                              |
 |      |                                          |          | is said to be unmeasured, with the run   |                              |
 |      |                                          |          | that would measure it.                   |                              |
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+
+=================================
+6  Dispatch review
+=================================
+
+The plan for dispatch by cycle (Specification, sections 2.3 and 2.4) was
+read against the requirements and the plan alone, without the RTL, and its
+claims were worked through in a cycle model of the beats, the frame, the
+eight rings and the stub bank written for the review. It found no case in
+which a tile is not ready at one of its cycles at N = 5 to 9, and the
+figures of section 2.4 and the stub bank argument of section 4.1 recompute.
+The fault that led to the change comes first, and the review's six cases
+follow.
+
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+| ID   | Failing case                             | Severity | Fix, or reason for none                  | Covered by                   |
++======+==========================================+==========+==========================================+==============================+
+| H1   | The rotation at full rate after one idle | high     | At two passes or fewer the tiles take    | dispatch (620 tracks after   |
+|      | gap: 19 tracks back to back, 7 idle      |          | their turns by cycle, so each tile's     | the gap, no drop in the last |
+|      | cycles, then back to back. A stall moves |          | arrivals stay on a fixed grid of phase   | 300); model: check_openings  |
+|      | the input grid by one cycle while the    |          | pairs whatever the gaps, and each tile   | (1,282 openings) and its     |
+|      | tracks in the loops stay on the old one, |          | is ready at every one of its cycles.     | test with the rotation,      |
+|      | so a tile later finds both candidate     |          | Specification, sections 2.3 and 2.4.     | which fails                  |
+|      | phases held, stalls again, and keeps the |          |                                          |                              |
+|      | offset: s_axis_tready drops for one      |          |                                          |                              |
+|      | track in 5 or 6 for as long as the burst |          |                                          |                              |
+|      | lasts (2.22 cycles per track).           |          |                                          |                              |
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+| H2   | A source below full rate waits again and | medium   | Stated and bounded, not removed: every   | model: check_sources (148    |
+|      | again: at one track every 3 cycles,      |          | beat is taken at most one cycle after it | sources on their own clock,  |
+|      | every other track is offered in the      |          | is offered, so a source that holds one   | no beat waits more than one  |
+|      | wrong phase and waits one cycle, where   |          | beat keeps its own rate, where the       | cycle)                       |
+|      | the rotation had no wait in the model.   |          | rotation could fall below 2.0 cycles per |                              |
+|      |                                          |          | track and queue without bound.           |                              |
+|      |                                          |          | Specification, section 2.4.              |                              |
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+| H3   | A gap of one cycle between the two beats | medium   | The latency counts from the last beat,   | workload and dispatch        |
+|      | costs two: the last beat waits for an    |          | as before, since gaps between beats are  | (latency of every track);    |
+|      | even cycle, and the result leaves 210    |          | the source's and unbounded in any        | model: check_sources         |
+|      | cycles after the first beat is accepted. |          | scheme. A result leaves at most 208      |                              |
+|      |                                          |          | cycles after its last beat is offered,   |                              |
+|      |                                          |          | within the 209-cycle limit.              |                              |
+|      |                                          |          | Specification, sections 2.2 and 2.4.     |                              |
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+| H4   | The requirements name a round-robin      | medium   | The tiles take their turns by cycle, a   | dispatch (gaps of every      |
+|      | dispatcher, and a source at one track    |          | round robin over the even cycles of the  | length)                      |
+|      | every 16 cycles in phase with the frame  |          | frame. At full rate the order equals a   |                              |
+|      | sends every track to tile 0.             |          | rotation by track, and a slower source   |                              |
+|      |                                          |          | leaves turns unused, which costs         |                              |
+|      |                                          |          | nothing. Specification, section 2.3.     |                              |
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+| H5   | The first cycles after a core reset: the | low      | No last beat is accepted in cycles 0 to  | core_reset, both_resets      |
+|      | tile of cycle 2 is not yet ready, so a   |          | 3 after a core reset, stated in the      | (access in the first cycles  |
+|      | stream that starts at once waits until   |          | Specification (section 2.4) and the      | after the reset)             |
+|      | cycle 4, which the documents did not     |          | Interface specification (section 2).     |                              |
+|      | say.                                     |          |                                          |                              |
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+| H6   | Section 2.3 left out the even-cycle rule | low      | Stated.                                  | none needed                  |
+|      | for the second beat.                     |          |                                          |                              |
++------+------------------------------------------+----------+------------------------------------------+------------------------------+
+| H7   | Section 4.1 says that tracks enter at    | low      | Corrected to arrive 16 and enter 15      | the tile's stub write        |
+|      | least 16 cycles apart, and a track that  |          | apart. Any spacing over 13 keeps at most | assertions in every run      |
+|      | waits one cycle enters 15 before the     |          | five reads in 14 cycles, so the argument |                              |
+|      | next.                                    |          | holds.                                   |                              |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------+
 
 Test and run names are those of the Verification plan. Testbench runs are

@@ -131,12 +131,14 @@ the core is in reset. Otherwise it is high as follows:
   a core reset.
 * For the second beat of a packet, it is high only in even cycles of the
   frame, when the tile that owns the cycle (tile k in cycle 2k) is ready.
-  From the 8th cycle after a core reset that tile is always ready
+  From cycle 4 of the frame after a core reset that tile is always ready
   (Specification, section 2.4).
 * While the rest of a malformed packet is discarded, it is high.
 
-A stream at full rate therefore never waits. A beat offered in the other
-phase waits one cycle. These rules hold at two passes per update or fewer
+While acceptance is enabled, every beat offered from cycle 4 after a core
+reset is accepted in the cycle in which it is offered or in the next one,
+whatever the gaps before it. A stream at full rate waits at most once when
+it starts or resumes. These rules hold at two passes per update or fewer
 (COV_TERMS_PER_PASS of 5 or more). At three passes the first beat has no
 phase rule, and the second beat is accepted when some tile is ready, a
 tile being ready when its ``trk_ready`` promise (section 5.2) covers the

@@ -152,14 +152,17 @@ cycle, because beat 1 of two tracks is accepted at least two cycles apart.
 =============
 
 The dispatcher gives each track to a tile when its last beat is accepted.
-At one or two passes per update (N = 5 to 9) the tile is fixed by the
-cycle. The core counts a frame of 16 cycles, which starts at cycle 0 in the
-first cycle after a core reset. A last beat is accepted only in an even
-cycle of the frame, cycle 2k belongs to tile k, and the track is accepted
-when that tile's registered ``trk_ready`` is high. Section 2.4 shows that it
-is high at each of the tile's cycles. First beats are accepted only in the
-odd cycles. A packet with ``stub_count`` 7 uses the cycle of its last beat
-and reaches no tile. A packet malformed by its framing uses none.
+At one or two passes per update (N = 5 to 9) the tiles take their turns by
+cycle, in a round robin over the even cycles of a 16-cycle frame. The frame
+starts at cycle 0 in the first cycle after a core reset. A last beat is
+accepted only in an even cycle of the frame, cycle 2k belongs to tile k, and
+the track is accepted when that tile's registered ``trk_ready`` is high.
+Section 2.4 shows that it is high at each of the tile's cycles from cycle 4
+on. First beats are accepted only in the odd cycles. At full rate the
+tracks go to the tiles in order, as in a rotation by track, and a slower
+stream leaves some turns unused. A packet with ``stub_count`` 7 uses the
+cycle of its last beat and reaches no tile. A packet malformed by its
+framing uses none.
 
 At three passes per update (N = 3 or 4) the dispatcher serves the tiles in
 rotation instead, starting from the tile after the last one served, and
@@ -179,10 +182,11 @@ track arrives, and could send a track to a tile whose two slots are taken.
 The tile is chosen only when beat 1 is accepted. Beat 0 waits in the parser,
 so a gap between the two beats at ``s_axis`` delays the choice instead of
 breaking the promise. ``s_axis_tready`` for the second beat of a track is
-high when the tile of the next cycle is ready (at three passes, some tile)
-and the core is out of reset. For a first beat it is high when the parser
-can hold the beat, acceptance is enabled (section 5.2) and, at two passes or
-fewer, the next cycle is odd.
+high, at two passes or fewer, only in even cycles and when the tile of the
+cycle is ready, and at three passes when some tile is ready, in both cases
+with the core out of reset. For a first beat it is high when the parser can
+hold the beat, acceptance is enabled (section 5.2) and, at two passes or
+fewer, the cycle is odd.
 
 2.4  Rate
 =========
@@ -205,10 +209,15 @@ in the stream, because the tile's cycles are fixed by the frame and not by
 the tracks before. At NP = 1 a track holds its slot for 98 cycles, less than
 one return, and both phases are free.
 
-A stream at full rate places its last beats in the even cycles and never
-waits. A first beat offered in an even cycle, or a last beat in an odd one,
-waits one cycle, so a stream that resumes after an idle gap of odd length
-waits once and then runs at full rate.
+First and last beats alternate, and so do odd and even cycles. A beat
+therefore waits at most one cycle for its phase, and the beat after it
+finds the next cycle in its own phase. While acceptance is enabled, from
+cycle 4 after a core reset, every beat is accepted at most one cycle after
+the source offers it, whatever the source's rate or gaps. A source that
+holds one beat keeps its own rate, a stream at full rate waits at most once
+when it starts or resumes, and a result leaves at most 208 cycles after its
+last beat is offered. In cycles 0 to 3 the tiles' ready bits are still
+passing through their registers, and no last beat is accepted.
 
 At NP = 3 (N = 3 or 4) a track holds its slot for 294 cycles, and both
 phases of a pair can be taken. The slots then set the rate: 14 slots held
@@ -235,6 +244,9 @@ schedule check measures the rate and the loop wait at 3, 4, 5 and 9 from an
 empty block. It also runs 620 tracks at full rate after each of 1,282
 openings (one idle gap of 1 to 40 cycles after 1 to 32 tracks back to back,
 and irregular starts) at 5 to 9, and fails on any stall in the last 300.
+It runs 148 sources on their own clock, one track every 2 to 9 cycles from
+each cycle of the frame and with random gaps, and fails when a beat waits
+more than one cycle.
 
 =================
 3  Refit tile
@@ -368,7 +380,7 @@ The loop reads the bank at most once per cycle, at a fixed stage, in the
 first pass of each non-null stub update from 1 to 5. These reads have
 priority. The five writes of a new track take cycles with no loop read. The
 tracks of a tile pass the read stage at different revolutions, because they
-enter at least 16 cycles apart, so at most five reads fall in any 14
+arrive at least 16 cycles apart and enter at least 15 apart, so at most five reads fall in any 14
 consecutive cycles. The five writes therefore complete before the next track
 arrives and before the track's own first stub read, one revolution after
 entry at the earliest. An assertion in the tile checks both.

@@ -62,7 +62,11 @@ writes that load it.
   at full rate after each of 1,282 openings, one idle gap of 1 to 40 cycles
   after 1 to 32 tracks back to back and two irregular starts, and fails on
   a stall in the last 300 tracks. The same check run with the rotation of
-  three passes at N = 5 fails, with 60 stalls in the last 300 tracks.
+  three passes at N = 5 fails, with 68 stalls in the last 300 tracks after
+  29 tracks and 6 idle cycles. It also runs 148 sources on their own clock
+  (one track every 2 to 9 cycles from each cycle of the frame, and random
+  gaps) and fails when a beat waits more than one cycle, which a dispatcher
+  that takes last beats in every fourth cycle only is seen to do.
 
 =================
 3  Test cases
