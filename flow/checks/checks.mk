@@ -18,7 +18,7 @@ CHECKS       := flow/checks
 CHECKS_BUILD := build/checks
 
 .PHONY: checks check-utilization check-slvt check-channels check-clock-insertion check-clock-slew \
-        check-flat-timing check-capture check-slice check-scan check-scan-tile check-scan-top \
+        check-flat-timing check-capture check-scan-enable check-slice check-scan check-scan-tile check-scan-top \
         check-xcheck check-xcheck-rtl check-xcheck-netlist check-spares
 
 # -----------------------------------------------------------------------------
@@ -133,13 +133,13 @@ check-spares:
 # parasitics, in one session for each mode and corner.
 TIMING_BUILD := $(CHECKS_BUILD)/timing
 
-# $(call timing_session,MODE,CORNER,CONSTRAINTS)
+# $(call timing_session,MODE,CORNER,CONSTRAINTS[,FROM PORT])
 define timing_session
 $(TIMING_BUILD)/$(1)_$(2)/timing.tsv: $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) \
         $(call check_spef,$(CHECK_TILE_OUT),$(2)) $(call check_spef,$(CHECK_TOP_OUT),$(2)) \
         $(3) $(CHECK_SHIFT_SDC) $(CHECKS)/flat_timing.tcl
 	@rm -rf $$(@D) && mkdir -p $$(@D)
-	export TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_OUT=$$(@D) TIMING_SDC=$(3) \
+	export TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_OUT=$$(@D) TIMING_SDC=$(3) TIMING_FROM=$(4) \
 	    CAPTURE_SHIFT_SDC=$(CHECK_SHIFT_SDC) \
 	    TIMING_LEFS="$(CHECK_LEFS) $(CHECK_MACRO_LEFS)" TIMING_LIBS="$$(call check_libs,$(2))" \
 	    TIMING_NETLISTS="$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)" TIMING_TOP=$(TOP_DESIGN) \
@@ -152,6 +152,7 @@ endef
 $(foreach corner,$(CHECK_CORNERS),$(eval $(call timing_session,func,$(corner),$(CHECK_FUNC_SDC))))
 $(foreach corner,$(CHECK_CORNERS),$(eval $(call timing_session,shift,$(corner),$(CHECK_SHIFT_SDC))))
 $(foreach corner,$(CHECK_CORNERS),$(eval $(call timing_session,capture,$(corner),$(CHECKS)/capture_mode.tcl)))
+$(foreach corner,$(CHECK_CORNERS),$(eval $(call timing_session,enable,$(corner),$(CHECKS)/scan_enable_mode.tcl,scan_en)))
 
 timing_sessions_at = $(foreach mode,$(1),$(foreach corner,$(2),$(TIMING_BUILD)/$(mode)_$(corner)))
 timing_sessions    = $(call timing_sessions_at,$(1),$(CHECK_CORNERS))
@@ -194,6 +195,12 @@ check-flat-timing: $(addsuffix /timing.tsv,$(call timing_sessions,func shift))
 check-capture: $(addsuffix /timing.tsv,$(call timing_sessions,capture))
 	set -o pipefail; $(PYTHON) $(CHECKS)/flat_slack.py --session $(call timing_sessions,capture) \
 	    $(CHECK_MARGINS) | tee $(CHECKS_BUILD)/capture_timing.rpt
+
+# Scan enable, from its port to every scan flop and clock gate, at the test
+# clock and the port budget of the shift constraints
+check-scan-enable: $(addsuffix /timing.tsv,$(call timing_sessions,enable))
+	set -o pipefail; $(PYTHON) $(CHECKS)/flat_slack.py --session $(call timing_sessions,enable) \
+	    $(CHECK_MARGINS) | tee $(CHECKS_BUILD)/scan_enable_timing.rpt
 
 # -----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -244,7 +251,7 @@ check-xcheck: check-xcheck-rtl check-xcheck-netlist
 # others, under a time limit. The timing sessions are made by the first check
 # that needs them and count in its time.
 CHECK_NAMES   := utilization slvt channels slice clock-insertion clock-slew flat-timing capture \
-                 scan-tile scan-top xcheck-rtl xcheck-netlist spares
+                 scan-enable scan-tile scan-top xcheck-rtl xcheck-netlist spares
 CHECK_TIMEOUT ?= 3600
 CHECK_RUNS    := $(CHECKS_BUILD)/runs
 

@@ -212,10 +212,46 @@ proc picoseconds {seconds} {
 set slack [list $mode $corner \
     [picoseconds [sta::worst_slack_cmd max]] [picoseconds [sta::total_negative_slack_cmd max]] \
     [picoseconds [sta::worst_slack_cmd min]] [picoseconds [sta::total_negative_slack_cmd min]]]
+set from {}
+
+# A session held to the paths from named ports judges only those. Every
+# endpoint's worst path is read, for the negative total as well.
+proc slack_from {ports check} {
+    set worst ""
+    set total 0.0
+    set paths [find_timing_paths -from $ports -path_delay $check \
+                   -group_path_count 1000000 -endpoint_path_count 1]
+    foreach path $paths {
+        set value [$path slack]
+        if {$worst eq "" || $value < $worst} {
+            set worst $value
+        }
+        if {$value < 0} {
+            set total [expr {$total + $value}]
+        }
+    }
+    if {$worst eq ""} {
+        error "no timed path from [get_full_name $ports]"
+    }
+    return [list [llength $paths] [picoseconds $worst] [picoseconds $total]]
+}
+
+if {[info exists ::env(TIMING_FROM)] && [string trim $::env(TIMING_FROM)] ne ""} {
+    set from [get_ports [string trim $::env(TIMING_FROM)]]
+    lassign [slack_from $from max] setup_ends setup_wns setup_tns
+    lassign [slack_from $from min] hold_ends hold_wns hold_tns
+    set slack [list $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+    puts "paths from [get_full_name $from]: $setup_ends setup and $hold_ends hold endpoints"
+}
 
 with_output_to_variable report {
-    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
-    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
+    if {[llength $from]} {
+        report_checks -from $from -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
+        report_checks -from $from -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
+    } else {
+        report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
+        report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
+    }
 }
 set handle [open $out/paths.rpt w]
 puts $handle $report
