@@ -193,8 +193,9 @@ logic (state machines, counters, enables, resets and one-bit outputs). A
 surviving mutant is answered with a better test. Where no input within the
 specification can show it, the reason is written in the table below instead.
 
-The last mutant run of the top (commit 6b6dc25) caught 30 of the general
-draw and 18 of the control draw, with three found equivalent by proof. The
+The last mutant run of the top (the RTL of commit a164b37) caught 30 of
+the general draw, one of them by a hang, and 18 of the control draw, with
+three found equivalent by proof. The
 last whole sign-off run of the tile, which draws from the tile's RTL alone,
 caught 27 of the general draw and 18 of the control draw, with two found
 equivalent by proof and one set aside. The survivors of both draws are
