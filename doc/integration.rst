@@ -415,7 +415,8 @@ the SPEF of each corner, and agrees with the project's own constraints
 within 0.001 ps. A port with no timed path counts in "No path": the 22
 unused ``s_axis_tdata`` bits 234 to 255, the byte offset bits 0 and 1 of
 ``s_axil_araddr`` and ``s_axil_awaddr``, ``scan_en`` and ``test_mode``,
-which the constraints hold constant in each mode. The top's reset inputs
+which the constraints hold constant in each mode (``scan_en`` is timed on
+its own in section 8). The top's reset inputs
 have no hold check (section 4).
 
 ==========================  =====  =======  ======  ================  ================  ================
@@ -621,6 +622,26 @@ control register to a core register. Capture runs with ``test_mode`` = 1,
 ``scan_en`` = 0 and ``clk`` at 10 ns. The clock gates are transparent while
 ``scan_en`` is high. In functional operation ``scan_en`` and ``test_mode``
 must be held at 0.
+
+``scan_en`` is timed as a data input of ``clk`` at the 10 ns test clock,
+with the port budget of section 5.1. The test controller changes it no
+earlier than the ``clk`` edge at the port after which it changes, and it
+must be stable from 4.0 ns after that edge. It is then settled 6.0 ns
+before the capture edge that follows the last shift edge, and 6.0 ns
+before the first shift edge that follows the capture. ``test_mode`` is
+static and is changed only with the clock stopped. The block's own margins
+on these budgets are given below, from every path of ``scan_en`` to the
+SE pins of the scan flops and the clock gates (``make check-scan-enable``).
+
+========  =========  ================  ================  ======
+Corner    Endpoints  Setup slack, ps   Hold slack, ps    Run
+========  =========  ================  ================  ======
+SS        97,437     +4072.6           +56.4             P46
+FF        97,437     +4978.0           +39.4             P46
+========  =========  ================  ================  ======
+
+The latest paths end at the clock gates of tile 1, so ``scan_en`` could
+settle as late as 8.0 ns after the edge at SS.
 
 ==============================
 9  Views and rebuild
