@@ -95,6 +95,11 @@ P41     top      routed, s/o slack   +40.4    0         6.0     n/a       n/a   
 P42     top      routed, s/o slack   +55.4    0         6.1     n/a       n/a    n/a          n/a       divided_tree.rst
 T25     tile     whole s/o           +20.4    0         7.1     n/a       0      9,364.5      59,395    candidates_1_2.rst
 P43     top      whole s/o           +55.4    0         6.1     n/a       0      2,702.2      18,204    candidates_1_2.rst
+T26     tile     routed, s/o lock    n/a      n/a       n/a     n/a       n/a    9,364.5      59,395    dispatch_by_cycle.rst (13)
+P44     top      routed              n/a      n/a       n/a     n/a       n/a    2,702.2      18,204    dispatch_by_cycle.rst
+T27     tile     whole s/o           +20.4    0         7.1     n/a       0      9,364.5      59,395    dispatch_by_cycle.rst
+P45     top      s/o, electrical     n/a      n/a       n/a     n/a       n/a    n/a          n/a       dispatch_by_cycle.rst
+P46     top      whole s/o           +65.1    0         5.9     n/a       0      2,666.7      17,942    dispatch_by_cycle.rst
 ======  =======  ==================  =======  ========  ======  ========  =====  ===========  ========  ==================================
 
 (1) Cell area after the scan swap, before placement repair.
@@ -156,3 +161,11 @@ P43     top      whole s/o           +55.4    0         6.1     n/a       0     
      6 threads on T21 and judged by the sign-off's slack, electrical,
      parasitics and clocks checks alone (P41 failed electrical) and by the
      flat clock and timing checks.
+(13) T26 and P44 are the release run of commit ba77581 from an empty
+     build, whose layouts equal T25 and P43 bit for bit; its tile
+     sign-off failed the lock check on the changed testbench and the run
+     was stopped. T27, P45 and P46 are the dispatcher by cycle, built in
+     fresh clones on copies of earlier builds at 6 threads with the
+     sign-off at 8 jobs; T27's tile is T25's bit for bit, P45 was stopped
+     after its electrical check failed, and P46 is P45 from its ECO stage
+     on.
