@@ -196,9 +196,9 @@ specification can show it, the reason is written in the table below instead.
 The last mutant run of the top (the RTL of commit a164b37) caught 30 of
 the general draw, one of them by a hang, and 18 of the control draw, with
 three found equivalent by proof. The
-last whole sign-off run of the tile, which draws from the tile's RTL alone,
-caught 27 of the general draw and 18 of the control draw, with two found
-equivalent by proof and one set aside. The survivors of both draws are
+last whole sign-off run of the tile (T27), which draws from the tile's RTL
+alone, caught 27 of the general draw and 17 of the control draw, with two
+found equivalent by proof and one set aside. The survivors of both draws are
 listed below. None of them changes an output of the block under any input
 that the specification allows.
 
@@ -242,6 +242,14 @@ that the specification allows.
 |       |                                       | specification, section 5.2). At entry both forms hold    |
 |       |                                       | the same value. They differ only in A + 1, when the      |
 |       |                                       | register is not read.                                    |
++-------+---------------------------------------+----------------------------------------------------------+
+| tile  | bit 0 of the constant NP - 1 inverted | It feeds only ``slot_final[4]``, which ``trk_ready``     |
+|       | in ``update_end`` of stage 4          | reads, so a slot counts as free one pass early. At two   |
+|       | (state_pipeline)                      | passes per update the dispatcher takes a track for a     |
+|       |                                       | tile only in the tile's own cycles, where the tile is    |
+|       |                                       | always ready (Specification, section 2.4), so a readier  |
+|       |                                       | ``trk_ready`` changes nothing. At a sizing of 3 or 4 the |
+|       |                                       | rotation reads ``trk_ready`` in every cycle.             |
 +-------+---------------------------------------+----------------------------------------------------------+
 
 The mutant report numbers the 90 bits of ``seed`` (five 18-bit words) from
