@@ -60,7 +60,7 @@ The ports, stream formats, arithmetic and register map are specified in the
 Interface specification. Pins, views and the software sequence are given in
 the Integration notes.
 
-The RTL is frozen at commit 44186b9, the last change to ``rtl/``. A later RTL
+The RTL is frozen at commit a164b37, the last change to ``rtl/``. A later RTL
 change must name its reason, a report, a review finding or a failing test,
 in its commit message.
 

@@ -15,100 +15,88 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports,
 formats, arithmetic and registers are in [doc/interface.rst](doc/interface.rst),
 the integration notes in [doc/integration.rst](doc/integration.rst) and the
 release notes in [doc/release.rst](doc/release.rst). The RTL is frozen at
-commit 44186b9.
+commit a164b37.
 
 ## Status
 
-**Release 1.1** is built from commit 347d2aa. Both levels are signed off
-at the release bars: its release run, from a fresh clone with an empty
-build (`make signoff`, `make handoff`, then `signoff run --release` on the
-tile and on the top), gave SIGNOFF PASS on the tile (run T17) and on the
-top (run P22), with every own check passed
-([runs/release_1_1.rst](runs/release_1_1.rst), [doc/release.rst](doc/release.rst)).
-Release 1.1 holds the hold stages, which time hold as the sign-off does and
-repair only the ends that miss, and the divided clock's root placed at its
-divider. Hold buffers fell from 1,567 to 1,065 in the tile and from 6,838
-to 1,303 at the top, and the clock-path slew from 95.6 to 83.1 ps
-([runs/release_1_1_recovery.rst](runs/release_1_1_recovery.rst)). The
-commits after 347d2aa up to acc7adf change only documents, run records and
-layout pictures, and the release notes name them.
+**Release 1.2 is in preparation.** Its design changes the dispatcher: at
+the planned sizing the tiles take their turns by cycle, so a stream at full
+rate never stalls after a gap, where the rotation of releases 1.0 and 1.1
+fell into a lasting stall pattern (specification sections 2.3 and 2.4, run
+record [runs/dispatch_by_cycle.rst](runs/dispatch_by_cycle.rst)). The RTL
+is frozen at commit a164b37. The scan enable is now timed from its port at
+SS and FF by an own check, and the top's ECO stage repairs the `test_mode`
+repeaters on their routed wires. Release 1.2 also holds the spare cell
+islands of both levels, the metal-only ECO stage, the release switch
+`SIGNOFF_RELEASE=1` and a divided clock tree that lands ahead of its target
+and is padded to it ([doc/release.rst](doc/release.rst)).
 
-**Release 1.0** is built from commit 283627a, whose RTL, constraints and
-flow are those of commit 5e2bcbc, with the same commands. Both levels were
-signed off at the release bars (runs T13 and P17,
-[runs/release_1_0.rst](runs/release_1_0.rst)).
+Its candidate, T27 and P46, signed off on both levels with 14 of 14 own
+checks: `make signoff SIGNOFF_RECORD=1` on commit 0925a83, whose record is
+commit dfe1a0d, the release commit. The release run, from a fresh clone of
+dfe1a0d with an empty build, has not ended. The earlier candidate of the
+rotation (T25, P43, commit ba77581) is not released: its RTL fails the
+testbench's `dispatch` run, and its release run failed the lock check on
+the changed testbench.
 
-**Release 1.2 is in preparation and not released.** The head holds the
-flow hooks, spare cell islands at both levels (525 spares in the tile and
-330 at the top with their tie cells, every logic cell within 19.6 um of a
-spare in the tile and 36.1 um at the top), the metal-only ECO stage with
-its load-aware spare choice and timing stop, the release switch
-`SIGNOFF_RELEASE=1`, and a divided clock tree that lands ahead of its
-target at either depth and is padded to it, with a stop where it cannot be
-(specification sections 8.1, 11 and 12,
-[runs/spare_cells.rst](runs/spare_cells.rst),
-[runs/eco_stage.rst](runs/eco_stage.rst),
-[runs/divided_tree.rst](runs/divided_tree.rst)). Release 1.1 is the
-reference for every figure of release 1.2. Its release candidate, T25 and
-P43 on commit cbeefdd, was built from an empty folder in a fresh clone:
-`make signoff SIGNOFF_RECORD=1` gave SIGNOFF PASS on both levels with 13
-of 13 own checks, and its record is the release commit ba77581. Against release 1.1 its divided insertion of the logic
-registers is 559.3 ps (578.3 ps) and its skew across levels 61.5 ps
-(80.7 ps); its flat hold at FF is +3.2 ps (+4.8 ps). Two earlier
-candidates passed sign-off but were not released, because their divided
-tree landed late ([runs/candidates_1_2.rst](runs/candidates_1_2.rst)).
-On the candidate's layouts the ECO stage took the three planted changes
-with timing met in its own report, and the tile change's sign-off runs
-passed every item that ran; the other two changes' sign-off runs and the
-release run are still to be made ([doc/release.rst](doc/release.rst)).
+**Release 1.1** is built from commit 347d2aa and **release 1.0** from
+commit 283627a, with the same commands; both were signed off at the
+release bars ([runs/release_1_1.rst](runs/release_1_1.rst),
+[runs/release_1_0.rst](runs/release_1_0.rst)). Both have the rotation's
+stall after a gap.
 
-The figures below come from the release run of release 1.1 (T17, P22) and
-its `make checks`, on the layouts of commit 347d2aa; [runs/index.rst](runs/index.rst)
-records every run. "bench" rows come from the sign-off command's testbench,
-coverage and mutant checks.
+The figures below come from the candidate's sign-off runs (T27, P46) and
+its `make checks`, on the layouts of commit 0925a83;
+[runs/index.rst](runs/index.rst) records every run. "bench" rows come from
+the sign-off command's testbench, coverage and mutant checks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, tile | 1.125 GHz, setup at SS, hold at FF | setup +22.5 ps, hold +7.1 ps (sign-off) | T17 |
-| Core clock, top | 1.125 GHz, setup at SS, hold at FF | setup +33.5 ps, hold +6.1 ps (sign-off, tiles by their views) | P22 |
-| Flat timing across the hierarchy | setup and hold met in `func` and `shift`, SS and FF | setup +21.5 ps (func SS), hold +4.8 ps (FF) | P22 |
-| Capture timing (scan) | setup and hold met at SS and FF | setup +789.2 ps, hold +4.8 ps | P22 |
-| Sustained rate | one track per 2 cycles | 2.0 cycles per track (bench workload) | bench |
+| Core clock, tile | 1.125 GHz, setup at SS, hold at FF | setup +20.4 ps, hold +7.1 ps (sign-off) | T27 |
+| Core clock, top | 1.125 GHz, setup at SS, hold at FF | setup +65.1 ps, hold +5.9 ps (sign-off, tiles by their views) | P46 |
+| Flat timing across the hierarchy | setup and hold met in `func` and `shift`, SS and FF | setup +20.9 ps (func SS), hold +3.1 ps (FF) | P46 |
+| Capture timing (scan) | setup and hold met at SS and FF | setup +832.5 ps, hold +3.1 ps | P46 |
+| Scan enable | setup and hold at SS and FF | setup +4072.6 ps, hold +39.4 ps (FF), 97,437 endpoints, 10 ns test clock | P46 |
+| Sustained rate | one track per 2 cycles | 2.0 cycles per track (bench workload); no stall in the last 300 tracks of a full-rate burst after an idle gap (bench dispatch); no beat waits more than one cycle (schedule model) | bench |
 | Latency, last beat to output | at most 209 cycles | 207 cycles, every track | bench |
 | Covariance loop | at most 14 cycles | 14 cycles (14-stage barrel) | bench |
-| Insertion delay | at most 595 ps (714 ps divided) | 573.5 ps core, 578.3 ps divided (flat, SS, `func`) | P22 |
-| Skew | 100 ps across levels, 80 ps in a tile | 80.7 ps (`func`), 75.9 ps (`shift`), 32.2 ps in a tile (flat, SS) | P22 |
-| Clock-path slew | 100 ps (set in the SDC of each mode) | 83.1 ps at SS, 63.1 ps at FF, every tree pin in both modes | P22 |
-| Tile utilization | 58% | 57.2% | T17 |
-| Outline | goals 16,850 um2 tile, 194,500 um2 top | 16,841 um2 (136.188 x 123.660 um), 193,956 um2 (610.848 x 317.520 um) | T17, P22 |
-| Channels between tiles | at most 12 um | 11.988 um | P22 |
-| SLVT share | at most 32% per level | tile 22.4%, top 19.2% | T17, P22 |
-| Static IR drop | 3% per rail, shared 1% tile and 2% top | tile VDD 0.76%, VSS 0.50%; top VDD 1.62%, VSS 1.57% (estimates, see below) | T17, P22 |
-| Power, workload at TT | none | tile 20.97 mW; block 257.5 mW with the tiles (estimate) | T17, P22 |
-| Slice placement | 98% within 1 um after detailed placement | 100.0% on the routed tile | T17 |
-| RTL match | every register paired with the RTL | 11,719 of 11,719 tile registers paired, none differs (1,027 of 35,413 compare points by random runs); `rtl` and `equiv` pass at both levels | T17, P22 |
-| DRC, LVS | no class of error beyond a stock block's | 0 DRC violations and LVS passes at both levels | T17, P22 |
-| Scan shift | every chain | 4 tile chains and 36 top chains shift with 0 mismatches on the routed netlists | T17, P22 |
-| Four-state reset | no control output unknown after reset | 0 unknown samples on the RTL and on the routed netlists | P22 |
-| Cells | about 30,000 a tile and 16,000 top (estimate) | tile 57,859 placed; top 20,449 placed; flat about 483,000 against about 256,000 (open) | T17, P22 |
+| Insertion delay | at most 595 ps (714 ps divided) | 557.3 ps core, 576.6 ps divided logic registers, 579.5 ps with the spare flops (flat, SS, `func`) | P46 |
+| Skew | 100 ps across levels, 80 ps in a tile | 78.8 ps (`func`), 70.8 ps (`shift`), logic registers; 31.5 ps in a tile (flat, SS) | P46 |
+| Clock-path slew | 100 ps (set in the SDC of each mode) | 85.8 ps at SS, 67.5 ps at FF, every tree pin in both modes | P46 |
+| Tile utilization | 58% | 57.9% | T27 |
+| Outline | goals 16,850 um2 tile, 194,500 um2 top | 16,841 um2 (136.188 x 123.660 um), 193,956 um2 (610.848 x 317.520 um) | T27, P46 |
+| Channels between tiles | at most 12 um | 11.988 um | P46 |
+| SLVT share | at most 32% per level | tile 24.9%, top 18.8% | T27, P46 |
+| Static IR drop | 3% per rail, shared 1% tile and 2% top | tile VDD 0.78%, VSS 0.49%; top VDD 1.62%, VSS 1.57% (estimates, see below) | T27, P46 |
+| Power, workload at TT | none | tile 21.10 mW; block 258.5 mW with the tiles (estimate) | T27, P46 |
+| Slice placement | 98% within 1 um after detailed placement | 100.0% on the routed tile | T27 |
+| RTL match | every register paired with the RTL | 11,719 of 11,719 tile registers paired, none differs (1,028 of 35,413 compare points by random runs); `rtl` and `equiv` pass at both levels | T27, P46 |
+| DRC, LVS | no class of error beyond a stock block's | 0 DRC violations and LVS passes at both levels | T27, P46 |
+| Scan shift | every chain | 4 tile chains and 36 top chains shift with 0 mismatches on the routed netlists | P46 |
+| Four-state reset | no control output unknown after reset | 0 unknown samples on the RTL and on the routed netlists | P46 |
+| Spare cells | own bars | 525 in the tile within 19.6 um of every logic cell, 330 at the top, 1.84% of its cells | T27, P46 |
+| Cells | about 30,000 a tile and 16,000 top (estimate) | tile 59,395 placed; top 17,942 placed; flat about 493,000 against about 256,000 (open) | T27, P46 |
 | Coverage | 90% of lines and branches | 100% of lines and branches | bench |
-| Mutants | 26 of 30 and 14 of 20 caught | top 100% and 90% (control); tile 90% and 90%, with every survivor argued equivalent in doc/verification.rst | bench |
+| Mutants | 26 of 30 and 14 of 20 caught | top 100% and 90% (control); tile 90% and 85%, with every survivor argued equivalent in doc/verification.rst | bench |
 
 Open items stand in [signoff/pending](signoff/pending) with their figures,
 and weaknesses that pass their limits are listed with them:
 
-- The flat block is about 483,000 cells against the estimate of about
+- The flat block is about 493,000 cells against the estimate of about
   256,000, because the tile holds 11,719 registers where the estimate
   counted 7,200. The specification plans the sizes from the first synthesis
   (52,700 a tile, 9,600 at the top).
-- The hold stages time hold at FF alone and leave setup at SS to the final
-  report and the sign-off, where it is met at +22.5 ps (T17) and +33.5 ps
-  (P22). The routed repair still extracts with the layout
-  tool, which reads hold up to 6 ps better than the sign-off, and repairs
-  hold there only where it misses ([runs/hold_correlation.rst](runs/hold_correlation.rst)).
-- The worst flat hold, +4.8 ps at FF, runs from a tile into its stub bank,
-  a path that neither level's own sign-off sees.
-- The sign-off's RTL comparison of the tile leaves 1,027 of its 35,413
+- A beat offered in the other phase of the dispatcher's frame waits one
+  cycle, so a source that cannot wait at all loses the rate that it had
+  with the rotation; a source that holds one beat keeps its own rate.
+- The worst flat hold, +3.1 ps at FF against the project's own +3 ps, runs
+  from a tile's `bank_ce` into its stub bank, a path that neither level's
+  own sign-off sees.
+- The divided tree's logic registers arrive at 576.6 ps and the skew across
+  levels is 78.8 ps, where the earlier candidate of release 1.2 read
+  559.3 ps and 61.5 ps; the tree builder's depth of that tree still follows
+  the placement, and padding brings it within 14 ps of its target.
+- The sign-off's RTL comparison of the tile leaves 1,028 of its 35,413
   compare points, products and sums of the chi-square accumulator among
   them, to 64 random runs of 20,000 cycles, which found no difference; it
   is not a full proof of those points.
@@ -119,22 +107,20 @@ and weaknesses that pass their limits are listed with them:
   are the top's assumption for the chip's bump plan.
 
 Closed: the specification and review table, the bit-exact model and its
-cases, the RTL of both levels (frozen), the testbench (twelve runs, coverage
-and mutants with every survivor argued), both flows from RTL to a routed,
-filled and merged GDS with their views, the top's ECO stage, the register
-names that the RTL match pairs by, the top's clock tree by register groups
-with its slew limit, the own checks on the routed design, `make signoff`
-from an empty build, `make handoff` with stand-alone constraints, CI, and
-release 1.0 with its release notes and integration notes at the release
-run's figures, the hold stages that agree with the sign-off within 1 ps on
-the 200 worst endpoints of each level, and the divided clock's root at its
-divider, and release 1.1 with its release run, release notes, integration
-notes and layout pictures at the release run's figures, and the flow
-scripts' own tool commands in hooks, the spare cells of both levels with
-the top's reach islands, the ECO stage's spare choice by load and its
-timing stop, and the release switch. Open: the cell count against the
-estimate, and release 1.2 (the divided tree's depth, then a release
-candidate, the proof of the ECO stage on its layouts and the release run).
+cases with the schedule checks of full rate after irregular openings, the
+RTL of both levels (frozen at a164b37), the locked testbench (fifteen runs,
+coverage and mutants with every survivor argued), both flows from RTL to a
+routed, filled and merged GDS with their views, the top's ECO stage with
+the routed repair of the `test_mode` repeaters, the register names that the
+RTL match pairs by, the top's clock tree by register groups with its slew
+limit, the own checks on the routed design with the scan enable's timing,
+`make signoff` from an empty build, `make handoff` with stand-alone
+constraints, CI, releases 1.0 and 1.1 with their release runs, release
+notes, integration notes and layout pictures, the spare cells of both
+levels, the metal-only ECO stage and the release switch. Open: the cell
+count against the estimate, and release 1.2 (its release run, the proof of
+the ECO stage on its layouts, and its release notes at the release run's
+figures).
 
 ## Tools
 
@@ -158,7 +144,7 @@ and early sign-off. `.ci/run` installs what it needs and calls it.
 `make signoff` rebuilds both levels to GDS and their views, runs `signoff run`
 whole on the tile and then on the top, and then `make checks`, the project's
 own checks on the routed views (flat timing, clock insertion, skew and slew,
-capture timing, utilization, channels, SLVT share, the slice check, scan
+capture timing, the scan enable's timing, utilization, channels, SLVT share, the slice check, scan
 shift through every chain and the four-state reset run). It fails unless both
 levels read SIGNOFF PASS and every check passes. A stage or run is repeated
 only when the content of its inputs changed. `SIGNOFF_RECORD=1` has both runs
