@@ -14,14 +14,18 @@ Release 1.2 (in preparation)
 1  Contents
 =============
 
-Release 1.2 adds spare cells at both levels and a metal-only ECO stage
-that builds a logic change on them, so that a fix after tape-out can be
-made in the metal layers alone. Its RTL, constraints, limits and outlines
-are those of release 1.1, and its floorplans differ only by the spare
-islands. Release 1.2 is not released: its release candidate (T25, P43)
-has passed, and its release run and the proof of the ECO stage on the
-candidate's layouts are still to be made. Release 1.1 remains the
-released design, and it is the reference for every figure of release 1.2.
+Release 1.2 changes the dispatcher and adds spare cells at both levels and
+a metal-only ECO stage that builds a logic change on them, so that a fix
+after tape-out can be made in the metal layers alone. At the planned
+sizing the tiles now take their turns by cycle, so a stream at full rate
+never stalls after an idle gap, where the rotation of releases 1.0 and 1.1
+fell into a lasting pattern of stalls (Specification, sections 2.3 and
+2.4). Its RTL differs from release 1.1's in the dispatcher and the parser
+(commit a164b37). Its constraints, limits and outlines are those of release
+1.1, and its floorplans differ only by the spare islands. Release 1.2 is
+not yet released: its candidate (T27, P46) has passed, and its release run
+from the release commit dfe1a0d has not ended. Release 1.1 remains the
+released design, and it is the reference for the figures of release 1.2.
 
 Between release 1.1 and the head the flow changed as follows:
 
@@ -46,7 +50,7 @@ Between release 1.1 and the head the flow changed as follows:
   step, 14 ps (Specification, section 8.1; ``runs/divided_tree.rst``). The
   spare flops of ``ctrl_clk`` join the tree after it is built.
 - The placed repair of the ``test_mode`` wire keeps 25% of the slew limit
-  in hand, since no routed repair sees that net.
+  in hand.
 - The metal-only ECO stage (Specification, section 12, ``flow/eco/``)
   derives a change list from a patched RTL, places each gate of the patch
   on a free spare by its load, puts a spare BUFx4 on every new net longer
@@ -61,6 +65,18 @@ Between release 1.1 and the head the flow changed as follows:
   alone beside those of every sink, with the spare flops listed apart, and
   the flat timing writes the worst paths between clocks and from the
   control registers into the core bridge.
+- At one or two passes per update a last beat is accepted only in an even
+  cycle of a 16-cycle frame, cycle 2k belongs to tile k, and first beats
+  take the odd cycles (``runs/dispatch_by_cycle.rst``). Every tile is ready
+  at each of its cycles whatever the gaps, and every beat is accepted at
+  most one cycle after it is offered. The testbench is the locked copy with
+  a full-rate burst after a gap at the end of its ``dispatch`` run.
+- ``make checks`` times ``scan_en`` from its port at SS and FF at the test
+  clock (``check-scan-enable``), and the integration notes give the test
+  controller its settle times (Integration notes, section 8).
+- The top's ECO stage repairs the ``test_mode`` repeaters on their routed
+  wires, with the port freed and every pin that the repeater tree feeds
+  held at 0, since no other routed repair sees those constant nets.
 
 =============
 2  Candidates
@@ -78,11 +94,15 @@ than release 1.1's. The second was stopped when a trial of its top failed
 the electrical check, and a fifth start on commit d543b5c was stopped when
 the trial of its top (run P38) failed the flat skew.
 
-The fourth candidate, T25 and P43 on commit cbeefdd, is the release
-candidate. ``make signoff SIGNOFF_RECORD=1`` from an empty build gave
-SIGNOFF PASS on both levels (tile 27 passed, top 29 passed) and 13 of 13
-own checks in 132 minutes, and its record, commit ba77581, is the release
-commit. Its top is that of run P42, bit for bit, and its tile that of T21. Its figures beside release 1.1's:
+The fourth candidate, T25 and P43 on commit cbeefdd, gave SIGNOFF PASS on
+both levels (tile 27 passed, top 29 passed) and 13 of 13 own checks in 132
+minutes from an empty build, with its record in commit ba77581. It is not
+released. Its RTL has the rotation's stall after a gap, which the locked
+testbench's ``dispatch`` run now finds (75 drops of ``s_axis_tready`` in
+the last 300 tracks of its full-rate burst), and its release run (T26,
+P44) rebuilt both layouts bit for bit but failed the lock check on the
+changed testbench. Its top is that of run P42, bit for bit, and its tile
+that of T21. Its figures beside release 1.1's:
 
 ==============================================  ==============  ==============  ==========
 Figure                                          T17, P22        T25, P43        Limit
@@ -98,13 +118,44 @@ Hold ``ctrl_clk`` to ``clk``, ``func`` FF, ps   +10.2           +8.5            
 Hold control to bridge, ``shift`` FF, ps        +15.9           +14.4           met
 ==============================================  ==============  ==============  ==========
 
+The fifth candidate holds the dispatcher by cycle. Its tile, T27, is T25's
+bit for bit, signed off again with the new testbench. Its first top, P45
+on commit a164b37, failed the electrical check on a ``test_mode``
+repeater's routed slew (336.7 ps against 320 ps), and P46 on commit
+0925a83, the same top rebuilt from its ECO stage with the routed repair of
+those repeaters, gave SIGNOFF PASS (29 passed) with 14 of 14 own checks.
+Its record, commit dfe1a0d, is the release commit. Its figures beside the
+fourth candidate's:
+
+==============================================  ==============  ==============
+Figure                                          T25, P43        T27, P46
+==============================================  ==============  ==============
+Placed cells, top                               18,204          17,942
+Sign-off setup, tile / top, SS, ps              +20.4 / +55.4   +20.4 / +65.1
+Sign-off hold, tile / top, FF, ps               +7.1 / +6.1     +7.1 / +5.9
+Flat hold, ``func`` FF, ps                      +3.2            +3.1
+Insertion, core, SS, ps                         569.5           557.3
+Insertion, divided, logic registers, SS, ps     559.3           576.6
+Skew across levels, logic registers, ps         61.5            78.8
+``scan_en`` setup / hold, FF, ps                not timed       +4978.0 / +39.4
+==============================================  ==============  ==============
+
+Against release 1.1 (T17, P22) the fifth candidate reads a top setup of
++65.1 ps (+33.5 ps), a top hold of +5.9 ps (+6.1 ps), a flat hold at FF of
++3.1 ps (+4.8 ps), a divided insertion of 576.6 ps (578.3 ps) and a skew
+across levels of 78.8 ps (80.7 ps). Its tile and its other figures follow
+the fourth candidate's, whose comparison with release 1.1 is given in
+section 3.
+
 =====================================
 3  Against release 1.1
 =====================================
 
 ``doc/recovery_figures.py`` read the build folders of the release run of
-release 1.1 and of the release candidate and wrote
-``runs/candidate_1_2_recovery.rst``. Its main rows are given below.
+release 1.1 and of the fourth candidate and wrote
+``runs/candidate_1_2_recovery.rst``. Its main rows are given below. Neither of the
+build folders remain, so the fifth
+candidate was not set beside release 1.1 by the script.
 
 ========================================  ======================  ======================
 Figure                                    Release 1.1 (T17, P22)  Candidate (T25, P43)
