@@ -153,9 +153,9 @@ section 3.
 
 ``doc/recovery_figures.py`` read the build folders of the release run of
 release 1.1 and of the fourth candidate and wrote
-``runs/candidate_1_2_recovery.rst``. Its main rows are given below. Neither of the
-build folders remain, so the fifth
-candidate was not set beside release 1.1 by the script.
+``runs/candidate_1_2_recovery.rst``. Its main rows are given below.
+Neither build folder remains, so the fifth candidate was not set beside
+release 1.1 by the script.
 
 ========================================  ======================  ======================
 Figure                                    Release 1.1 (T17, P22)  Candidate (T25, P43)
