@@ -276,10 +276,10 @@ for the review. Its five cases are given below.
 |      | a late tree unguarded.                   |          |                                          |                              |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------+
 | G5   | A plan longer than one working window,   | medium   | The fix, the candidate and the documents | the candidate; the release   |
-|      | and causes asked for without their runs: |          | come first; the release run, with the    | run's SHA-256 comparison is  |
-|      | the fix, a two-hour candidate and three  |          | proof beside it on a copy of the         | still to be made             |
-|      | ECOs with sign-off exceed six hours;     |          | candidate's build, comes after them.     |                              |
-|      | P26's build is gone; a measured cause of |          | P31's placement stands for P26's (it     |                              |
+|      | and causes asked for without their runs: |          | come first; the release run, with the    | run of ba77581 (T26, P44),   |
+|      | the fix, a two-hour candidate and three  |          | proof beside it on a copy of the         | whose final DEFs and top     |
+|      | ECOs with sign-off exceed six hours;     |          | candidate's build, comes after them.     | netlist equal the            |
+|      | P26's build is gone; a measured cause of |          | P31's placement stands for P26's (it     | candidate's by SHA-256       |
 |      | each figure worse than release 1.1's     |          | equals P28's bit for bit). A cause is    |                              |
 |      | needs builds without spares.             |          | given where a run shows it, otherwise it |                              |
 |      |                                          |          | is said to be unmeasured, with the run   |                              |
