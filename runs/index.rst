@@ -100,6 +100,8 @@ P44     top      routed              n/a      n/a       n/a     n/a       n/a   
 T27     tile     whole s/o           +20.4    0         7.1     n/a       0      9,364.5      59,395    dispatch_by_cycle.rst
 P45     top      s/o, electrical     n/a      n/a       n/a     n/a       n/a    n/a          n/a       dispatch_by_cycle.rst
 P46     top      whole s/o           +65.1    0         5.9     n/a       0      2,666.7      17,942    dispatch_by_cycle.rst
+T28     tile     release run         +20.4    0         7.1     n/a       0      9,364.5      59,395    release_1_2.rst
+P47     top      release run         +65.1    0         5.9     n/a       0      2,666.7      17,942    release_1_2.rst
 ======  =======  ==================  =======  ========  ======  ========  =====  ===========  ========  ==================================
 
 (1) Cell area after the scan swap, before placement repair.
@@ -169,3 +171,6 @@ P46     top      whole s/o           +65.1    0         5.9     n/a       0     
      sign-off at 8 jobs; T27's tile is T25's bit for bit, P45 was stopped
      after its electrical check failed, and P46 is P45 from its ECO stage
      on.
+(14) T28 and P47 are the release run of release 1.2 on commit dfe1a0d from
+     an empty build, ``make signoff SIGNOFF_RELEASE=1`` at 6 threads and 8
+     sign-off jobs; their layouts equal T27 and P46 bit for bit.
