@@ -6,9 +6,9 @@
 ESKER-TRF Release Notes
 #######################
 
-***********************************
-Release 1.2 (in preparation)
-***********************************
+***********
+Release 1.2
+***********
 
 =============
 1  Contents
@@ -23,9 +23,10 @@ fell into a lasting pattern of stalls (Specification, sections 2.3 and
 2.4). Its RTL differs from release 1.1's in the dispatcher and the parser
 (commit a164b37). Its constraints, limits and outlines are those of release
 1.1, and its floorplans differ only by the spare islands. Release 1.2 is
-not yet released: its candidate (T27, P46) has passed, and its release run
-from the release commit dfe1a0d has not ended. Release 1.1 remains the
-released design, and it is the reference for the figures of release 1.2.
+built from commit dfe1a0d. Its release run (T28, P47) gave SIGNOFF PASS on
+both levels at the release bars with 14 of 14 own checks
+(``runs/release_1_2.rst``), on layouts equal to those of its candidate
+(T27, P46) by SHA-256. Release 1.1 is the reference for its figures.
 
 Between release 1.1 and the head the flow changed as follows:
 
@@ -124,7 +125,8 @@ on commit a164b37, failed the electrical check on a ``test_mode``
 repeater's routed slew (336.7 ps against 320 ps), and P46 on commit
 0925a83, the same top rebuilt from its ECO stage with the routed repair of
 those repeaters, gave SIGNOFF PASS (29 passed) with 14 of 14 own checks.
-Its record, commit dfe1a0d, is the release commit. Its figures beside the
+Its record, commit dfe1a0d, is the release commit, and its release run
+rebuilt the same layouts from an empty build. Its figures beside the
 fourth candidate's:
 
 ==============================================  ==============  ==============
@@ -233,7 +235,7 @@ tile change, the parser change and a register added on ``ctrl_clk`` met
 setup and hold in both modes at both corners in the stage's own report,
 with no cell added, removed, resized or moved. A change list that hangs a
 far x1 gate on a register input stopped ``make eco-NAME`` twice in a row
-(M7). On the release candidate's layouts the three changes met setup and
+(M7). On the fourth candidate's layouts the three changes met setup and
 hold in both modes at both corners in the stage's own report, again with
 no cell added, removed, resized or moved (``runs/eco_stage.rst``, section
 9). The tile change's sign-off runs (tile, and top on the changed tile,
@@ -241,40 +243,98 @@ each with the checks that a change can be judged by) passed every item
 that ran, ending SIGNOFF PARTIAL as ``--only`` runs do, and the own checks
 passed 13 of 13, flat timing on the changed tile among them (setup
 +20.9 ps, hold +3.2 ps). The sign-off runs of the parser and register-block
-changes have not ended; they run again beside the release run, and until
-they pass the stage is not proven on the release's layouts.
+changes did not end before the fourth candidate was set aside. On the
+release's layouts, whose tile is the same and whose top differs by the
+dispatcher, the stage was not run again, so it is not proven on the top
+of release 1.2.
 
 =============================
 5  Open and weak items
 =============================
 
-- **Release run and proof.** Not made: the release run and, beside it,
-  the remaining sign-off runs of the proof on the candidate's layouts come
-  next; the hand-off views of release 1.2 have not been written.
-- **Divided tree depth.** The tree builder still gives the divided tree 6
-  or 7 levels by placement; the tap makes both land ahead of the target
-  (17.5 ps at depth 7 in run P39, 24.5 and 35.6 ps at depth 6 in P42 and
-  P40), and the stop guards a tree later than the target plus 14 ps. A
-  split that held the depth parted by 46 ps after routing (run P38).
+- **ECO proof.** The metal-only ECO stage was not run on the layouts of
+  release 1.2. Its tile is the fourth candidate's, where the tile change
+  passed every item of its sign-off that ran; its top differs by the
+  dispatcher, and the parser and register-block changes were not signed
+  off on any top.
+- **A beat in the other phase.** A beat offered in the other phase of the
+  dispatcher's frame waits one cycle, so a source that cannot wait at all
+  loses the rate that it had with the rotation; a source that holds one
+  beat keeps its own rate (design review, row H2).
+- **Divided tree.** The tree builder still gives the divided tree 6 or 7
+  levels by placement, and the padding brings it within 14 ps of its
+  target. In release 1.2 its logic registers arrive at 576.6 ps and the
+  skew across levels is 78.8 ps, against 559.3 ps and 61.5 ps in the fourth
+  candidate and 578.3 ps and 80.7 ps in release 1.1.
 - **Far ``ctrl_clk`` spare flop.** ``spare_23_flop_0`` in the head column
-  takes its clock over a 62.1 um stub from the nearest control register's
-  leaf and arrives at 563.7 ps at SS, 4.4 ps after the latest logic
-  register; a change that uses it is timed by the ECO stage's stop.
+  takes its clock over a stub from the nearest control register's leaf and
+  arrives after the latest logic register; a change that uses it is timed
+  by the ECO stage's stop.
 - **Spare flops and scan.** A spare flop is off the scan chains. A fix
   that takes one and needs it scanned must link it into a chain in metal,
   and the scan shift simulation must then cover the link.
 - **Reach.** The top's reach limit is 40 um against the tile's 25 um,
   because the top's logic lies in a head column and a spine between
   tiles.
-- **Flat hold margin.** +3.2 ps at FF against the project's own +3 ps, on
-  the path into stub bank 1 (section 3).
-- **``test_mode`` slew.** The routed slew at a ``test_mode`` repeater reads
-  310.8 ps against 320 ps with 25% kept in hand at placement, since the
-  placement estimate of that wire reads low and no routed repair sees it.
+- **Flat hold margin.** +3.1 ps at FF against the project's own +3 ps, on
+  the path from a tile's ``bank_ce`` into its stub bank (section 3).
 - **Items of release 1.1.** The cell count against the estimate, the SRAM
-  power counted twice, the assumed bump pads, the 1,027 compare points of
+  power counted twice, the assumed bump pads, the 1,028 compare points of
   the tile left to random runs, the DRC sample of windows and one set of
   extraction rules for every corner, as the notes of release 1.1 give them.
+
+=============================
+6  Hand-off
+=============================
+
+``make handoff`` of the release run wrote the views below into
+``build/handoff/``, with their sizes and SHA-256 sums in
+``build/handoff/manifest.tsv``. ``doc/integration.rst`` describes each view
+and the constraints.
+
+==============================================  =============  ================================================================
+File                                                    Bytes  SHA-256
+==============================================  =============  ================================================================
+``refit_tile/refit_tile.gds``                      81,934,080  1b39ff0481b01b16fbed16ac00395ee59f2241ab041a49b0aa43114ab682314d
+``refit_tile/refit_tile.lef``                         120,130  032fdc7c4b1b8a71dd58490ce3d13305dc03c948b36dd1499edf4d5cc583911f
+``refit_tile/refit_tile.v``                         7,583,622  5f773371660ef62a3c44718a41bae98c8b9e84e385e7e4ea3a8a72649501030a
+``refit_tile/refit_tile.slow.lib``                  2,082,132  ecef87635dd386f1cf411c01bc5199908d0ea50971ccefaa87c0277129231795
+``refit_tile/refit_tile.typical.lib``               2,056,514  e12ff7e27906e85c519482971df2a254d96e9317c54d73a89699b8752440e245
+``refit_tile/refit_tile.fast.lib``                  2,164,473  112e0521ca6a0dc521b6b2112d0243bd4b5ec170a33cf0056bfe45c6c5bd9f2d
+``refit_tile/refit_tile.slow.spef``               104,516,944  cc35306b4ac4dfb0312853d79aa78edb26288a7920b45d910344ea91df55f4a1
+``refit_tile/refit_tile.typical.spef``            104,516,944  cc35306b4ac4dfb0312853d79aa78edb26288a7920b45d910344ea91df55f4a1
+``refit_tile/refit_tile.fast.spef``               104,516,944  cc35306b4ac4dfb0312853d79aa78edb26288a7920b45d910344ea91df55f4a1
+``refit_tile/refit_tile.func.sdc``                      5,509  bd5d8c7962dea8f20c5f61e624fea9cf025c6341a7eb9d077beb9871ae6bce66
+``refit_tile/refit_tile.shift.sdc``                     2,313  48d38f5328434a38a2633ca19c1d0389a9c812ae86ff6055dfd98e683db6a000
+``refit_tile/refit_tile.pins``                          1,211  1e4717e9a1cd3a243b839b814aca66d3dc692a64a3e639016e7523a0e30194ca
+``refit_tile/slice_place.tcl``                          2,261  b286680ea31cb3d788615c36f48b079ffcc601d17490b078bc1595f73a8a2d2a
+``refit_tile/slice_place.py``                          13,084  d4457e77d4e82df742587eb0516f5906c6535c87138e3369c5ec13137de6d614
+``refit_tile/refit_tile.register_aliases.tsv``        831,655  25444f2cd974cbcaafd5f27736d35db6b87d555e51b8053d3bcde66472879806
+``esker_trf/esker_trf.gds``                       136,817,468  079ad6e54da91dbb788a6f1b69f3b81156a6c0ee7e6906408a46d1c69132f7cc
+``esker_trf/esker_trf.v``                           2,167,437  fc30f63ace795c3f4206521e57f5fcd740c9c0385c35df7b7158581bab7ae84b
+``esker_trf/esker_trf.lef``                            94,457  669928a6a8fb6c85a71e1e056e09350cc36ee6674c415c94ace2e6b277069a51
+``esker_trf/esker_trf.slow.lib``                    1,436,304  4335607070cdee71307563c46fe96f4f5abc25c1fbff53d21da0291d8ff1c441
+``esker_trf/esker_trf.typical.lib``                 1,454,808  e1de36452731cefe970d6fda905861c26132bc78cbbea108a0ec74d4c00e497f
+``esker_trf/esker_trf.fast.lib``                    1,463,526  257452342fe7b85e76cf381fd8451aad4ee1c11d0d4f0492ad56bedf75123be0
+``esker_trf/esker_trf.slow.spef``                  59,274,621  11018f8f9f516c038327292107eb7b7ec9e2ff6826e0594289f6e94d9f56aeaa
+``esker_trf/esker_trf.typical.spef``               59,274,621  11018f8f9f516c038327292107eb7b7ec9e2ff6826e0594289f6e94d9f56aeaa
+``esker_trf/esker_trf.fast.spef``                  59,274,621  11018f8f9f516c038327292107eb7b7ec9e2ff6826e0594289f6e94d9f56aeaa
+``esker_trf/esker_trf.func.sdc``                        6,393  d6ea2b683543ef744e14836127a248c5f729973c872759652cc3c1fcb766816b
+``esker_trf/esker_trf.shift.sdc``                       5,073  fe0c997e4ceb16554efa204f0aa80a4d228cd70c791b24d1f387bdc504a81a1e
+``esker_trf/esker_trf.pins``                            1,737  da58df157819ceae25d7307f92c6c893c9172f604d63d7b07dee19e37102102e
+``refit_tile/refit_tile.func.slow.sdc``               242,874  a0f3d6468130c632832d4a36106efd996634e7faf6e66449b40e8dac679f6555
+``refit_tile/refit_tile.func.typical.sdc``            242,868  1afbeb50fb97f75560ca2f74d886fdecdba714b26712c179cc77bda4a8109513
+``refit_tile/refit_tile.func.fast.sdc``               242,931  b2f1b7b7420628acfe264e1c8be985e419bac8e7828603ebd289c6210a7207eb
+``refit_tile/refit_tile.shift.slow.sdc``              243,647  2ae5c799d40ddc75103228031224b5f537f931cffdb1de82bd6e8b61d5745420
+``refit_tile/refit_tile.shift.typical.sdc``           243,641  138542f452066a8768efa6799f97c855b2ced0e4be2acf28413357b7e42f9236
+``refit_tile/refit_tile.shift.fast.sdc``              243,704  726c07a0f142ba09caef0f8ea8edc849fa4d0e4c25e25216f4ec8b3d44ec1ede
+``esker_trf/esker_trf.func.slow.sdc``                 184,332  0c1ad43c8f9d70916ed8a8bac3d7ebd3d3f06383fa7f93ed151a56f87ae3a813
+``esker_trf/esker_trf.func.typical.sdc``              184,139  912b056610cd62f5c41127a967f80726932bd2cc6d4c7b75667066fc517be489
+``esker_trf/esker_trf.func.fast.sdc``                 184,000  789326b035275f93787b05735141e86c6290f6b4bce9d2208934ceba1dcfacb4
+``esker_trf/esker_trf.shift.slow.sdc``                184,004  26d87ad2dc23c65bd1bcff374dc870e382a607af4511d4ec94dd67050e06a2fa
+``esker_trf/esker_trf.shift.typical.sdc``             184,010  b57cf3643068136d1768d7f284ea0df89a285f32d24462d9ea971398e804b130
+``esker_trf/esker_trf.shift.fast.sdc``                183,980  74e4686ea5196b0b4122e9519a37894d836d5650c07efa39699851c302928633
+==============================================  =============  ================================================================
 
 ***********
 Release 1.1

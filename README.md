@@ -19,25 +19,25 @@ commit a164b37.
 
 ## Status
 
-**Release 1.2 is in preparation.** Its design changes the dispatcher: at
-the planned sizing the tiles take their turns by cycle, so a stream at full
-rate never stalls after a gap, where the rotation of releases 1.0 and 1.1
-fell into a lasting stall pattern (specification sections 2.3 and 2.4, run
-record [runs/dispatch_by_cycle.rst](runs/dispatch_by_cycle.rst)). The RTL
-is frozen at commit a164b37. The scan enable is now timed from its port at
-SS and FF by an own check, and the top's ECO stage repairs the `test_mode`
+**Release 1.2** is built from commit dfe1a0d and signed off at the
+release bars: its release run, from a fresh clone with an empty build
+(`make signoff SIGNOFF_RELEASE=1`, then `make handoff`), gave SIGNOFF PASS
+on the tile (run T28) and on the top (run P47) with 14 of 14 own checks
+([runs/release_1_2.rst](runs/release_1_2.rst),
+[doc/release.rst](doc/release.rst)). Its design changes the dispatcher:
+at the planned sizing the tiles take their turns by cycle, so a stream at
+full rate never stalls after a gap, where the rotation of releases 1.0 and
+1.1 fell into a lasting stall pattern (specification sections 2.3 and
+2.4, [runs/dispatch_by_cycle.rst](runs/dispatch_by_cycle.rst)). The RTL is
+frozen at commit a164b37. The scan enable is timed from its port at SS and
+FF by an own check, and the top's ECO stage repairs the `test_mode`
 repeaters on their routed wires. Release 1.2 also holds the spare cell
 islands of both levels, the metal-only ECO stage, the release switch
 `SIGNOFF_RELEASE=1` and a divided clock tree that lands ahead of its target
-and is padded to it ([doc/release.rst](doc/release.rst)).
-
-Its candidate, T27 and P46, signed off on both levels with 14 of 14 own
-checks: `make signoff SIGNOFF_RECORD=1` on commit 0925a83, whose record is
-commit dfe1a0d, the release commit. The release run, from a fresh clone of
-dfe1a0d with an empty build, has not ended. The earlier candidate of the
+and is padded to it. The commits after dfe1a0d change only documents, run
+records and layout pictures. An earlier candidate of release 1.2 with the
 rotation (T25, P43, commit ba77581) is not released: its RTL fails the
-testbench's `dispatch` run, and its release run failed the lock check on
-the changed testbench.
+testbench's `dispatch` run.
 
 **Release 1.1** is built from commit 347d2aa and **release 1.0** from
 commit 283627a, with the same commands; both were signed off at the
@@ -45,37 +45,38 @@ release bars ([runs/release_1_1.rst](runs/release_1_1.rst),
 [runs/release_1_0.rst](runs/release_1_0.rst)). Both have the rotation's
 stall after a gap.
 
-The figures below come from the candidate's sign-off runs (T27, P46) and
-its `make checks`, on the layouts of commit 0925a83;
+The figures below come from the release run of release 1.2 (T28, P47) and
+its `make checks`, on the layouts of commit dfe1a0d; the candidate's runs
+(T27, P46) read the same figures, on the same layouts.
 [runs/index.rst](runs/index.rst) records every run. "bench" rows come from
 the sign-off command's testbench, coverage and mutant checks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, tile | 1.125 GHz, setup at SS, hold at FF | setup +20.4 ps, hold +7.1 ps (sign-off) | T27 |
-| Core clock, top | 1.125 GHz, setup at SS, hold at FF | setup +65.1 ps, hold +5.9 ps (sign-off, tiles by their views) | P46 |
-| Flat timing across the hierarchy | setup and hold met in `func` and `shift`, SS and FF | setup +20.9 ps (func SS), hold +3.1 ps (FF) | P46 |
-| Capture timing (scan) | setup and hold met at SS and FF | setup +832.5 ps, hold +3.1 ps | P46 |
-| Scan enable | setup and hold at SS and FF | setup +4072.6 ps, hold +39.4 ps (FF), 97,437 endpoints, 10 ns test clock | P46 |
+| Core clock, tile | 1.125 GHz, setup at SS, hold at FF | setup +20.4 ps, hold +7.1 ps (sign-off) | T28 |
+| Core clock, top | 1.125 GHz, setup at SS, hold at FF | setup +65.1 ps, hold +5.9 ps (sign-off, tiles by their views) | P47 |
+| Flat timing across the hierarchy | setup and hold met in `func` and `shift`, SS and FF | setup +20.9 ps (func SS), hold +3.1 ps (FF) | P47 |
+| Capture timing (scan) | setup and hold met at SS and FF | setup +832.5 ps, hold +3.1 ps | P47 |
+| Scan enable | setup and hold at SS and FF | setup +4072.6 ps, hold +39.4 ps (FF), 97,437 endpoints, 10 ns test clock | P47 |
 | Sustained rate | one track per 2 cycles | 2.0 cycles per track (bench workload); no stall in the last 300 tracks of a full-rate burst after an idle gap (bench dispatch); no beat waits more than one cycle (schedule model) | bench |
 | Latency, last beat to output | at most 209 cycles | 207 cycles, every track | bench |
 | Covariance loop | at most 14 cycles | 14 cycles (14-stage barrel) | bench |
-| Insertion delay | at most 595 ps (714 ps divided) | 557.3 ps core, 576.6 ps divided logic registers, 579.5 ps with the spare flops (flat, SS, `func`) | P46 |
-| Skew | 100 ps across levels, 80 ps in a tile | 78.8 ps (`func`), 70.8 ps (`shift`), logic registers; 31.5 ps in a tile (flat, SS) | P46 |
-| Clock-path slew | 100 ps (set in the SDC of each mode) | 85.8 ps at SS, 67.5 ps at FF, every tree pin in both modes | P46 |
-| Tile utilization | 58% | 57.9% | T27 |
-| Outline | goals 16,850 um2 tile, 194,500 um2 top | 16,841 um2 (136.188 x 123.660 um), 193,956 um2 (610.848 x 317.520 um) | T27, P46 |
-| Channels between tiles | at most 12 um | 11.988 um | P46 |
-| SLVT share | at most 32% per level | tile 24.9%, top 18.8% | T27, P46 |
-| Static IR drop | 3% per rail, shared 1% tile and 2% top | tile VDD 0.78%, VSS 0.49%; top VDD 1.62%, VSS 1.57% (estimates, see below) | T27, P46 |
-| Power, workload at TT | none | tile 21.10 mW; block 258.5 mW with the tiles (estimate) | T27, P46 |
-| Slice placement | 98% within 1 um after detailed placement | 100.0% on the routed tile | T27 |
-| RTL match | every register paired with the RTL | 11,719 of 11,719 tile registers paired, none differs (1,028 of 35,413 compare points by random runs); `rtl` and `equiv` pass at both levels | T27, P46 |
-| DRC, LVS | no class of error beyond a stock block's | 0 DRC violations and LVS passes at both levels | T27, P46 |
-| Scan shift | every chain | 4 tile chains and 36 top chains shift with 0 mismatches on the routed netlists | P46 |
-| Four-state reset | no control output unknown after reset | 0 unknown samples on the RTL and on the routed netlists | P46 |
-| Spare cells | own bars | 525 in the tile within 19.6 um of every logic cell, 330 at the top, 1.84% of its cells | T27, P46 |
-| Cells | about 30,000 a tile and 16,000 top (estimate) | tile 59,395 placed; top 17,942 placed; flat about 493,000 against about 256,000 (open) | T27, P46 |
+| Insertion delay | at most 595 ps (714 ps divided) | 557.3 ps core, 576.6 ps divided logic registers, 579.5 ps with the spare flops (flat, SS, `func`) | P47 |
+| Skew | 100 ps across levels, 80 ps in a tile | 78.8 ps (`func`), 70.8 ps (`shift`), logic registers; 31.5 ps in a tile (flat, SS) | P47 |
+| Clock-path slew | 100 ps (set in the SDC of each mode) | 85.8 ps at SS, 67.5 ps at FF, every tree pin in both modes | P47 |
+| Tile utilization | 58% | 57.9% | T28 |
+| Outline | goals 16,850 um2 tile, 194,500 um2 top | 16,841 um2 (136.188 x 123.660 um), 193,956 um2 (610.848 x 317.520 um) | T28, P47 |
+| Channels between tiles | at most 12 um | 11.988 um | P47 |
+| SLVT share | at most 32% per level | tile 24.9%, top 18.8% | T28, P47 |
+| Static IR drop | 3% per rail, shared 1% tile and 2% top | tile VDD 0.78%, VSS 0.49%; top VDD 1.62%, VSS 1.57% (estimates, see below) | T28, P47 |
+| Power, workload at TT | none | tile 21.10 mW; block 258.5 mW with the tiles (estimate) | T28, P47 |
+| Slice placement | 98% within 1 um after detailed placement | 100.0% on the routed tile | T28 |
+| RTL match | every register paired with the RTL | 11,719 of 11,719 tile registers paired, none differs (1,028 of 35,413 compare points by random runs); `rtl` and `equiv` pass at both levels | T28, P47 |
+| DRC, LVS | no class of error beyond a stock block's | 0 DRC violations and LVS passes at both levels | T28, P47 |
+| Scan shift | every chain | 4 tile chains and 36 top chains shift with 0 mismatches on the routed netlists | P47 |
+| Four-state reset | no control output unknown after reset | 0 unknown samples on the RTL and on the routed netlists | P47 |
+| Spare cells | own bars | 525 in the tile within 19.6 um of every logic cell, 330 at the top, 1.84% of its cells | T28, P47 |
+| Cells | about 30,000 a tile and 16,000 top (estimate) | tile 59,395 placed; top 17,942 placed; flat about 493,000 against about 256,000 (open) | T28, P47 |
 | Coverage | 90% of lines and branches | 100% of lines and branches | bench |
 | Mutants | 26 of 30 and 14 of 20 caught | top 100% and 90% (control); tile 90% and 85%, with every survivor argued equivalent in doc/verification.rst | bench |
 
@@ -117,10 +118,12 @@ limit, the own checks on the routed design with the scan enable's timing,
 `make signoff` from an empty build, `make handoff` with stand-alone
 constraints, CI, releases 1.0 and 1.1 with their release runs, release
 notes, integration notes and layout pictures, the spare cells of both
-levels, the metal-only ECO stage and the release switch. Open: the cell
-count against the estimate, and release 1.2 (its release run, the proof of
-the ECO stage on its layouts, and its release notes at the release run's
-figures).
+levels, the metal-only ECO stage and the release switch, and release 1.2
+with its release run, release notes and layout pictures. Open: the cell
+count against the estimate, and the proof of the metal-only ECO stage on
+release 1.2's layouts (the stage was proven on planted changes on the
+layouts of release 1.2's earlier candidate, whose tile is the same, and
+the tile change passed every item of its sign-off that ran).
 
 ## Tools
 
