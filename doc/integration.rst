@@ -810,22 +810,22 @@ section 6.
 12  Sign-off and open items
 ==============================
 
-Both levels are signed off. The release run of release 1.1 judged each
+Both levels are signed off. The release run of release 1.2 judged each
 level whole at the sign-off's release bars, under which an open item fails
 (``doc/release.rst``). Its verdicts are given below.
 
 =======  =====  ==========================================================================================
 Level    Run    Verdict of ``signoff run --release``
 =======  =====  ==========================================================================================
-tile     T17    ``SIGNOFF PASS refit_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults``
-top      P22    ``SIGNOFF PASS esker_trf: 30 passed; not applicable: frozen, antenna, rebuilt, faults``
+tile     T28    ``SIGNOFF PASS refit_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults``
+top      P47    ``SIGNOFF PASS esker_trf: 30 passed; not applicable: frozen, antenna, rebuilt, faults``
 =======  =====  ==========================================================================================
 
-The tile met setup at +22.5 ps (``func``, SS) and hold at +7.1 ps (FF) in
-its sign-off (run T17), and the top, with the tiles by their timing views,
-+33.5 ps and +6.1 ps (run P22). Every other check passed at both levels,
+The tile met setup at +20.4 ps (``func``, SS) and hold at +7.1 ps (FF) in
+its sign-off (run T28), and the top, with the tiles by their timing views,
++65.1 ps and +5.9 ps (run P47). Every other check passed at both levels,
 among them the match with the RTL (11,719 of 11,719 tile registers paired,
-none differing; 10,692 next states proved and 1,027 compare points left to
+none differing; 10,691 next states proved and 1,028 compare points left to
 random runs, which showed no difference), gate-level simulation of the routed netlists, IR drop,
 DRC (0 violations) and LVS (no open in 63,824 tile nets and 23,646 top
 nets, every port label on its pin).
@@ -836,9 +836,9 @@ pending list without failing a sign-off check:
 =======  ========================  ==================================================  ========
 Level    Item                      Figure                                              Run
 =======  ========================  ==================================================  ========
-block    cell count                57,859 cells in a routed tile against the           T17, P22
-                                   estimate of 30,000, and about 483,000 in the flat
-                                   block (20,449 placed at the top) against about
+block    cell count                59,395 cells in a routed tile against the           T28, P47
+                                   estimate of 30,000, and about 493,000 in the flat
+                                   block (17,942 placed at the top) against about
                                    256,000. The tile holds 11,719 registers where the
                                    estimate counted 7,200.
 =======  ========================  ==================================================  ========
@@ -846,11 +846,11 @@ block    cell count                57,859 cells in a routed tile against the    
 The figures below pass their limits with little margin or rest on
 assumptions, and an integrator should know them:
 
-- The worst flat hold path at FF, +4.8 ps (run P22), runs from a tile's
-  register into its stub bank's address pins. Neither level's own sign-off
+- The worst flat hold path at FF, +3.1 ps (run P47), runs from a tile's
+  ``bank_ce`` register into its stub bank. Neither level's own sign-off
   sees it, because the tile ends at its pin and the top takes the tile by
   its view.
-- The tile's own hold at FF is +7.1 ps (run T17). Flat timing, which reads
+- The tile's own hold at FF is +7.1 ps (run T28). Flat timing, which reads
   the tiles' netlists and parasitics in place, can read hold inside a tile
   4 to 6 ps worse than the tile alone.
 - The divider's clock tap follows the tile's mean insertion, and the root
@@ -869,14 +869,15 @@ section 10.
 =================================  ==========================================  ========  ========
 Check                              Figure                                      Limit     Run
 =================================  ==========================================  ========  ========
-SLVT share, tile and top           22.4% and 19.2%                             32%       T17, P22
-Channels between tiles             11.988 um                                   12 um     P22
-Flat setup, ``func`` SS            +21.5 ps                                    0         P22
-Flat hold, ``func`` FF and SS      +4.8 ps and +11.7 ps                        0         P22
-Capture, setup SS and hold FF      +789.2 ps and +4.8 ps                       0         P22
-Clock slew, SS and FF              83.1 ps and 63.1 ps                         100 ps    P22
-Scan shift, tile and top chains    0 unchained flops, 0 mismatches                       T17, P22
-Four-state reset, RTL and netlist  0 unknown samples                                     P22
+SLVT share, tile and top           24.9% and 18.8%                             32%       T28, P47
+Channels between tiles             11.988 um                                   12 um     P47
+Flat setup, ``func`` SS            +20.9 ps                                    0         P47
+Flat hold, ``func`` FF and SS      +3.1 ps and +12.7 ps                        0         P47
+Capture, setup SS and hold FF      +832.5 ps and +3.1 ps                       0         P47
+``scan_en``, setup SS and hold FF  +4072.6 ps and +39.4 ps (section 8)         0         P47
+Clock slew, SS and FF              85.8 ps and 67.5 ps                         100 ps    P47
+Scan shift, tile and top chains    0 unchained flops, 0 mismatches                       T28, P47
+Four-state reset, RTL and netlist  0 unknown samples                                     P47
 =================================  ==========================================  ========  ========
 
 The constraints limit the transition on every clock path to 100 ps, and
